@@ -1,0 +1,455 @@
+Interface of the track deskew aligner
+=====================================
+
+This document gives what is seen at the ports and registers of ``deskew_top``.
+A testbench can be written from it alone. The internal organisation is in the
+design specification, and the derivation of sizes and margins in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_track``
+     - in
+     - Track clock, 115 MHz (8.696 ns). Track inputs, output stream, memory BIST.
+   * - ``rst_track_n``
+     - in
+     - Track reset, active low, asynchronous. Released through a two-stage
+       synchronizer, so the track domain leaves reset on the second or third
+       rising edge of ``clk_track`` after the release.
+   * - ``clk_fabric``
+     - in
+     - Fabric clock, 100 MHz (10 ns). AHB-Lite.
+   * - ``rst_fabric_n``
+     - in
+     - AHB reset (HRESETn), active low. It must be released in step with
+       ``clk_fabric`` (input budget 5.0 ns), and the register block is out of
+       reset at the first rising edge after the release.
+   * - ``clk_jtag``
+     - in
+     - TCK, 20 MHz (50 ns).
+   * - ``rst_jtag_n``
+     - in
+     - TRST, active low. Released in step with ``clk_jtag`` with ``jtag_tms``
+       high. The TAP is out of reset at the first rising edge after the release.
+
+The three clocks are asynchronous to each other.
+
+Track inputs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``trk_data[31:0]``
+     - in
+     - Channel bit of track t on bit t, sampled at the rising edge of
+       ``clk_track`` when ``trk_valid[t]`` is 1.
+   * - ``trk_valid[31:0]``
+     - in
+     - Bit valid of track t.
+
+Every input is registered at the pin, so a bit presented in cycle k is taken
+by the track at the edge that ends cycle k. Bits are only counted when valid.
+While the track domain is in reset, or the datapath is not enabled, or a track
+is not enabled, the track's inputs are ignored.
+
+Tape format of one track
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``WINDOW`` is 36 in this design. Each sync pattern is the low ``WINDOW`` bits
+of a 44-bit constant, sent most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - 44-bit constant
+     - Sent at ``WINDOW`` = 36
+   * - Forward sync (FSYNC)
+     - ``44'h93F_A5AA_3C81``
+     - ``36'hF_A5AA_3C81``
+   * - Backward sync (BSYNC)
+     - ``44'hAE6_FE3B_890B``
+     - ``36'h6_FE3B_890B``
+   * - Resync (RESYNC)
+     - ``44'h721_D269_A9A5``
+     - ``36'h1_D269_A9A5``
+
+A codeword set of ``L`` 64-bit words (``L`` from 1 to 64, so 8 to 512 bytes) is
+sent as this sequence of valid bits:
+
+1. FSYNC.
+2. The header codeword.
+3. ``2L`` data codewords. A RESYNC is sent before data codeword ``i`` for
+   every ``i`` that is a non-zero multiple of 16 (``i`` counts from 0), so a
+   set of 64 words carries seven resyncs.
+4. The CRC codeword.
+5. BSYNC.
+
+Between sets any bits may be sent. Each codeword is 33 bits, sent bit 32 first.
+
+32/33 code
+~~~~~~~~~~
+
+A 32-bit word ``d`` is sent as the 33-bit codeword ``c``. The flag
+``z(d)`` is 1 when ``d`` holds 17 or more consecutive zero bits.
+
+- ``c[32] = z(d)``
+- ``c[31:0] = d ^ (z(d) ? 32'hAAAA_AAAA : 32'h0)``
+
+The decoder forms ``d = c[31:0] ^ (c[32] ? 32'hAAAA_AAAA : 0)`` and flags the
+codeword invalid when ``z(d) != c[32]``. Of the 2^33 codewords exactly 2^32 are
+valid. No valid codeword holds a run of more than 16 zeros in ``c[31:0]``.
+
+Words, bytes and codewords
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set's bytes ``b0, b1, ...`` fill the data codewords in order, four a word,
+first byte in bits 31:24. The 64-bit word ``k`` of the set is
+``{d(2k), d(2k+1)}``, so byte ``b(8k)`` is in bits 63:56.
+
+The set is a twin codeword. The even codeword is bytes ``b0, b2, b4, ...``
+and the odd codeword bytes ``b1, b3, b5, ...``. Each has a CRC-16 with the
+polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, bits taken
+most significant first, no reflection and no final inversion. The CRC
+codeword carries ``d = {crc_even, crc_odd}``.
+
+Header codeword
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:16
+     - ``count``, the codeword-object count of the set
+   * - 15:10
+     - ``L - 1``, the length in 64-bit words minus one
+   * - 9:8
+     - format, always ``2'b01``
+   * - 7:0
+     - check, CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0,
+       most significant bit first, over bits 31:8
+
+A header is trusted when its codeword is valid, its format is ``2'b01`` and its
+check matches.
+
+Reception rules
+~~~~~~~~~~~~~~~
+
+A track hunts for FSYNC. A pattern is found when the Hamming distance between
+the last ``WINDOW`` valid bits and the pattern is at or below that pattern's
+threshold. After FSYNC the track frames the header on the next 33 valid bits.
+
+- An untrusted header counts one sync loss, and the track hunts again.
+- A trusted header allocates a slot in the track's buffer (the lowest free one
+  of four). With no free slot the set is dropped whole and counted as a
+  dropped set. Framing goes on either way, so resync and BSYNC are still
+  tracked.
+- The expected end of RESYNC ``k`` (before data codeword ``16k``) is the valid
+  bit ``p(k) = 33 + 16k*33 + k*WINDOW`` after the last FSYNC bit. A RESYNC
+  found whose last bit lies within the search window ``S`` of ``p(k)``
+  (``|p - p(k)| <= S``) re-frames the track: the next bit starts data codeword
+  ``16k``. When it moves the framing (``p != p(k)``) it counts one resync. A
+  RESYNC outside the search window is ignored, and with none found the
+  framing carries on unchanged.
+- BSYNC is looked for within ``S`` of its expected end. When it is not found
+  the track counts one sync loss. The set ends at its expected length either
+  way and the track hunts again.
+- The set's flags: even bad when the even CRC fails or any data or CRC
+  codeword of the set is invalid; odd bad likewise for the odd CRC. Each bad
+  codeword counts once in the bad-codeword counter.
+
+Output stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ecc_valid``
+     - out
+     - A word is offered. Never depends on ``ecc_ready`` in the same cycle.
+   * - ``ecc_ready``
+     - in
+     - The ECC block takes the word at the end of any cycle in which
+       ``ecc_valid`` and ``ecc_ready`` are both 1.
+   * - ``ecc_data[63:0]``
+     - out
+     - Word ``k`` of the track's set, as in "Words, bytes and codewords".
+       All zeros for an erased track.
+   * - ``ecc_track[4:0]``
+     - out
+     - Track number.
+   * - ``ecc_count[15:0]``
+     - out
+     - Codeword-object count of the set.
+   * - ``ecc_first``
+     - out
+     - First word of this track's part of the set.
+   * - ``ecc_last``
+     - out
+     - Last word of this track's part of the set.
+   * - ``ecc_flags[2:0]``
+     - out
+     - ``{erased, odd_bad, even_bad}``, constant over a track's part.
+
+While ``ecc_valid`` is 1 and ``ecc_ready`` is 0 every output is held. A released
+set carries every enabled track in ascending track order. A track that holds
+the set sends its ``L`` words with its flags. A track that does not (an erased
+track) sends ``L`` words of zero with only ``erased`` set, where ``L`` is the
+length of the lowest-numbered track that holds the set. Disabled tracks send
+nothing.
+
+Release rules
+~~~~~~~~~~~~~
+
+The aligner keeps the next count to release, ``N``, compared modulo 2^16
+(count ``a`` is older than ``b`` when ``(b - a) mod 2^16`` lies in 1 to 32767).
+
+- ``N`` is loaded with the oldest count that the enabled tracks hold or are
+  writing, after a track reset, when the datapath is enabled, and whenever no
+  enabled track holds or is writing ``N``.
+- A set whose count lies outside ``N`` to ``N+3`` is dropped and counted as a
+  dropped set on its track.
+- The aligner waits for every enabled track that is writing ``N``, that is in
+  sync with its newest set older than ``N``, or that has not accepted a
+  header since the datapath was enabled. It releases ``N`` when every track it
+  waits for holds ``N`` complete.
+- It stops waiting, and erases the tracks still missing, when an enabled track
+  has all four slots allocated and has written ``floor(3L/8)`` words into the
+  newest, or at once for a newest set under eight words.
+- When a release ends, the slot for ``N`` of every erased track is freed and
+  any write still going into it is abandoned. ``N`` then advances by one.
+- A flush releases every held set in count order without waiting, erasing the
+  missing tracks, until no enabled track holds a complete set.
+- When the datapath is disabled, the release in progress completes, and then
+  every slot of every track is freed.
+
+Read latency
+~~~~~~~~~~~~
+
+A word reaches ``ecc_data`` at most 8 cycles after the aligner's read request
+when no output back-pressure is present. The steady drain is about 965 words
+per 1,000 cycles while released words wait and ``ecc_ready`` is 1.
+
+AHB-Lite port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ahb_sel``
+     - in
+     - HSEL
+   * - ``ahb_addr[11:0]``
+     - in
+     - HADDR, byte address
+   * - ``ahb_trans[1:0]``
+     - in
+     - HTRANS; bit 1 set (NONSEQ or SEQ) starts a transfer
+   * - ``ahb_write``
+     - in
+     - HWRITE
+   * - ``ahb_size[2:0]``
+     - in
+     - HSIZE; only ``3'b010`` (32 bits) is legal
+   * - ``ahb_wdata[31:0]``
+     - in
+     - HWDATA, in the data phase
+   * - ``ahb_ready``
+     - in
+     - HREADY of the bus
+   * - ``ahb_readyout``
+     - out
+     - HREADYOUT
+   * - ``ahb_resp``
+     - out
+     - HRESP, 1 is ERROR
+   * - ``ahb_rdata[31:0]``
+     - out
+     - HRDATA
+
+A transfer is taken in its address phase when ``ahb_sel``, ``ahb_trans[1]`` and
+``ahb_ready`` are 1. Register reads and writes complete with zero wait states,
+with one exception: a read whose address phase falls in the data phase of a
+write gets one wait state, so that it returns the value after the write,
+status bits included. A transfer with a size other than 32 bits, or an
+address that is not in the map, gets the two-cycle ERROR response
+(``ahb_readyout`` 0 and ``ahb_resp`` 1, then both 1) and changes nothing. While
+``rst_fabric_n`` is low ``ahb_readyout`` is 1, ``ahb_resp`` is 0 and no transfer
+is taken. The first transfer after the release is taken normally.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4453_4B01
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE, datapath enable. Bit 1 FLUSH, write 1 to flush; reads 1
+       until the track domain has taken the request.
+   * - 0x008
+     - THRESH
+     - RW
+     - 0x0004_0404
+     - bits 5:0 FSYNC, 13:8 BSYNC, 21:16 RESYNC Hamming threshold
+   * - 0x00C
+     - SEARCH
+     - RW
+     - 4
+     - bits 3:0 resync and BSYNC search window ``S`` in bits
+   * - 0x010
+     - TRACK_EN
+     - RW
+     - 0xFFFF_FFFF
+     - bit t enables track t
+   * - 0x014
+     - BIST_CTRL
+     - WO
+     - 0
+     - bit 0 START, write 1 to request a memory BIST run; reads 0
+   * - 0x018
+     - BIST_STATUS
+     - RO
+     - 0
+     - bit 0 BUSY, 1 DONE, 2 PASS, 3 REFUSED, 4 ABORTED, bits 31:16 fail
+       bit of each macro (bit 16 + 4p + m for macro m of partition p)
+   * - 0x01C
+     - STATUS
+     - RO
+     - see text
+     - bit 0 the track domain is in reset; bit 1 a configuration copy is in
+       progress
+   * - 0x400 + 16t + 4c
+     - COUNT
+     - RO
+     - 0
+     - counter ``c`` of track ``t`` in bits 15:0: 0 sync losses, 1 resyncs,
+       2 bad codewords, 3 dropped sets. 16 bits, saturating, cleared only by a
+       track reset.
+
+Writes to RO registers are ignored with an OKAY response. Unused bits read 0.
+A COUNT read waits (``ahb_readyout`` 0) until the track domain answers, which
+takes a few ``clk_track`` cycles. If the track domain is in reset when the
+read starts or while it waits, the read ends with the ERROR response.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+Every write to CTRL, THRESH, SEARCH or TRACK_EN, and the end of a reset of
+either the fabric or the track domain, starts a copy of all five fields into
+the track domain. A write during a copy is taken in the next copy. The track
+domain uses the configuration from the copy on, never a mixture.
+
+Memory BIST
+~~~~~~~~~~~
+
+A start from BIST_CTRL or from the TAP sets BUSY and clears DONE, PASS,
+REFUSED, ABORTED and the fail bits in the asking domain (a start while BUSY is
+ignored). The engine refuses a start while the datapath is enabled or a
+release is in progress; the answer then sets DONE and REFUSED. Otherwise it
+runs March C- on all sixteen macros at once and answers DONE, with PASS when
+no fail bit is set. A run takes under 6,000 ``clk_track`` cycles. When starts
+from both domains meet, the engine takes the fabric's first and refuses the
+other if it is still running when the second is seen. A track reset during a
+run, or while a request waits, ends it with DONE and ABORTED in the asking
+domain. During a run the datapath is held off whatever CTRL says.
+
+Test port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``jtag_tms``
+     - in
+     - TMS, sampled on the rising edge of ``clk_jtag``
+   * - ``jtag_tdi``
+     - in
+     - TDI, sampled on the rising edge
+   * - ``jtag_tdo``
+     - out
+     - TDO, from a flop on the falling edge; 0 outside Shift-IR and Shift-DR
+   * - ``scan_en``
+     - in
+     - Scan shift enable
+   * - ``scan_in[31:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[31:0]``
+     - out
+     - Chain outputs
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
+``4'b0001``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - ``4'b0001`` (after reset)
+     - 32 bits, ``32'h1DE5_A001``
+   * - SCAN_MODE
+     - ``4'b0100``
+     - bypass; test mode is on from Update-IR until another instruction is
+       updated or the TAP is reset
+   * - MBIST_RUN
+     - ``4'b0101``
+     - bypass; Update-IR of this instruction requests a BIST run
+   * - MBIST_STATUS
+     - ``4'b0110``
+     - 21 bits, captured in Capture-DR: bit 0 BUSY, 1 DONE, 2 PASS,
+       3 REFUSED, 4 ABORTED, 20:5 the fail bits
+   * - BYPASS
+     - ``4'b1111`` and every other code
+     - 1 bit, captures 0
+
+Scan: chain ``6p+k`` (k from 0 to 5) runs through partition p, chains 24 to 31
+through the top. Shift at 20 MHz with ``scan_en`` 1 in test mode. Chain lengths
+and lockup latches are listed in the test description.
+
+Resets of one domain
+--------------------
+
+- A track reset empties every buffer, restarts the aligner, clears the track
+  counters, holds ``ecc_valid`` low and ignores the track inputs. The fabric
+  registers keep their values and are copied again when it ends.
+- A fabric reset returns the registers to their reset values. The copy that
+  follows stops the datapath through ENABLE, which frees every slot.
+- A JTAG reset puts the TAP in Test-Logic-Reset with IDCODE selected and test
+  mode off.

@@ -1,0 +1,317 @@
+Track deskew aligner: design specification
+==========================================
+
+The aligner takes 32 tape tracks, one channel bit per track per cycle, finds
+each track's sync patterns, decodes and checks the codewords, and buffers up
+to four codeword sets per track in SRAM. Logic at the top releases each
+codeword set once every live track holds it and streams it as 64-bit words to
+the C1/C2 ECC block. The process is IHP SG13G2 and the track clock runs at
+115 MHz. What is seen at the ports and registers, including the tape format,
+is in the interface document. This document gives the organisation inside.
+
+Levels
+------
+
+``deskew_partition`` is hardened once and placed four times as
+``u_partition_0`` to ``u_partition_3``. Partition p takes tracks 8p to 8p+7.
+``deskew_top`` holds the partitions, the shared aligner and the test logic.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_track``
+     - 8.696 ns
+     - track datapath, aligner, output stream, memory BIST
+   * - ``clk_fabric``
+     - 10 ns
+     - AHB-Lite register block
+   * - ``clk_jtag``
+     - 50 ns
+     - TAP
+
+``rst_track_n`` is synchronized by two flops at the top (``reset_sync``) and
+reaches each partition and the hub through two more pipeline registers, equal
+for all four partitions. In test mode the synchronizer is bypassed, so the
+pin drives the resets directly. ``rst_fabric_n`` and ``rst_jtag_n`` are used as
+they come, as asynchronous resets whose release is timed as an input.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - all at their periods
+     - test mode 0, ``scan_en`` 0
+   * - ``shift``
+     - ``clk_track`` and ``clk_fabric`` at 50 ns, same waveform; ``clk_jtag`` 50 ns
+     - test mode 1, ``scan_en`` 1, resets inactive
+   * - ``capture``
+     - all at their periods
+     - test mode 1, ``scan_en`` 0, resets inactive
+   * - ``mbist``
+     - all at their periods
+     - test mode 0, ``scan_en`` 0, BIST enable 1
+
+Partition
+---------
+
+Each partition holds eight track slices, four SRAM macros
+(RM_IHPSG13_1P_512x64_c2_bm_bist) behind the ``sram_512x64`` wrapper, the
+memory arbiter, the slot-state sender, the counter read port and the BIST
+comparators. Macro m holds local tracks m and m+4 at address
+``{track[2], slot[1:0], word[5:0]}``. ``A_DLY`` is tied to 1 and the bit masks
+high. ``A_BIST_CLK`` is ``clk_track``.
+
+Track slice
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - input register
+     - registers the track's data and valid at the pin
+   * - correlator
+     - ``WINDOW``-bit window, shifted on each valid bit; distance to FSYNC,
+       BSYNC and RESYNC; hit flop one edge after the pattern's last bit entered
+   * - sync control
+     - hunt, header, data, CRC and BSYNC framing; resync search window
+   * - RLL decoder
+     - decodes one registered 33-bit codeword, flags invalid words
+   * - CRC check
+     - even and odd CRC-16 over the payload bytes
+   * - framer
+     - header check, slot allocation, 64-bit packing, pending write, flags
+   * - status counters
+     - sync losses, resyncs, bad codewords, dropped sets; 16 bits saturating
+
+The correlator computes the distance of the older ``WINDOW - 1`` bits of the
+next window a cycle ahead, in a register, so the hit cycle has only the newest
+bit's add and the threshold compare. The popcount of ``WINDOW - 1`` bits is then
+the longest path of the slice. An RTL assertion holds the registered hit equal
+to a direct computation of the full-window distance one cycle earlier.
+
+Each track owns four slots. A slot is free, writing or complete. It records the
+set's count, ``L - 1``, its two flags, the words written and an epoch bit that
+toggles at each allocation. A slot becomes complete only after its last word
+and the CRC codeword are in, and its last word has been written to the macro.
+
+Memory arbitration
+~~~~~~~~~~~~~~~~~~
+
+A track packs a 64-bit word in 66 valid cycles at the fastest and holds it in
+one pending-write register. Reads have priority. A macro with no read in a
+cycle writes one pending word of its two tracks, alternating between them when
+both wait. The hub's scheduler leaves every macro one free cycle after any 31
+reads of it in a row, so a pending write waits at most 63 cycles.
+
+In test mode each macro's read data is replaced by a register that holds the
+last word written to that macro, so no unknown value from a macro reaches a
+chain.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+All are on ``clk_track``. Every output leaves a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_track``, ``rst_track_n``
+     - in
+     - clock; reset from the top's pipeline, asynchronous assertion
+   * - ``test_mode``, ``scan_en``
+     - in
+     - test mode (memory read bypass); clock gate test enable
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     - six chains, stitched after placement; ``scan_out`` tied low in RTL
+   * - ``trk_data[7:0]``, ``trk_valid[7:0]``
+     - in
+     - local tracks 0 to 7, straight from the top's pins
+   * - ``cfg_run``
+     - in
+     - datapath running; while 0 every slice hunts, no slot is allocated,
+       and every slot is free
+   * - ``cfg_track_en[7:0]``
+     - in
+     - a disabled track behaves as with ``cfg_run`` 0
+   * - ``cfg_thr_fsync[5:0]``, ``cfg_thr_bsync[5:0]``, ``cfg_thr_resync[5:0]``
+     - in
+     - Hamming thresholds
+   * - ``cfg_search[3:0]``
+     - in
+     - search window ``S``
+   * - ``slot_track[2:0]``, ``slot_index[1:0]``
+     - out
+     - which slot this cycle's record describes; counts 0 to 31 in turn
+   * - ``slot_state[1:0]``
+     - out
+     - 0 free, 1 writing, 2 complete
+   * - ``slot_count[15:0]``, ``slot_length[5:0]``
+     - out
+     - the set's count and ``L - 1``
+   * - ``slot_flags[1:0]``
+     - out
+     - ``{odd_bad, even_bad}``, valid when complete
+   * - ``slot_epoch``
+     - out
+     - toggles at each allocation of this slot
+   * - ``slot_trigger``
+     - out
+     - writing, the track has all four slots allocated, this is the newest, and
+       ``words_written >= floor(3L/8)`` or ``L < 8``
+   * - ``slot_newest``
+     - out
+     - this slot is the track's most recent allocation
+   * - ``slot_sync``
+     - out
+     - the track is in sync: from an accepted FSYNC until a sync loss
+   * - ``cmd_valid``, ``cmd_track[2:0]``, ``cmd_slot[1:0]``, ``cmd_drop``
+     - in
+     - free the slot and abandon any write into it; ``cmd_drop`` also counts a
+       dropped set on the track
+   * - ``rd_valid``, ``rd_track[2:0]``, ``rd_slot[1:0]``, ``rd_word[5:0]``, ``rd_last``
+     - in
+     - read one word; ``rd_last`` frees the slot after the read
+   * - ``rd_data[63:0]``
+     - out
+     - the word, on the port three cycles after ``rd_valid`` is on the port
+   * - ``cnt_track[2:0]``, ``cnt_sel[1:0]``
+     - in
+     - counter select
+   * - ``cnt_data[15:0]``
+     - out
+     - the selected counter, two cycles after the select
+   * - ``bist_en``
+     - in
+     - drives ``A_BIST_EN`` of all four macros after one register
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr[8:0]``, ``bist_data``
+     - in
+     - BIST port command; ``bist_data`` is copied to all 64 data bits
+   * - ``bist_check``, ``bist_expect``
+     - in
+     - compare the read data of this command with ``{64{bist_expect}}``
+   * - ``bist_clear``
+     - in
+     - clears the sticky fail bits
+   * - ``bist_fail[3:0]``
+     - out
+     - sticky fail bit of each macro
+
+Every input is taken into a register at the partition's edge, except
+``clk_track``, ``rst_track_n``, ``test_mode``, ``scan_en`` and ``scan_in``, so the
+paths between the partitions and the top are register to register.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``deskew_top``
+     - ports, reset synchronizer and pipelines, the four partitions
+   * - ``hub``
+     - slot copy, aligner, read scheduler, crossbar, output queue and stream
+   * - ``ahb_regs``
+     - AHB-Lite slave and registers, fabric halves of the crossings
+   * - ``cfg_shadow``
+     - track-domain configuration shadow and counter read agent
+   * - ``handshake_req``, ``handshake_ack``
+     - the two halves of a four-phase handshake
+   * - ``mbist_engine``
+     - March C- sequencer with its start arbitration
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP
+   * - ``cdc_sync``
+     - two-flop synchronizer wrapper
+   * - ``clock_gate``
+     - clock gate wrapper with test enable (sg13g2_slgcp_1)
+   * - ``sram_512x64``
+     - SRAM macro wrapper
+
+Slot copy and aligner
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition sends one slot record a cycle, so the hub's copy of all 128
+slots is at most 32 cycles old. The copy is conservative for release: a
+complete slot stays complete until the hub frees it. When the hub frees a slot
+(by the last read or by a command) it marks its copy free at once and ignores
+later records of that slot that still carry the same epoch and a state other
+than free, since those were sent before the free took effect.
+
+The rules for ``N``, waiting, erasure, dropping, flush and disable are in the
+interface document. A release fixes its read and erase lists at the decision.
+The hub then issues one read a cycle, in track order, against credits from
+the output queue, and skips a cycle on a macro after 31 reads of it in a row.
+
+Read path
+~~~~~~~~~
+
+Six cycles from the hub's request register to ``ecc_data``: request register,
+partition input register, macro access, partition output register, hub
+crossbar register, output register. The two spare cycles against the limit of
+eight are kept for a repeater register each way at the end partitions. The
+output queue holds the words in flight plus two, and ``ecc_ready`` enables the
+output register and the queue pop within the cycle. An RTL assertion in the
+hub holds the request-to-output latency to eight cycles whenever the queue was
+empty and ``ecc_ready`` high.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - configuration, fabric to track
+     - four-phase handshake with held data
+   * - counter read, both ways
+     - four-phase handshake with held data
+   * - BIST start from AHB or TAP, and its answer
+     - four-phase handshake with held result
+   * - track reset state, to fabric and to TAP
+     - synchronizer
+   * - test mode, from the TAP
+     - static during test
+
+A four-phase handshake raises the request, waits for the acknowledge, lowers
+the request and waits for the acknowledge to fall. Each side clears its own
+half on its own reset. A receiver takes a new request only after it has seen
+the request low. A requester that sees the other domain in reset withdraws
+(lowers its request) and ends the transfer: a counter read with ERROR, a BIST
+request with DONE and ABORTED. Every crossing has a ``set_max_delay`` of at
+most 8 ns.
+
+Test
+----
+
+The TAP's own flops are not on the chains. In test mode the reset synchronizer
+is bypassed, the clock gates open on ``scan_en`` through their test enable, and
+each macro's read data is replaced by the registered copy of its write data.
+There are 32 chains, six per partition and eight at the top. Each partition
+chain ends in a lockup latch and then one top flop on ``clk_track`` beside its
+``scan_out`` pin.
+
+Memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0) on all 16 macros at once, ten operations a word on 512 words. The
+engine raises ``bist_en``, waits two idle cycles, runs, waits two idle cycles,
+lowers ``bist_en`` and waits two more before it lets the datapath run.
