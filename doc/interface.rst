@@ -57,7 +57,8 @@ Track inputs
      - in
      - Bit valid of track t.
 
-Every input is registered at the pin, so a bit presented in cycle k is taken
+The track pins are on the north edge in detector order, track 0 at the west
+end. Every input is registered at the pin, so a bit presented in cycle k is taken
 by the track at the edge that ends cycle k. Bits are only counted when valid.
 While the track domain is in reset, or the datapath is not enabled, or a track
 is not enabled, the track's inputs are ignored.
@@ -383,6 +384,10 @@ from both domains meet, the engine takes the fabric's first and refuses the
 other if it is still running when the second is seen. A track reset during a
 run, or while a request waits, ends it with DONE and ABORTED in the asking
 domain. During a run the datapath is held off whatever CTRL says.
+
+The CTRL write that clears ENABLE and a BIST start cross to the track domain by
+separate handshakes. Software clears ENABLE, waits until STATUS bit 1 reads 0,
+and only then starts BIST, or the start can be refused.
 
 Test port
 ---------

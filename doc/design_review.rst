@@ -1,0 +1,277 @@
+Design review
+=============
+
+Before any design work the plan was reviewed by readers who had no part in
+writing it. They were given only the requirements and the plan, worked concrete
+cases through it, and reported the cases in which it fails. Findings R1 to R13
+come from that review and S1 to S5 from a second reading of the plan on the
+same terms. The plan was fixed for each of them, and no requirement was eased.
+
+A serious finding would lose data, hang the block or miss a target. A minor one
+is a wrong figure or claim in the plan that the design survives. The fix column
+names the section of the interface document (Interface of the track deskew
+aligner) or of the design specification that now holds the rule. The last
+column names the testbench run (``+test=NAME``) or check that covers the case.
+No run had passed when this table was written, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ECC block lowers ``ecc_ready`` for one cycle. With ready registered
+       at its pin, the output register advances once more on the stale 1 and
+       loses a word, then holds one cycle too long when ready returns and sends
+       a word twice.
+     - serious
+     - ``ecc_ready`` is not registered. It enables the output register and the
+       queue pop in the same cycle, which leaves about 4.5 ns for a few gates
+       (interface, Output stream. Specification, Read path).
+     - ``+test=backpressure`` (planned)
+   * - R2
+     - A write is followed at once by a read of ID. With every AHB input
+       registered at its pin, the response and read data come from flops loaded
+       before the address was seen. Either the data is stale, a wrong size gets
+       OKAY and a counter read cannot wait, or every transfer needs a wait
+       state.
+     - serious
+     - The address-phase inputs drive the decode of the response and read-data
+       registers directly, with 4.7 ns left for it after the 5.0 ns input
+       budget. A bad size or address gets the two-cycle ERROR response
+       (interface, AHB-Lite port).
+     - ``+test=ahb`` (planned)
+   * - R3
+     - ``N`` starts at 0. If the first set on the tape is 0x9000, every set
+       looks older than ``N`` and is dropped until the counts wrap, about one
+       second of data. If it is 0x1000, 4,096 sets of erased tracks go out
+       while the real sets overflow. A header with a bit error can hold a slot
+       with a count far ahead.
+     - serious
+     - ``N`` is loaded from the oldest count held or being written, after
+       reset, at enable and whenever no enabled track holds or writes ``N``.
+       Sets outside ``N`` to ``N+3`` are dropped and counted. Headers carry a
+       CRC-8 (interface, Header codeword and Release rules).
+     - ``+test=wrap`` and ``+test=restart`` (planned)
+   * - R4
+     - One track runs 9,000 cycles ahead of a healthy one. If four full slots
+       include the one being written, the healthy track is erased in every set
+       and the skew tolerance falls to about 8,600 cycles. If it takes four
+       complete sets, at 11,500 cycles of skew the track ahead needs a fifth
+       slot before its first is read and loses about eight words.
+     - serious
+     - Slots are allocated at the header. The wait ends once an enabled track
+       has all four slots allocated and part of the newest written (amount as
+       in S2). A track with no free slot drops the set whole, counts it and is
+       erased for it (interface, Reception rules and Release rules).
+     - ``+test=skew`` (planned)
+   * - R5
+     - Track 9 completes set ``N`` with good CRCs, then loses sync in a long
+       dropout before a slower track delivers ``N``. Judged dead, its good set
+       is neither read nor flagged and is later dropped as older than ``N``.
+       The other way round, a track in a dropout with ``trk_valid`` low at a
+       tape stop never loses sync and holds up every later set.
+     - serious
+     - Every enabled track that holds ``N`` is read whatever its sync state,
+       the others are erased, and both lists are fixed at the decision. The
+       aligner waits only for tracks writing ``N`` or in sync behind it. FLUSH
+       releases the held sets at a tape stop (interface, Release rules and
+       Register map).
+     - ``+test=dropout`` and ``+test=restart`` with a flush (planned)
+   * - R6
+     - BIST has run once, so a toggle-based start signal stands at 1. A track
+       reset alone clears the receiving synchronizer, which then sees the 1 and
+       starts a run nobody asked for. A counter read started just before a
+       track reset takes the cleared acknowledge as its answer and returns
+       cleared data with OKAY, or waits out the whole reset.
+     - serious
+     - Every crossing uses a four-phase handshake. Each side clears its own
+       half on its own reset, a receiver arms only after it has seen the
+       request low, and a requester that sees the other side in reset
+       withdraws. A waiting counter read then ends with ERROR (specification,
+       Crossings).
+     - ``+test=resets`` (planned)
+   * - R7
+     - ``rst_fabric_n`` rises just after a clock edge, as AHB allows. Behind a
+       two-stage synchronizer the register block stays in reset for two more
+       edges with ``ahb_readyout`` at 1, and a write in the first cycle gets
+       OKAY and is lost. The TAP ignores TMS for two TCK edges in the same way.
+     - serious
+     - The register block uses ``rst_fabric_n`` directly and its release is
+       timed against ``clk_fabric``. The TAP uses ``rst_jtag_n`` directly,
+       released with TMS high (interface, Clocks and resets).
+     - ``+test=resets`` (planned)
+   * - R8
+     - The last BIST run passed. A new start is refused because the datapath
+       is enabled, and the old PASS stays on show. If software enables the
+       datapath during a run, track writes meet macros on their BIST port and
+       are lost, and a pending write can reach a macro in the cycle after
+       ``A_BIST_EN`` falls, which the macro forbids.
+     - serious
+     - A start sets BUSY and clears the result in the asking domain, and only
+       the engine's answer (done or refused) clears BUSY. The datapath is held
+       off from acceptance until two cycles after ``A_BIST_EN`` falls
+       (interface, Memory BIST. Specification, Test).
+     - ``+test=bist`` (planned)
+   * - R9
+     - With about 30 bits of state per track sent in parallel, a partition
+       needs 240 wires plus 64 of read data to the hub. Beside the hub one cut
+       carries two partitions, about 630 wires against 714 horizontal tracks on
+       Metal3 and Metal5 in a 150 um strip (89%). The 190 um strip this needs
+       breaks the 4:1 outline.
+     - serious
+     - Each partition sends one slot record a cycle with its track and slot
+       index, and the hub keeps a copy of all 128 slots at most 32 cycles old.
+       The busiest cut falls to about 220 wires (specification, Partition ports
+       and Slot copy and aligner).
+     - Slot-record ports of the partition and the top placement run (planned)
+   * - R10
+     - A partition chain that ends in its lockup latch launches ``scan_out`` at
+       the falling edge, 25 ns into the 50 ns shift period. After the 20 ns
+       output budget and 1.5 ns of uncertainty, about 3.5 ns remain for the
+       latch and up to 5.4 mm of wire from the far partition to the west pins.
+       That leaves under 2 ns of margin at the crossing where hold is expected
+       to be hardest.
+     - serious
+     - Each partition chain ends in its lockup latch and then one top flop on
+       ``clk_track`` beside its ``scan_out`` pin, so every scan output leaves a
+       rising-edge flop (specification, Test).
+     - Shift timing of the scan outputs, open (scan stitching at the top is
+       not built yet)
+   * - R11
+     - After a fabric reset alone nothing starts a configuration copy. The
+       track domain keeps the datapath running with the old thresholds,
+       although a fabric reset should stop it.
+     - serious
+     - A copy starts after every write and when either domain leaves reset
+       (interface, Configuration copy).
+     - ``+test=resets`` (planned)
+   * - R12
+     - A track's set is 64 reads of one macro, so one free cycle in every 32
+       costs two cycles a set and the drain is 970 words per 1,000 cycles
+       before the release overhead. With both tracks of a macro waiting, the
+       second pending write waits up to 63 cycles rather than 32, three under
+       the 66 that the next word needs.
+     - minor
+     - The 63-cycle bound is stated, and the drain is budgeted at about 965
+       words per 1,000 cycles against the goal of 950 (specification, Memory
+       arbitration. Interface, Read latency).
+     - ``+test=workload``, drain figure (planned)
+   * - R13
+     - The correlator computes the distance of the older ``WINDOW - 1`` bits a
+       cycle ahead, which takes only the newest bit's add and the compare out
+       of the popcount's cycle. The tree itself (43 inputs at ``WINDOW`` = 44)
+       is still nearly the whole path.
+     - minor
+     - The popcount is named as the slice's longest path and is timed at
+       ``WINDOW`` = 44 in synthesis. An RTL assertion holds the registered hit
+       equal to the full-window distance one cycle earlier (specification,
+       Track slice).
+     - Correlator timing at ``WINDOW`` = 44 in the synthesis run, and the
+       correlator's one-cycle hit assertion (planned)
+   * - S1
+     - Every track is writing set 100 when software or a fabric reset clears
+       ENABLE. Nothing frees those slots, so when the datapath is enabled again
+       at count 5000, ``N`` loads 100 and the new sets are dropped as out of
+       range. No track reaches a fourth slot, and the aligner waits for set 100
+       for good. A track erased while writing ``N`` likewise never gets that
+       slot back, and after four such events it has no slot left.
+     - serious
+     - When the datapath is disabled, the release in progress completes and
+       then every slot is freed. At the end of each release the slot for ``N``
+       of every erased track is freed and any write into it is abandoned
+       (interface, Release rules. Specification, Partition ports).
+     - ``+test=restart`` (planned)
+   * - S2
+     - Sets are 160 bytes (20 words). Track 5 stops delivering valid bits while
+       writing ``N``, and the other tracks fill their slots with ``N`` to
+       ``N+3``. A wait that ends at 24 words into the fourth slot never ends,
+       every later set is dropped and the stream stops until a flush or reset.
+       At 30 words the wait ends with 6 words (396 cycles) left against about
+       990 cycles for the release, and good sets are lost.
+     - serious
+     - The wait ends at ``floor(3L/8)`` words into the newest set, or at once
+       for sets under eight words (interface, Release rules. Specification,
+       ``slot_trigger`` in Partition ports). The margin is checked below.
+     - ``+test=short_sets`` (planned)
+   * - S3
+     - After enable, track 0 takes the header of set 0 at cycle 0 and holds the
+       whole set by about cycle 4,224. Track 9 is 5,000 cycles behind, well
+       within four sets, and has not yet found its first FSYNC. Since it is
+       neither writing ``N`` nor in sync, set 0 is released with track 9
+       erased, and its good set 0 is then dropped as out of range. With 64-byte
+       sets about 600 cycles of skew are enough.
+     - serious
+     - The aligner also waits for every enabled track that has not accepted a
+       header since the datapath was enabled, until the fourth-slot rule ends
+       the wait (interface, Release rules).
+     - ``+test=skew`` (planned)
+   * - S4
+     - A write's data phase is also the address phase of a read of the same
+       register. With zero wait states the read returns the old value although
+       the write has completed on the bus. Software that starts BIST and reads
+       the status at once sees the previous run's DONE and PASS, and takes the
+       memories as tested.
+     - serious
+     - A read whose address phase falls in a write's data phase gets one wait
+       state and returns the value after the write, status bits included
+       (interface, AHB-Lite port).
+     - ``+test=ahb`` and ``+test=bist`` (planned)
+   * - S5
+     - The tester loads MBIST_RUN while ``rst_track_n`` is low. The TAP raises
+       its request and sets BUSY, but it cannot see the track reset, and after
+       the reset the receiver ignores a request it has not yet seen low. Only a
+       JTAG reset clears BUSY. A track reset during an accepted run clears the
+       engine, whose answer never comes, and BUSY stays set for an AHB start
+       too.
+     - serious
+     - The track reset state is synchronized into the TAP's domain as well as
+       the fabric's. A requester that sees the track domain in reset withdraws,
+       clears BUSY and reports DONE with ABORTED (specification, Crossings.
+       Interface, Memory BIST).
+     - ``+test=bist`` (planned)
+
+Fourth-slot margin
+------------------
+
+The fourth-slot rule must stop the wait early enough that the track furthest
+ahead can keep writing until the release of ``N`` frees a slot. After the rule
+fires, that track still writes ``L - floor(3L/8)`` words at 66 cycles each at
+the fastest, and then the CRC codeword, BSYNC, the next FSYNC and the next
+header (138 cycles at ``WINDOW`` = 36) before it needs another slot. In the
+worst case its slot for ``N`` is read last, so the whole release has to fit. A
+release takes one cycle per word on each of the 32 tracks plus the skipped
+macro cycles, and we add 32 cycles for the age of the slot copy and 8 for the
+read path. The table gives a few lengths, with ``ecc_ready`` held at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L`` (words)
+     - Rule fires at (words)
+     - Cycles left
+     - Release (cycles)
+   * - 1
+     - 0 (at the header)
+     - 204
+     - 72
+   * - 8
+     - 3
+     - 468
+     - 296
+   * - 20
+     - 7
+     - 996
+     - 680
+   * - 64
+     - 24
+     - 2,778
+     - 2,152
+
+The smallest margin over every length from 1 to 64 is 132 cycles, at ``L`` = 1.
+With ``ecc_ready`` low for long, a track can still run out of slots. It then
+drops the set whole, as R4 describes.

@@ -1,0 +1,233 @@
+Integration notes
+=================
+
+``deskew_top`` is placed as one hard block, a strip of about 5,450 by 1,360 um
+(4:1). The four partitions sit in a row, and a column about 150 um wide at the
+west end holds the AHB-Lite slave, the TAP, test control and the memory BIST
+engine. The aligner and its crossbar run along the south edge, centred over the
+output stream pins. These sizes are a first cut and will be recomputed from the
+first synthesis, so the LEF takes precedence once it exists.
+
+Outline and neighbours
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Budget
+   * - North
+     - read-channel front end
+     - ``trk_data[31:0]``, ``trk_valid[31:0]`` in detector order
+     - input 3.5 ns
+   * - South, centred
+     - ECC block
+     - ``ecc_*`` output stream, ``clk_track``, ``rst_track_n``
+     - 3.9 ns both ways
+   * - West
+     - fabric
+     - ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``
+     - 5.0 ns both ways
+   * - West
+     - test controller
+     - ``clk_jtag``, ``rst_jtag_n``, ``jtag_*``, ``scan_en``, ``scan_in[31:0]``,
+       ``scan_out[31:0]``
+     - 20 ns both ways
+   * - East
+     - none
+     - no pins
+     -
+
+Every output leaves a flop next to its pin, and every data input is registered
+at its pin. The exceptions are ``ecc_ready`` and the AHB address-phase inputs,
+which are used within the cycle. The slave decodes 12 address bits, so the
+fabric gives it a 4 KB region. HBURST, HPROT and HMASTLOCK are not ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset
+     - Release
+   * - ``clk_track``
+     - 8.696 ns (115 MHz)
+     - ``rst_track_n``
+     - Asynchronous. A two-stage synchronizer inside takes the track domain
+       out of reset on the second or third rising edge after the release.
+   * - ``clk_fabric``
+     - 10 ns (100 MHz)
+     - ``rst_fabric_n`` (HRESETn)
+     - Must be released in step with ``clk_fabric`` within the 5.0 ns input
+       budget. The register block is out of reset at the first rising edge
+       after the release, and the first transfer after it is taken normally.
+   * - ``clk_jtag``
+     - 50 ns (20 MHz)
+     - ``rst_jtag_n`` (TRST)
+     - Must be released in step with ``clk_jtag`` with ``jtag_tms`` high. The
+       TAP is out of reset at the first rising edge after the release.
+
+The three clocks are asynchronous to each other. Each reset can be asserted
+alone at any time. A track reset empties the buffers and holds ``ecc_valid``
+low, while the registers keep their values and are copied back into the track
+domain when it ends. A fabric reset returns the registers to their reset
+values, which stops the datapath until software sets ENABLE again. A JTAG reset
+puts the TAP in Test-Logic-Reset and turns test mode off.
+
+For scan shift, ``clk_track`` and ``clk_fabric`` must run at 20 MHz with the
+same waveform, with ``clk_jtag`` also at 20 MHz. Capture runs every clock at
+its functional period.
+
+Output stream
+-------------
+
+A word moves at every rising edge of ``clk_track`` at which ``ecc_valid`` and
+``ecc_ready`` are both 1. ``ecc_valid`` never depends on ``ecc_ready``, and
+every output is held while ``ecc_valid`` is 1 and ``ecc_ready`` is 0. The ECC
+block can lower ``ecc_ready`` in any cycle without loss.
+
+``ecc_ready`` is not registered. It enables the output register and the queue
+pop in the same cycle, because a registered ready would lose one word and send
+another twice at every stall. The ECC block must therefore deliver it within
+the 3.9 ns input budget.
+
+As an example, a set of 64 words on 32 enabled tracks comes out as 2,048 words
+in ascending track order. Each track's part starts with ``ecc_first`` and ends
+with ``ecc_last``, and an erased track sends 64 words of zero with only its
+erased flag set. The fields are defined in the interface document (Interface of
+the track deskew aligner, Output stream).
+
+Power
+-----
+
+The block is fed on TopMetal2, which carries only power at the top level. Each
+rail has six taps, three on each long edge, placed from the IR analysis. Their
+positions will be in the LEF.
+
+The static IR drop limit is split between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop at the functional workload
+   * - Partition
+     - 0.8%
+   * - Top
+     - 0.8%
+   * - Sum times 1.25
+     - 2.0%, the limit per rail
+
+The functional workload is all 32 tracks streaming, at the slow corner. The
+scan shift workload (half the flops toggling at 20 MHz in all four partitions)
+is held to the same split. These figures are measured from the taps inward, so
+the chip grid must hold its own drop up to the taps.
+
+Layers
+------
+
+The partitions route on Metal1 to Metal5, with their supply grid on Metal5 and
+TopMetal1. The top routes signals on Metal1 to TopMetal1 and keeps TopMetal2
+for power only. Every signal layer is in use across the block, so chip-level
+signals should route around it.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+``4'b0001``. ``jtag_tdo`` comes from a flop on the falling edge of ``clk_jtag``
+and is driven 0 outside Shift-IR and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - ``4'b0001``, selected after reset
+     - 32 bits, ``32'h1DE5_A001``
+   * - SCAN_MODE
+     - ``4'b0100``
+     - bypass. Test mode is on from Update-IR until another instruction is
+       updated or the TAP is reset.
+   * - MBIST_RUN
+     - ``4'b0101``
+     - bypass. Update-IR requests a BIST run.
+   * - MBIST_STATUS
+     - ``4'b0110``
+     - 21 bits, bit 0 BUSY, 1 DONE, 2 PASS, 3 REFUSED, 4 ABORTED, 20:5 the
+       fail bits
+   * - BYPASS
+     - ``4'b1111`` and every other code
+     - 1 bit
+
+The block has full scan in 32 chains, six per partition and eight at the top.
+Chain ``6p+k`` (``k`` from 0 to 5) runs from ``scan_in[6p+k]`` to
+``scan_out[6p+k]`` through partition ``p``, and chains 24 to 31 run through the
+top. A scan test goes as follows:
+
+1. Load SCAN_MODE through the TAP.
+2. Hold ``rst_track_n``, ``rst_fabric_n`` and ``rst_jtag_n`` high. In test mode
+   the reset synchronizer is bypassed, so ``rst_track_n`` reaches the flops
+   directly.
+3. Shift at 20 MHz with ``scan_en`` at 1.
+4. Capture with ``scan_en`` at 0, at the functional periods.
+
+The TAP's own flops are not on the chains, which keeps test mode set while the
+chains shift. In test mode each SRAM's read data is replaced by a register that
+holds the last word written to it, so the macros put no unknown value on a
+chain. The chains are stitched after placement. The chain description, with
+the length and lockup latches of every chain, is not built yet.
+
+Memory BIST
+-----------
+
+The engine runs March C- on all sixteen SRAM macros at once, on ``clk_track``
+at 115 MHz, and finishes in under 6,000 cycles (about 52 us). It is started by
+MBIST_RUN from the TAP or by START in BIST_CTRL from AHB, and the result is read
+from MBIST_STATUS or BIST_STATUS. The engine refuses a start while the datapath
+is enabled or a release is in progress, and a track reset during a run ends it
+with DONE and ABORTED. A run from AHB looks like this:
+
+1. Write 0 to CTRL (0x004) to stop the datapath.
+2. Write 1 to BIST_CTRL (0x014).
+3. Read BIST_STATUS (0x018) until DONE (bit 1) is set. PASS is bit 2, and bit
+   ``16 + 4p + m`` flags macro ``m`` of partition ``p``.
+4. If REFUSED (bit 3) is set, the datapath had not yet stopped. Repeat from
+   step 2.
+
+A read right after the start already shows BUSY, because such a read gets one
+wait state and returns the value after the write.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block with its four partitions
+   * - LEF
+     - abstract with pins, blockages and power taps
+   * - Liberty
+     - timing at slow_1p08V_125C and fast_1p32V_m40C
+   * - Netlist
+     - routed Verilog netlist
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - one per mode (``func``, ``shift``, ``capture``, ``mbist``)
+   * - Chain description
+     - chain lengths, lockup latches and TAP instruction codes
+
+The views are produced by make, and the README says which of them are built.
+The routed layout does not exist yet, so none of the views and no chain
+description is built yet.
