@@ -1,0 +1,343 @@
+// Copy of the 128 slot records and the per-track status of N
+//
+// Each slot keeps its state, its epoch and two flags that say whether its
+// count equals N or N+1, so an advance of N only shifts flags. A slot that the
+// hub frees is marked with the extra state RELEASED at once, and records of it
+// that still carry the same epoch and a state other than free are ignored.
+// Each track keeps one length register, which holds the length and flags of
+// its set N until the scheduler has taken them and then those of N+1. At the
+// end of a release the slots for N that are left are freed through the
+// command ports, one per partition per cycle.
+module hub_slot_copy (
+  input  logic clk_track,
+  input  logic rst_n,
+
+  input  logic [31:0] track_enable,
+  input  logic [31:0] track_live,
+  input  logic [31:0] track_passed,
+  input  logic advance,
+  input  logic drop_enable,
+
+  input  logic [3:0] record_valid,
+  input  logic [3:0][2:0] record_track,
+  input  logic [3:0][1:0] record_index,
+  input  logic [3:0][1:0] record_state,
+  input  logic [3:0][5:0] record_length,
+  input  logic [3:0][1:0] record_flags,
+  input  logic [3:0] record_epoch,
+  input  logic [3:0] record_trigger,
+  input  logic [3:0] record_newest,
+  input  logic [3:0] record_sync,
+  input  logic [3:0] record_older,
+  input  logic [3:0][3:0] record_equal,
+  input  logic [3:0] record_far,
+
+  input  logic free_valid,
+  input  logic [4:0] free_track,
+  input  logic [1:0] free_slot,
+  input  logic erase_active,
+  output logic erase_busy,
+  input  logic trigger_clear,
+
+  output logic [3:0] cmd_valid,
+  output logic [3:0][2:0] cmd_track,
+  output logic [3:0][1:0] cmd_slot,
+  output logic [3:0] cmd_drop,
+
+  output logic [31:0] hold,
+  output logic [31:0][1:0] hold_slot,
+  output logic [31:0] has_next,
+  output logic [31:0] waiting,
+  output logic [31:0] complete,
+  output logic [31:0] length_missing,
+  output logic triggered,
+  output logic [31:0][5:0] track_length,
+  output logic [31:0][1:0] track_flags
+);
+
+  import deskew_pkg::*;
+
+  // Hub-internal fourth state: freed by the hub, its records not yet free
+  localparam logic [1:0] SLOT_RELEASED = 2'd3;
+
+  // Trigger records are not trusted for this many cycles after the hub frees
+  // a slot, because a record sent before the free reached the partition can
+  // still show a full track. A trigger that still holds comes back with the
+  // next record of that track.
+  localparam logic [3:0] GUARD_CYCLES = 4'd15;
+
+  // Slot and track state
+  logic [31:0][3:0][1:0] state;
+  logic [31:0][3:0] epoch;
+  logic [31:0][3:0] equal_n;
+  logic [31:0][3:0] equal_n1;
+  logic [31:0][1:0] newest_index;
+  logic [31:0] newest_older;
+  logic trigger_seen;
+  logic [31:0] in_sync;
+  logic [31:0] header_seen;
+  logic [31:0] length_valid;
+  logic [31:0] length_ahead;
+  logic [3:0] guard;
+  logic freed_last;
+
+  logic [31:0][3:0][1:0] state_next;
+  logic [31:0][3:0] epoch_next;
+  logic [31:0][3:0] equal_n_next;
+  logic [31:0][3:0] equal_n1_next;
+  logic [31:0][1:0] newest_index_next;
+  logic [31:0] newest_older_next;
+  logic trigger_seen_next;
+  logic [31:0] in_sync_next;
+  logic [31:0] header_seen_next;
+  logic [31:0][5:0] track_length_next;
+  logic [31:0][1:0] track_flags_next;
+  logic [31:0] length_valid_next;
+  logic [31:0] length_ahead_next;
+  logic [3:0] guard_next;
+
+  logic [31:0][1:0] next_slot;
+  logic [3:0] accepted;
+  logic [3:0] drop_request;
+  logic [3:0] erase_select_valid;
+  logic [3:0][2:0] erase_select;
+  logic [3:0] trigger_record;
+  logic [3:0] equal_now;
+  logic [3:0] equal_soon;
+  logic any_free;
+
+  // Per-track summary
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      automatic logic [3:0] complete_slots;
+      automatic logic [3:0] writing_slots;
+      automatic logic [3:0] hold_slots;
+      automatic logic [3:0] next_slots;
+      for (int s = 0; s < 4; s++) begin
+        complete_slots[s] = (state[t][s] == SLOT_COMPLETE);
+        writing_slots[s] = (state[t][s] == SLOT_WRITING);
+      end
+      hold_slots = equal_n[t] & complete_slots;
+      next_slots = equal_n[t] & (complete_slots | writing_slots);
+
+      hold[t] = track_enable[t] && length_valid[t] && (hold_slots != 4'd0);
+      has_next[t] = track_enable[t] && (next_slots != 4'd0);
+      complete[t] = track_enable[t] && (complete_slots != 4'd0);
+      length_missing[t] = track_enable[t] && !length_valid[t] && (hold_slots != 4'd0);
+
+      // A set N whose length is not in yet is waited for like one being written
+      waiting[t] = track_enable[t]
+                   && ((next_slots != 4'd0 && !hold[t])
+                       || (in_sync[t] && newest_older[t])
+                       || !header_seen[t]);
+
+      hold_slot[t] = 2'd0;
+      next_slot[t] = 2'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (hold_slots[s]) begin
+          hold_slot[t] = 2'(s);
+        end
+        if (next_slots[s]) begin
+          next_slot[t] = 2'(s);
+        end
+      end
+    end
+  end
+
+  // Ignore rule and range drop, one record per lane
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      automatic logic [4:0] t = {2'(p), record_track[p]};
+      automatic logic [1:0] s = record_index[p];
+      automatic logic stale = (state[t][s] == SLOT_RELEASED) && (epoch[t][s] == record_epoch[p])
+                              && (record_state[p] != SLOT_FREE);
+      accepted[p] = record_valid[p] && !stale;
+      drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE)
+                        && (record_older[p] || record_far[p]) && drop_enable;
+      trigger_record[p] = accepted[p] && record_newest[p] && record_trigger[p]
+                          && track_enable[{2'(p), record_track[p]}];
+      equal_now[p] = advance ? record_equal[p][1] : record_equal[p][0];
+      equal_soon[p] = advance ? record_equal[p][2] : record_equal[p][1];
+    end
+  end
+
+  // Slots for N left at the end of a release
+  assign erase_busy = (has_next != 32'd0);
+  assign triggered = trigger_seen;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      erase_select_valid[p] = 1'b0;
+      erase_select[p] = 3'd0;
+      for (int k = 7; k >= 0; k--) begin
+        if (erase_active && has_next[8*p + k]) begin
+          erase_select_valid[p] = 1'b1;
+          erase_select[p] = 3'(k);
+        end
+      end
+    end
+  end
+
+  // Slot and track next state
+  assign any_free = free_valid || (erase_select_valid != 4'd0) || (drop_request != 4'd0);
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      automatic int p = t / 8;
+      automatic logic [2:0] local_track = 3'(t % 8);
+      automatic logic record_here = record_valid[p] && (record_track[p] == local_track);
+      automatic logic accepted_here = accepted[p] && (record_track[p] == local_track);
+      automatic logic erase_here = erase_select_valid[p] && (erase_select[p] == local_track);
+      automatic logic length_take = 1'b0;
+
+      // Slots
+      for (int s = 0; s < 4; s++) begin
+        automatic logic slot_hit = accepted_here && (record_index[p] == 2'(s));
+        automatic logic read_free = free_valid && (free_track == 5'(t)) && (free_slot == 2'(s));
+        automatic logic erase_free = erase_here && (next_slot[t] == 2'(s));
+        automatic logic drop_free = drop_request[p] && (record_track[p] == local_track)
+                                    && (record_index[p] == 2'(s));
+        automatic logic hub_free = read_free || erase_free || drop_free;
+
+        state_next[t][s] = state[t][s];
+        epoch_next[t][s] = epoch[t][s];
+        equal_n_next[t][s] = advance ? equal_n1[t][s] : equal_n[t][s];
+        equal_n1_next[t][s] = advance ? 1'b0 : equal_n1[t][s];
+
+        if (slot_hit) begin
+          epoch_next[t][s] = record_epoch[p];
+          if (record_state[p] != SLOT_FREE) begin
+            state_next[t][s] = record_state[p];
+            equal_n_next[t][s] = equal_now[p];
+            equal_n1_next[t][s] = equal_soon[p];
+          end else begin
+            state_next[t][s] = SLOT_FREE;
+          end
+        end
+        if (hub_free) begin
+          state_next[t][s] = SLOT_RELEASED;
+        end
+        if (!track_live[t]) begin
+          state_next[t][s] = SLOT_FREE;
+        end
+      end
+
+      // Sync, first header and newest set
+      in_sync_next[t] = record_here ? record_sync[p] : in_sync[t];
+      header_seen_next[t] = header_seen[t] || (accepted_here && (record_state[p] != SLOT_FREE));
+      newest_index_next[t] = newest_index[t];
+      newest_older_next[t] = newest_older[t] || (advance && equal_n[t][newest_index[t]]);
+      if (accepted_here && record_newest[p]) begin
+        newest_index_next[t] = record_index[p];
+        if (record_state[p] != SLOT_FREE) begin
+          newest_older_next[t] = record_older[p] || (advance && record_equal[p][0]);
+        end
+      end
+
+      // Length and flags of N, or of N+1 once the scheduler has taken those of N
+      length_valid_next[t] = advance ? length_ahead[t] : length_valid[t];
+      length_ahead_next[t] = advance ? 1'b0 : length_ahead[t];
+      if (accepted_here && (record_state[p] == SLOT_COMPLETE)) begin
+        if (equal_now[p] && (advance || (!length_ahead[t] && !track_passed[t]))) begin
+          length_take = 1'b1;
+          length_valid_next[t] = 1'b1;
+          length_ahead_next[t] = 1'b0;
+        end else if (equal_soon[p] && !advance && (length_ahead[t] || track_passed[t])) begin
+          length_take = 1'b1;
+          length_valid_next[t] = 1'b0;
+          length_ahead_next[t] = 1'b1;
+        end
+      end
+      track_length_next[t] = length_take ? record_length[p] : track_length[t];
+      track_flags_next[t] = length_take ? record_flags[p] : track_flags[t];
+
+      if (!track_live[t]) begin
+        in_sync_next[t] = 1'b0;
+        header_seen_next[t] = 1'b0;
+        newest_older_next[t] = 1'b0;
+        length_valid_next[t] = 1'b0;
+        length_ahead_next[t] = 1'b0;
+      end
+    end
+
+    // Trigger, cleared whenever the hub frees a slot
+    if (freed_last || trigger_clear) begin
+      trigger_seen_next = 1'b0;
+    end else if ((trigger_record != 4'd0) && (guard == 4'd0)) begin
+      trigger_seen_next = 1'b1;
+    end else begin
+      trigger_seen_next = trigger_seen;
+    end
+
+    if (freed_last) begin
+      guard_next = GUARD_CYCLES;
+    end else if (guard != 4'd0) begin
+      guard_next = guard - 4'd1;
+    end else begin
+      guard_next = guard;
+    end
+  end
+
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= '0;
+      epoch <= '0;
+      equal_n <= '0;
+      equal_n1 <= '0;
+      newest_index <= '0;
+      newest_older <= '0;
+      trigger_seen <= '0;
+      in_sync <= '0;
+      header_seen <= '0;
+      track_length <= '0;
+      track_flags <= '0;
+      length_valid <= '0;
+      length_ahead <= '0;
+      guard <= '0;
+      freed_last <= 1'b0;
+    end else begin
+      state <= state_next;
+      epoch <= epoch_next;
+      equal_n <= equal_n_next;
+      equal_n1 <= equal_n1_next;
+      newest_index <= newest_index_next;
+      newest_older <= newest_older_next;
+      trigger_seen <= trigger_seen_next;
+      in_sync <= in_sync_next;
+      header_seen <= header_seen_next;
+      track_length <= track_length_next;
+      track_flags <= track_flags_next;
+      length_valid <= length_valid_next;
+      length_ahead <= length_ahead_next;
+      guard <= guard_next;
+      freed_last <= any_free;
+    end
+  end
+
+  // Command port
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+      cmd_track <= '0;
+      cmd_slot <= '0;
+      cmd_drop <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (erase_select_valid[p]) begin
+          cmd_valid[p] <= 1'b1;
+          cmd_track[p] <= erase_select[p];
+          cmd_slot[p] <= next_slot[{2'(p), erase_select[p]}];
+          cmd_drop[p] <= 1'b0;
+        end else if (drop_request[p]) begin
+          cmd_valid[p] <= 1'b1;
+          cmd_track[p] <= record_track[p];
+          cmd_slot[p] <= record_index[p];
+          cmd_drop[p] <= 1'b1;
+        end else begin
+          cmd_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

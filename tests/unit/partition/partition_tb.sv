@@ -1,0 +1,702 @@
+// Unit bench of deskew_partition: +test=sets, slip, control, bist or testmode,
+// with +valid=N the share of cycles that carry a track bit
+`timescale 1ns / 1ps
+
+module partition_tb;
+  import deskew_pkg::*;
+
+  localparam real PERIOD = 8.696;
+  localparam int TRACKS = 8;
+
+  // Sets as written to tape, with what the partition must return
+  class tape_set;
+    int count;
+    int length;
+    bit [63:0] words[64];
+    bit checked[64];
+    bit [1:0] flags;
+  endclass
+
+  logic clk_track = 1'b0;
+  logic rst_track_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [5:0] scan_in = '0;
+  logic [5:0] scan_out;
+  logic [7:0] trk_data = '0;
+  logic [7:0] trk_valid = '0;
+  logic cfg_run = 1'b0;
+  logic [7:0] cfg_track_en = '1;
+  logic [5:0] cfg_thr_fsync = 6'd4;
+  logic [5:0] cfg_thr_bsync = 6'd4;
+  logic [5:0] cfg_thr_resync = 6'd4;
+  logic [3:0] cfg_search = 4'd4;
+  logic [2:0] slot_track;
+  logic [1:0] slot_index;
+  logic [1:0] slot_state;
+  logic [15:0] slot_count;
+  logic [5:0] slot_length;
+  logic [1:0] slot_flags;
+  logic slot_epoch;
+  logic slot_trigger;
+  logic slot_newest;
+  logic slot_sync;
+  logic cmd_valid = 1'b0;
+  logic [2:0] cmd_track = '0;
+  logic [1:0] cmd_slot = '0;
+  logic cmd_drop = 1'b0;
+  logic rd_valid = 1'b0;
+  logic [2:0] rd_track = '0;
+  logic [1:0] rd_slot = '0;
+  logic [5:0] rd_word = '0;
+  logic rd_last = 1'b0;
+  logic [63:0] rd_data;
+  logic [2:0] cnt_track = '0;
+  logic [1:0] cnt_sel = '0;
+  logic [15:0] cnt_data;
+  logic bist_en = 1'b0;
+  logic bist_men = 1'b0;
+  logic bist_wen = 1'b0;
+  logic bist_ren = 1'b0;
+  logic [8:0] bist_addr = '0;
+  logic bist_data = 1'b0;
+  logic bist_check = 1'b0;
+  logic bist_expect = 1'b0;
+  logic bist_clear = 1'b0;
+  logic [3:0] bist_fail;
+
+  always #(PERIOD / 2.0) clk_track = !clk_track;
+
+  deskew_partition dut (.*);
+
+  int errors = 0;
+  int valid_percent = 80;
+  bit stream[TRACKS][$];
+  tape_set expected[TRACKS][$];
+  int sets_read = 0;
+  bit hub_reads = 1'b1;
+  bit trigger_seen[TRACKS];
+  int trigger_words[TRACKS];
+  bit sync_seen[TRACKS];
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR at %0t: %s", $time, text);
+  endtask
+
+  // Encoder
+  function automatic bit has_zero_run(input bit [31:0] word);
+    for (int start = 0; start <= 15; start++) begin
+      if (word[start +: 17] == 17'd0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit [32:0] encode(input bit [31:0] data);
+    bit zero_run;
+    zero_run = has_zero_run(data);
+    return {zero_run, data ^ (zero_run ? RLL_MASK : 32'h0)};
+  endfunction
+
+  function automatic bit [7:0] crc8(input bit [23:0] data);
+    bit [7:0] value = 8'h00;
+    for (int i = 23; i >= 0; i--) begin
+      value = {value[6:0], 1'b0} ^ ((value[7] ^ data[i]) ? 8'h07 : 8'h00);
+    end
+    return value;
+  endfunction
+
+  function automatic bit [15:0] crc16(input bit [15:0] crc, input bit [7:0] data);
+    bit [15:0] value = crc;
+    for (int i = 7; i >= 0; i--) begin
+      value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+    end
+    return value;
+  endfunction
+
+  task automatic push_bits(input int track, input bit [43:0] value, input int width);
+    for (int i = width - 1; i >= 0; i--) begin
+      stream[track].push_back(value[i]);
+    end
+  endtask
+
+  task automatic push_noise(input int track, input int width);
+    for (int i = 0; i < width; i++) begin
+      stream[track].push_back(1'($urandom));
+    end
+  endtask
+
+  // One set on the tape. A slip of n bits (negative: -n bits inserted) in
+  // data codeword slip_at damages the codewords up to the next resync, which
+  // the partition must re-frame on. Data codeword invalid_at is sent with its
+  // zero-run flag wrong but decodes to the right word.
+  task automatic write_set(input int track, input int count, input int length, input bit expect_read,
+                           input int slip_at = -1, input int slip = 0, input int invalid_at = -1);
+    bit [7:0] bytes[512];
+    bit [31:0] data[128];
+    bit [15:0] crc_even = 16'hFFFF;
+    bit [15:0] crc_odd = 16'hFFFF;
+    bit [23:0] header;
+    bit [32:0] codeword;
+    int damaged_end;
+    tape_set set = new();
+
+    // Zero bytes are frequent, so that many words carry a long zero run
+    for (int b = 0; b < 8 * length; b++) begin
+      bytes[b] = ($urandom % 4 == 0) ? 8'h00 : 8'($urandom);
+      if (b / 4 == invalid_at) begin
+        bytes[b] = (b % 4 < 2) ? 8'h00 : 8'h5A;
+      end
+      if (b % 2 == 0) begin
+        crc_even = crc16(crc_even, bytes[b]);
+      end else begin
+        crc_odd = crc16(crc_odd, bytes[b]);
+      end
+    end
+    for (int i = 0; i < 2 * length; i++) begin
+      data[i] = {bytes[4 * i], bytes[4 * i + 1], bytes[4 * i + 2], bytes[4 * i + 3]};
+    end
+
+    set.count = count;
+    set.length = length;
+    set.flags = 2'b00;
+    if (slip_at < 0) begin
+      damaged_end = -1;
+    end else if (slip > int'(cfg_search) || -slip > int'(cfg_search)) begin
+      damaged_end = 2 * length - 1;
+    end else begin
+      damaged_end = ((slip_at / RESYNC_SPACING) + 1) * RESYNC_SPACING - 1;
+    end
+    for (int k = 0; k < length; k++) begin
+      set.words[k] = {data[2 * k], data[2 * k + 1]};
+      set.checked[k] = !(slip_at >= 0 && 2 * k + 1 >= slip_at && 2 * k <= damaged_end);
+    end
+    if (slip_at >= 0 || invalid_at >= 0) begin
+      set.flags = 2'b11;
+    end
+
+    header = {16'(count), 6'(length - 1), HEADER_FORMAT};
+    push_bits(track, FSYNC_PATTERN, WINDOW);
+    push_bits(track, {11'd0, encode({header, crc8(header)})}, 33);
+    for (int i = 0; i < 2 * length; i++) begin
+      if (i > 0 && i % RESYNC_SPACING == 0) begin
+        push_bits(track, RESYNC_PATTERN, WINDOW);
+      end
+      codeword = encode(data[i]);
+      if (i == invalid_at) begin
+        codeword = {1'b0, data[i]};
+      end
+      if (i == slip_at) begin
+        // Dropout: the codeword's middle is noise and bits are lost or added
+        for (int j = 32; j >= 0; j--) begin
+          if (j > 20 || j < 4) begin
+            stream[track].push_back(codeword[j]);
+          end else if (slip > 0 && j < 4 + slip) begin
+            continue;
+          end else begin
+            stream[track].push_back(1'($urandom));
+          end
+        end
+        if (slip < 0) begin
+          push_noise(track, -slip);
+        end
+      end else begin
+        push_bits(track, {11'd0, codeword}, 33);
+      end
+    end
+    push_bits(track, {11'd0, encode({crc_even, crc_odd})}, 33);
+    push_bits(track, BSYNC_PATTERN, WINDOW);
+
+    if (expect_read) begin
+      expected[track].push_back(set);
+    end
+  endtask
+
+  // Track inputs, driven away from the clock edge
+  always @(negedge clk_track) begin
+    for (int t = 0; t < TRACKS; t++) begin
+      if (stream[t].size() > 0 && int'($urandom % 100) < valid_percent) begin
+        trk_valid[t] <= 1'b1;
+        trk_data[t] <= stream[t].pop_front();
+      end else begin
+        trk_valid[t] <= 1'b0;
+        trk_data[t] <= 1'($urandom);
+      end
+    end
+  end
+
+  // No control output is unknown once reset has acted
+  always @(negedge clk_track) begin
+    if (rst_track_n && $isunknown({slot_track, slot_index, slot_state, slot_count, slot_length, slot_flags,
+                                   slot_epoch, slot_trigger, slot_newest, slot_sync, cnt_data, bist_fail, scan_out})) begin
+      fail("unknown value on a control output");
+    end
+  end
+
+  // Hub model: copy of the slot records and the reads of complete slots
+  typedef struct {
+    int track;
+    int slot;
+    tape_set set;
+  } read_job_t;
+
+  read_job_t jobs[$];
+  bit job_open[TRACKS][4];
+  bit done_valid[TRACKS][4];
+  bit done_epoch[TRACKS][4];
+
+  always @(negedge clk_track) begin
+    if (rst_track_n) begin
+      int t;
+      int s;
+      t = int'(slot_track);
+      s = int'(slot_index);
+      if (slot_trigger && !trigger_seen[t]) begin
+        trigger_seen[t] = 1'b1;
+        if (t == 5) begin
+          trigger_words[t] = int'(dut.g_track[5].u_slice.set_words);
+        end
+      end
+      if (slot_sync) begin
+        sync_seen[t] = 1'b1;
+      end
+      // A record of another epoch, or a free one, comes after the free took effect
+      if (slot_state == SLOT_FREE || slot_epoch != done_epoch[t][s]) begin
+        done_valid[t][s] = 1'b0;
+      end
+      if (slot_state == SLOT_COMPLETE && !job_open[t][s] && !(done_valid[t][s] && done_epoch[t][s] == slot_epoch)) begin
+        int found;
+        found = -1;
+        for (int i = 0; i < expected[t].size(); i++) begin
+          if (expected[t][i].count == int'(slot_count) && found < 0) begin
+            found = i;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("track %0d slot %0d complete with count %0d, which was not sent", t, s, slot_count));
+          done_valid[t][s] = 1'b1;
+          done_epoch[t][s] = slot_epoch;
+        end else begin
+          read_job_t job;
+          job.track = t;
+          job.slot = s;
+          job.set = expected[t][found];
+          expected[t].delete(found);
+          if (int'(slot_length) != job.set.length - 1) begin
+            fail($sformatf("track %0d count %0d: length %0d, expected %0d", t, slot_count, slot_length, job.set.length - 1));
+          end
+          if (slot_flags != job.set.flags) begin
+            fail($sformatf("track %0d count %0d: flags %b, expected %b", t, slot_count, slot_flags, job.set.flags));
+          end
+          job_open[t][s] = 1'b1;
+          done_epoch[t][s] = slot_epoch;
+          jobs.push_back(job);
+        end
+      end
+    end
+  end
+
+  // Reads: at most 31 in a row to one macro, then a free cycle
+  int next_word = 0;
+  bit reader_active = 1'b0;
+  bit [63:0] check_word[4];
+  bit check_valid[4];
+  string check_name[4];
+
+  initial begin
+    int run_length;
+    int last_macro;
+    run_length = 0;
+    last_macro = -1;
+    forever begin
+      @(negedge clk_track);
+      for (int i = 3; i > 0; i--) begin
+        check_valid[i] = check_valid[i - 1];
+        check_word[i] = check_word[i - 1];
+        check_name[i] = check_name[i - 1];
+      end
+      check_valid[0] = 1'b0;
+      if (check_valid[3] && rd_data !== check_word[3]) begin
+        fail($sformatf("%s: read %h, expected %h", check_name[3], rd_data, check_word[3]));
+      end
+      if (reader_active) begin
+        rd_valid <= 1'b0;
+        rd_last <= 1'b0;
+        reader_active = 1'b0;
+      end
+      if (jobs.size() > 0 && hub_reads && rst_track_n) begin
+        int macro;
+        macro = jobs[0].track % 4;
+        if (macro == last_macro && run_length >= 31) begin
+          run_length = 0;
+          last_macro = -1;
+        end else begin
+          if (macro != last_macro) begin
+            run_length = 0;
+          end
+          last_macro = macro;
+          run_length++;
+          reader_active = 1'b1;
+          rd_valid <= 1'b1;
+          rd_track <= 3'(jobs[0].track);
+          rd_slot <= 2'(jobs[0].slot);
+          rd_word <= 6'(next_word);
+          rd_last <= next_word == jobs[0].set.length - 1;
+          check_valid[0] = jobs[0].set.checked[next_word];
+          check_word[0] = jobs[0].set.words[next_word];
+          check_name[0] = $sformatf("track %0d count %0d word %0d", jobs[0].track, jobs[0].set.count, next_word);
+          next_word++;
+          if (next_word == jobs[0].set.length) begin
+            done_valid[jobs[0].track][jobs[0].slot] = 1'b1;
+            job_open[jobs[0].track][jobs[0].slot] = 1'b0;
+            next_word = 0;
+            sets_read++;
+            void'(jobs.pop_front());
+          end
+        end
+      end else begin
+        run_length = 0;
+        last_macro = -1;
+      end
+    end
+  end
+
+  // Counter port
+  task automatic read_counter(input int track, input int select, output int value);
+    @(negedge clk_track);
+    cnt_track <= 3'(track);
+    cnt_sel <= 2'(select);
+    repeat (2) @(negedge clk_track);
+    value = int'(cnt_data);
+  endtask
+
+  task automatic expect_counters(input int track, input int sync_losses, input int resyncs, input int bad, input int dropped);
+    int value;
+    int want[4];
+    want = '{sync_losses, resyncs, bad, dropped};
+    for (int c = 0; c < 4; c++) begin
+      read_counter(track, c, value);
+      if (value != want[c]) begin
+        fail($sformatf("track %0d counter %0d is %0d, expected %0d", track, c, value, want[c]));
+      end
+    end
+  endtask
+
+  task automatic wait_streams(input int limit);
+    int cycles = 0;
+    while (cycles < limit) begin
+      bit busy = 1'b0;
+      for (int t = 0; t < TRACKS; t++) begin
+        if (stream[t].size() > 0 || expected[t].size() > 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (jobs.size() > 0) begin
+        busy = 1'b1;
+      end
+      if (!busy) begin
+        break;
+      end
+      @(negedge clk_track);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      for (int t = 0; t < TRACKS; t++) begin
+        if (stream[t].size() > 0 || expected[t].size() > 0) begin
+          $display("track %0d: %0d bits to send, %0d sets to read", t, stream[t].size(), expected[t].size());
+        end
+      end
+      fail($sformatf("time-out waiting for the sets, %0d reads queued", jobs.size()));
+    end
+    repeat (8) @(negedge clk_track);
+  endtask
+
+  task automatic wait_state(input int track, input int slot, input logic [1:0] state, input int limit);
+    int cycles = 0;
+    while (cycles < limit) begin
+      @(negedge clk_track);
+      cycles++;
+      if (int'(slot_track) == track && int'(slot_index) == slot && slot_state == state) begin
+        return;
+      end
+    end
+    fail($sformatf("time-out waiting for track %0d slot %0d state %0d", track, slot, state));
+  endtask
+
+  // Reset falls before the first clock edge, so that every flop sees it
+  task automatic reset_partition();
+    #1;
+    rst_track_n = 1'b0;
+    repeat (3) @(negedge clk_track);
+    rst_track_n = 1'b1;
+    repeat (2) @(negedge clk_track);
+  endtask
+
+  // Tests
+  task automatic test_sets();
+    int base[TRACKS];
+    int lengths[6] = '{1, 8, 9, 17, 33, 64};
+    cfg_run = 1'b1;
+    for (int t = 0; t < TRACKS; t++) begin
+      base[t] = int'($urandom % 65536);
+      push_noise(t, 10 + t * 7);
+      for (int n = 0; n < 3; n++) begin
+        write_set(t, (base[t] + n) % 65536, lengths[(t + n) % 6], 1'b1);
+        push_noise(t, int'($urandom % 40));
+      end
+    end
+    wait_streams(60000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 0);
+      if (!sync_seen[t]) begin
+        fail($sformatf("track %0d never reported in sync", t));
+      end
+    end
+    if (sets_read != 3 * TRACKS) begin
+      fail($sformatf("%0d sets read, expected %0d", sets_read, 3 * TRACKS));
+    end
+  endtask
+
+  task automatic test_slip();
+    cfg_run = 1'b1;
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 20);
+    end
+    // Bits lost in codeword 20: resync 2 comes early
+    write_set(2, 100, 64, 1'b1, 20, 3);
+    write_set(2, 101, 20, 1'b1);
+    // Bits added in codeword 50: resync 4 comes late
+    write_set(6, 200, 40, 1'b1, 50, -2);
+    write_set(6, 201, 12, 1'b1);
+    // A slip of more than the search window is not re-framed
+    write_set(4, 300, 40, 1'b1, 20, 6);
+    push_noise(4, 200);
+    write_set(4, 301, 3, 1'b1);
+    // Bits lost after the last resync: BSYNC comes early but inside the window
+    write_set(7, 500, 10, 1'b1, 17, 2);
+    write_set(7, 501, 9, 1'b1);
+    write_set(0, 400, 64, 1'b1);
+    wait_streams(60000);
+    expect_counters(2, 0, 1, 2, 0);
+    expect_counters(6, 0, 1, 2, 0);
+    expect_counters(4, 1, 0, 2, 0);
+    expect_counters(7, 0, 0, 2, 0);
+    expect_counters(0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_control();
+    int value;
+    cfg_run = 1'b1;
+    // Five sets with no reads: the fifth finds no free slot. The fourth is
+    // under eight words, so the trigger rises as soon as it is allocated.
+    hub_reads = 1'b0;
+    for (int n = 0; n < 5; n++) begin
+      write_set(5, 10 + n, (n == 3) ? 5 : 4, n < 4);
+      push_noise(5, 8);
+    end
+    while (stream[5].size() > 0) begin
+      @(negedge clk_track);
+    end
+    repeat (50) @(negedge clk_track);
+    if (!trigger_seen[5] || trigger_words[5] != 0) begin
+      fail($sformatf("short set: trigger %0d with %0d words written", trigger_seen[5], trigger_words[5]));
+    end
+    expect_counters(5, 0, 0, 0, 1);
+    hub_reads = 1'b1;
+    wait_streams(20000);
+
+    // With a fourth set of 16 words the trigger waits for 6 words written
+    trigger_seen[5] = 1'b0;
+    hub_reads = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      write_set(5, 15 + n, (n == 3) ? 16 : 2, 1'b1);
+      push_noise(5, 8);
+    end
+    while (stream[5].size() > 0) begin
+      @(negedge clk_track);
+    end
+    repeat (50) @(negedge clk_track);
+    if (!trigger_seen[5] || trigger_words[5] < 6 || trigger_words[5] > 7) begin
+      fail($sformatf("long set: trigger %0d with %0d words written, expected 6 or 7", trigger_seen[5], trigger_words[5]));
+    end
+    hub_reads = 1'b1;
+    wait_streams(20000);
+
+    // A command frees the slot being written and counts a drop
+    write_set(5, 20, 64, 1'b0);
+    wait_state(5, 0, SLOT_WRITING, 20000);
+    @(negedge clk_track);
+    cmd_valid <= 1'b1;
+    cmd_track <= 3'd5;
+    cmd_slot <= 2'd0;
+    cmd_drop <= 1'b1;
+    @(negedge clk_track);
+    cmd_valid <= 1'b0;
+    cmd_drop <= 1'b0;
+    wait_state(5, 0, SLOT_FREE, 100);
+    write_set(5, 21, 2, 1'b1);
+    wait_streams(20000);
+    expect_counters(5, 0, 0, 0, 2);
+
+    // Disabling a track mid-set frees its slot and drops sync
+    write_set(1, 30, 32, 1'b0);
+    wait_state(1, 0, SLOT_WRITING, 20000);
+    repeat (200) @(negedge clk_track);
+    cfg_track_en[1] <= 1'b0;
+    repeat (40) @(negedge clk_track);
+    wait_state(1, 0, SLOT_FREE, 100);
+    sync_seen[1] = 1'b0;
+    repeat (40) @(negedge clk_track);
+    if (sync_seen[1]) begin
+      fail("disabled track 1 still in sync");
+    end
+    stream[1].delete();
+    cfg_track_en[1] <= 1'b1;
+    push_noise(1, 30);
+    write_set(1, 31, 5, 1'b1);
+    wait_streams(20000);
+    expect_counters(1, 0, 0, 0, 0);
+
+    // An invalid codeword marks both halves bad even though the CRCs match
+    write_set(2, 50, 6, 1'b1, -1, 0, 5);
+    wait_streams(20000);
+    expect_counters(2, 0, 0, 2, 0);
+
+    // A header that fails its check counts a sync loss
+    push_bits(3, FSYNC_PATTERN, WINDOW);
+    push_bits(3, {11'd0, encode(32'h1234_5601)}, 33);
+    push_noise(3, 80);
+    write_set(3, 40, 2, 1'b1);
+    wait_streams(20000);
+    read_counter(3, 0, value);
+    if (value != 1) begin
+      fail($sformatf("track 3 sync losses %0d after a bad header, expected 1", value));
+    end
+  endtask
+
+  task automatic bist_command(input bit write, input int address, input bit data, input bit check, input bit expect_value);
+    @(negedge clk_track);
+    bist_men <= 1'b1;
+    bist_wen <= write;
+    bist_ren <= !write;
+    bist_addr <= 9'(address);
+    bist_data <= data;
+    bist_check <= check;
+    bist_expect <= expect_value;
+    @(negedge clk_track);
+    bist_men <= 1'b0;
+    bist_wen <= 1'b0;
+    bist_ren <= 1'b0;
+    bist_check <= 1'b0;
+  endtask
+
+  task automatic test_bist();
+    cfg_run = 1'b0;
+    @(negedge clk_track);
+    bist_en <= 1'b1;
+    repeat (3) @(negedge clk_track);
+    for (int a = 0; a < 512; a += 37) begin
+      bist_command(1'b1, a, a[0], 1'b0, 1'b0);
+    end
+    for (int a = 0; a < 512; a += 37) begin
+      bist_command(1'b0, a, 1'b0, 1'b1, a[0]);
+    end
+    repeat (5) @(negedge clk_track);
+    if (bist_fail != 4'b0000) begin
+      fail($sformatf("fail bits %b after a clean pass", bist_fail));
+    end
+    bist_command(1'b0, 37, 1'b0, 1'b1, 1'b0);
+    repeat (5) @(negedge clk_track);
+    if (bist_fail != 4'b1111) begin
+      fail($sformatf("fail bits %b after a wrong expect, expected 1111", bist_fail));
+    end
+    @(negedge clk_track);
+    bist_clear <= 1'b1;
+    @(negedge clk_track);
+    bist_clear <= 1'b0;
+    repeat (3) @(negedge clk_track);
+    if (bist_fail != 4'b0000) begin
+      fail($sformatf("fail bits %b after clear", bist_fail));
+    end
+    // A read without check leaves them alone
+    bist_command(1'b0, 37, 1'b0, 1'b0, 1'b0);
+    repeat (5) @(negedge clk_track);
+    if (bist_fail != 4'b0000) begin
+      fail($sformatf("fail bits %b after an unchecked read", bist_fail));
+    end
+    bist_en <= 1'b0;
+    repeat (3) @(negedge clk_track);
+  endtask
+
+  task automatic test_testmode();
+    tape_set set;
+    cfg_run = 1'b1;
+    write_set(0, 7, 1, 1'b1);
+    set = expected[0][0];
+    wait_streams(20000);
+    test_mode = 1'b1;
+    // Macro 0 returns the last word written to it, macro 1 its reset copy
+    @(negedge clk_track);
+    rd_valid <= 1'b1;
+    rd_track <= 3'd4;
+    rd_slot <= 2'd3;
+    rd_word <= 6'd17;
+    @(negedge clk_track);
+    rd_track <= 3'd1;
+    @(negedge clk_track);
+    rd_valid <= 1'b0;
+    @(negedge clk_track);
+    if (rd_data !== set.words[0]) begin
+      fail($sformatf("test-mode read of macro 0 gave %h, expected %h", rd_data, set.words[0]));
+    end
+    @(negedge clk_track);
+    if (rd_data !== 64'd0) begin
+      fail($sformatf("test-mode read of macro 1 gave %h, expected 0", rd_data));
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // Watchdog
+  initial begin
+    #(PERIOD * 400000);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "sets";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("valid=%d", valid_percent)) begin
+      valid_percent = 80;
+    end
+    reset_partition();
+    case (test)
+      "sets": test_sets();
+      "slip": test_slip();
+      "control": test_control();
+      "bist": test_bist();
+      "testmode": test_testmode();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    for (int t = 0; t < TRACKS; t++) begin
+      if (expected[t].size() != 0) begin
+        fail($sformatf("track %0d: %0d sets never completed", t, expected[t].size()));
+      end
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS: %s, %0d sets read", test, sets_read);
+    end else begin
+      $display("BENCH FAIL: %s, %0d errors", test, errors);
+    end
+    $finish;
+  end
+
+endmodule
