@@ -1,0 +1,183 @@
+# Implementation flow of the track deskew aligner: deskew_partition first,
+# then deskew_top with the partition's abstract. Tool commands are in
+# tools/tools.mk. Stages rerun when the content of their inputs changes.
+
+export PROJECT_ROOT := $(CURDIR)
+BUILD ?= build
+IMPL := $(BUILD)/impl
+include tools/tools.mk
+
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
+FLOW_FILES := flow/common.mk $(wildcard flow/*.tcl)
+SIGNOFF ?= signoff
+
+# RTL as the design files list it; RTL_DIR can point at a copy of rtl/
+RTL_DIR ?= rtl
+design_files = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+PARTITION_RTL ?= $(call design_files,designs/deskew_partition.json)
+TOP_RTL ?= $(call design_files,design.json)
+
+.PHONY: all FORCE synth-partition place-partition abstract-partition synth-top place-top ci \
+	early early-partition early-top equivalence-partition check-floorplan check-floorplan-test \
+	pictures ci-flow cts route gds views signoff clean
+
+all: place-partition place-top
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when
+# that hash changes, so dates alone never start a stage.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1); \
+	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
+endef
+
+# Layout of one level through placement:
+# $(call place_level,LEVEL,NETLIST,WORK_DIR,FLOW_VARIABLES,TIMING_VIEWS)
+# The flow starts from the netlist of synthesis. It is handed over as the
+# flow's own synthesis results and marked old, so that the flow never
+# synthesizes again.
+define place_level
+	rm -rf $(3)/orfs
+	mkdir -p $(3)/orfs/results/ihp-sg13g2/$(1)/base
+	cp $(2) $(3)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
+	cp constraints/$(1).sdc $(3)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
+	$(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(3)/orfs) \
+	  NETLIST=$(abspath $(2)) VERILOG_FILES=$(abspath $(2)) $(4) \
+	  -o $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v) \
+	  -o $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc) \
+	  $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb) \
+	  $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc) > $(3)/place.log 2>&1 \
+	  || (tail -40 $(3)/place.log; exit 1)
+	$(call no_unmatched,$(3)/orfs/logs/ihp-sg13g2/$(1)/base/*.log)
+	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb DEF_OUT=$(3)/$(1)_placed.def \
+	  $(LAYOUT_TCL) flow/write_def.tcl > $(3)/write_def.log 2>&1 || (tail -20 $(3)/write_def.log; exit 1)
+	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb SDC_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc \
+	  LIBS="$(SLOW_LIBS) $(5)" $(LAYOUT_TCL) flow/report_placed.tcl > $(3)/placed_timing.txt 2>&1 \
+	  || (tail -20 $(3)/placed_timing.txt; exit 1)
+	grep -E '^(clock|cells|utilization)' $(3)/placed_timing.txt
+endef
+
+# Partition
+P := $(IMPL)/deskew_partition
+P_NETLIST := $(P)/synth/deskew_partition.v
+P_RESULTS := $(P)/orfs/results/ihp-sg13g2/deskew_partition/base
+P_DEF := $(P)/deskew_partition_placed.def
+
+$(P)/synth.hash: $(PARTITION_RTL) constraints/deskew_partition.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(P_NETLIST): $(P)/synth.hash
+	$(call synthesize,deskew_partition,$(PARTITION_RTL),constraints/deskew_partition.sdc,$(P)/synth,,$(SLOW_LIBS))
+
+synth-partition: $(P_NETLIST)
+
+$(P)/place.hash: $(P_NETLIST) constraints/deskew_partition.sdc flow/deskew_partition/config.mk $(FLOW_FILES) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(P_DEF): $(P)/place.hash
+	$(call place_level,deskew_partition,$(P_NETLIST),$(P))
+
+place-partition: $(P_DEF)
+
+# Abstract of the placed partition, one corner a session
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_typ := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/lib/$(SRAM)_typ_1p20V_25C.lib
+CORNER_LIBS_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
+P_VIEWS := $(P)/views
+
+define partition_view
+	DB_IN=$(P_RESULTS)/3_place.odb SDC_IN=$(P_VIEWS)/deskew_partition_view.sdc DESIGN=deskew_partition \
+	  LIBS="$(CORNER_LIBS_$(1))" LIB_OUT=$(P_VIEWS)/deskew_partition_$(1).lib LEF_OUT=$(P_VIEWS)/deskew_partition.lef \
+	  $(LAYOUT_TCL) flow/write_views.tcl > $(P_VIEWS)/$(1).log 2>&1 || (tail -20 $(P_VIEWS)/$(1).log; exit 1)
+endef
+
+$(P)/abstract.done: $(P_DEF)
+	mkdir -p $(P_VIEWS)
+	grep -v '^set_driving_cell' $(P_RESULTS)/3_place.sdc > $(P_VIEWS)/deskew_partition_view.sdc
+	$(call partition_view,slow)
+	$(call partition_view,typ)
+	$(call partition_view,fast)
+	touch $@
+
+abstract-partition: $(P)/abstract.done
+
+# Top
+T := $(IMPL)/deskew_top
+T_NETLIST := $(T)/synth/deskew_top.v
+T_DEF := $(T)/deskew_top_placed.def
+PARTITION_VIEWS := BLOCK_LEF=$(abspath $(P_VIEWS)/deskew_partition.lef) \
+	BLOCK_SLOW_LIBS=$(abspath $(P_VIEWS)/deskew_partition_slow.lib) \
+	BLOCK_FAST_LIBS=$(abspath $(P_VIEWS)/deskew_partition_fast.lib)
+
+$(T)/synth.hash: $(TOP_RTL) constraints/deskew_top.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+# The partition is a black box here: its ports are registered on both
+# sides, so synthesis needs no timing view of it.
+$(T_NETLIST): $(T)/synth.hash
+	$(call synthesize,deskew_top,$(TOP_RTL),constraints/deskew_top.sdc,$(T)/synth,deskew_partition,$(SLOW_LIBS))
+
+synth-top: $(T_NETLIST)
+
+$(T)/place.hash: $(T_NETLIST) $(P)/abstract.done constraints/deskew_top.sdc flow/deskew_top/config.mk $(FLOW_FILES) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(T_DEF): $(T)/place.hash
+	$(call place_level,deskew_top,$(T_NETLIST),$(T),$(PARTITION_VIEWS),$(abspath $(P_VIEWS)/deskew_partition_slow.lib))
+
+place-top: $(T_DEF)
+
+# Early sign-off: constraints and taps on each placed level
+early: early-partition early-top
+
+early-partition: $(P_DEF)
+	$(SIGNOFF) run signoff/deskew_partition.toml --early $(P_DEF)
+
+early-top: $(T_DEF)
+	$(SIGNOFF) run signoff/deskew_top.toml --early $(T_DEF)
+
+# Equivalence of the placed partition, scan stitched, to its RTL
+$(P)/placed_netlist.v: $(P_DEF)
+	DB_IN=$(P_RESULTS)/3_place.odb VERILOG_OUT=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(P)/write_netlist.log 2>&1
+
+equivalence-partition: $(P)/placed_netlist.v
+	$(call equivalence,deskew_partition,$(PARTITION_RTL),$(P)/placed_netlist.v,$(P)/synth/stages,$(P)/equivalence,clk_track,$(SLOW_LIBS))
+
+# Floorplan and scan targets on the placed levels
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(P_DEF) $(T_DEF)
+	LEVEL=deskew_partition DEF=$(P_DEF) CONFIG=flow/deskew_partition/config.mk $(CHECK_FLOORPLAN)
+	LEVEL=deskew_top DEF=$(T_DEF) CONFIG=flow/deskew_top/config.mk \
+	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef $(CHECK_FLOORPLAN)
+
+# The check must fail on a partition placed against its plan
+check-floorplan-test: $(P_DEF)
+	sh tests/cases/check_floorplan/run.sh $(P_DEF) $(IMPL)/check_floorplan_test
+
+# Layout pictures for the documents
+pictures: $(P_DEF) $(T_DEF)
+	mkdir -p runs
+	DEF=$(P_DEF) PNG=runs/deskew_partition_placed.png RESOLUTION=1.5 $(PICTURE) flow/picture.tcl
+	DEF=$(T_DEF) PNG=runs/deskew_top_placed.png RESOLUTION=5 \
+	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef $(PICTURE) flow/picture.tcl
+
+# What CI runs: the partition through placement with its early sign-off
+# and equivalence, then the top's placement for the floorplan check
+ci-flow: place-partition early-partition equivalence-partition place-top check-floorplan check-floorplan-test
+
+ci:
+	bash scripts/ci.sh
+
+# Later stages
+cts route gds views signoff:
+	@echo "$@: not built yet"; exit 1
+
+clean:
+	rm -rf $(IMPL)
+
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,131 @@
+# deskew_top constraints, one file for every mode
+
+# Sign-off names the mode. Synthesis and layout run without one and leave
+# test mode and scan_en free, so that shift paths get hold repair as well.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+set shift [expr {$mode eq "shift"}]
+
+# Clocks, asynchronous to each other. Setup uncertainty is 3% of each
+# period, rounded up to the picosecond.
+set track_period [expr {$shift ? 50.0 : 8.696}]
+set fabric_period [expr {$shift ? 50.0 : 10.0}]
+set jtag_period 50.0
+create_clock -name clk_track -period $track_period [get_ports clk_track]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+create_clock -name clk_jtag -period $jtag_period [get_ports clk_jtag]
+foreach clock {clk_track clk_fabric clk_jtag} {
+  set period [get_property [get_clocks $clock] period]
+  set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $clock]
+  set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test controls by mode
+if {$mode ne "flow"} {
+  set test_mode_clocks [get_fanin -to [get_pins u_partition_0/test_mode] -startpoints_only -flat]
+  set test_mode_pins [lmap register [get_cells -of_objects $test_mode_clocks] { get_pins [get_full_name $register]/Q }]
+  set bist_clocks [get_fanin -to [get_pins u_partition_0/bist_en] -startpoints_only -flat]
+  set bist_pins [lmap register [get_cells -of_objects $bist_clocks] { get_pins [get_full_name $register]/Q }]
+  set resets [get_ports {rst_track_n rst_fabric_n rst_jtag_n}]
+}
+switch $mode {
+  func {
+    # Mission mode: the TAP's test mode register and scan enable are off
+    set_case_analysis 0 $test_mode_pins
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # Shift holds test mode and scan enable high with every reset released
+    set_case_analysis 1 $test_mode_pins
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 $resets
+  }
+  capture {
+    # Capture keeps test mode with shift off and every reset released
+    set_case_analysis 1 $test_mode_pins
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 $resets
+  }
+  mbist {
+    # Memory test: mission mode with the engine's BIST enable register held on
+    set_case_analysis 0 $test_mode_pins
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 $bist_pins
+  }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set track [at_mean_arrival clk_track]
+set fabric [at_mean_arrival clk_fabric]
+set jtag [at_mean_arrival clk_jtag]
+
+# Track inputs from the read-channel detectors
+set track_inputs [get_ports {trk_data* trk_valid*}]
+set_input_delay {*}$track -max [expr {$shift ? 20.0 : 3.5}] $track_inputs
+set_input_delay {*}$track -min 0.2 $track_inputs
+
+# Output stream to the ECC block
+set_input_delay {*}$track -max [expr {$shift ? 20.0 : 3.9}] [get_ports ecc_ready]
+set_input_delay {*}$track -min 0.2 [get_ports ecc_ready]
+set ecc_outputs [get_ports {ecc_valid ecc_data* ecc_track* ecc_count* ecc_first ecc_last ecc_flags*}]
+set_output_delay {*}$track -max [expr {$shift ? 20.0 : 3.9}] $ecc_outputs
+set_output_delay {*}$track -min 0.0 $ecc_outputs
+
+# AHB-Lite and its bus reset
+set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready rst_fabric_n}]
+set ahb_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata*}]
+set_input_delay {*}$fabric -max [expr {$shift ? 20.0 : 5.0}] $ahb_inputs
+set_input_delay {*}$fabric -min 0.2 $ahb_inputs
+set_output_delay {*}$fabric -max [expr {$shift ? 20.0 : 5.0}] $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# JTAG and its reset
+set jtag_inputs [get_ports {jtag_tms jtag_tdi rst_jtag_n}]
+set_input_delay {*}$jtag -max 20.0 $jtag_inputs
+set_input_delay {*}$jtag -min 0.2 $jtag_inputs
+set_output_delay {*}$jtag -max 20.0 [get_ports jtag_tdo]
+set_output_delay {*}$jtag -min 0.0 [get_ports jtag_tdo]
+
+# Scan ports. Scan inputs keep a budget outside shift too, as the timer
+# still sees their paths into the scan flops there.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$track -max [expr {$shift ? 20.0 : 4.5}] $scan_inputs
+set_input_delay {*}$track -min 0.2 $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$track -max [expr {$shift ? 20.0 : 4.5}] $scan_outputs
+set_output_delay {*}$track -min 0.0 $scan_outputs
+if {!$shift} {
+  # Outside shift the chains carry no data, so their outputs are not timed
+  set_false_path -to $scan_outputs
+}
+
+# Track reset, released through the reset synchronizer
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_track_n]
+# The track reset is asynchronous, so its hold is not checked
+set_false_path -hold -from [get_ports rst_track_n]
+
+# Crossings between the fabric and track domains, all through four-phase
+# handshakes or synchronizers. They run synchronously in shift.
+if {!$shift} {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_track]
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_track] -to [get_clocks clk_fabric]
+  # Hold is not checked across the asynchronous handshakes
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_track]
+  set_false_path -hold -from [get_clocks clk_track] -to [get_clocks clk_fabric]
+}
+
+# Crossings between the TAP and the track domain: BIST start and answer,
+# reset state and test mode
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_jtag] -to [get_clocks clk_track]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_track] -to [get_clocks clk_jtag]
+# Hold is not checked across the asynchronous handshakes
+set_false_path -hold -from [get_clocks clk_jtag] -to [get_clocks clk_track]
+set_false_path -hold -from [get_clocks clk_track] -to [get_clocks clk_jtag]

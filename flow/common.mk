@@ -1,0 +1,41 @@
+# Flow settings shared by the partition and the top
+
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+# Netlist from synthesis, handed in by the project Makefile
+export SYNTH_NETLIST_FILES = $(NETLIST)
+
+# Corners: setup at the slow one, hold at both
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib $(BLOCK_FAST_LIBS)
+export ADDITIONAL_LEFS = $(KIT)/lef/$(SRAM).lef $(BLOCK_LEF)
+export ADDITIONAL_GDS = $(KIT)/gds/$(SRAM).gds
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
+
+# Placement. Timing-driven global placement stays off, as scan insertion
+# on this kit needs.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_timing_setup.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Scan: chains cut from a snake over stripes of this height (um)
+export SCAN_STRIPE = 40
+export SCAN_EXCLUDE ?=
+export SCAN_PARTITION_MASTER ?= none
+export SCAN_PARTITION_CHAINS ?= 6

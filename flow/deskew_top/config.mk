@@ -1,0 +1,42 @@
+# deskew_top: four partitions in a row above the hub strip, test and bus
+# logic in a column at the west end
+
+export DESIGN_NAME = deskew_top
+export DESIGN_NICKNAME = deskew_top
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/deskew_top.sdc
+
+# Outline about 4:1: west column, P0 to P3 with plain channels between them,
+# and the hub strip along the south edge under the partitions
+export DIE_AREA = 0 0 5542 1445
+export CORE_AREA = 10.08 11.34 5531.52 1433.46
+export WEST_COLUMN = 150.24
+export SOUTH_STRIP = 151.2
+export PARTITION_CHANNEL = 30.24
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+
+# Pins: tracks on the north edge above their partitions, the stream and
+# track clock centred on the south edge, bus and test ports on the west edge
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top_floorplan.tcl
+
+# Power: Metal1 rails and TopMetal1 straps in the standard cell area,
+# TopMetal2 straps over everything, which also join the partitions' pins
+export PDN_TCL = $(FLOW_DIR)/top_pdn.tcl
+
+# Scan: chains 24 to 31 of the top's flops, the TAP's own flops left out;
+# chains 0 to 23 come out of the partitions
+export SCAN_CHAINS = 8
+export SCAN_FIRST_CHAIN = 24
+export SCAN_PARTITION_ENDS = flop
+export SCAN_PARTITION_MASTER = deskew_partition
+export SCAN_EXCLUDE = u_jtag_tap.*
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.60

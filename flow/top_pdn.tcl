@@ -1,0 +1,22 @@
+# Top power grid. Metal1 rails and TopMetal1 straps serve the standard
+# cells. TopMetal2 carries power alone: its straps cross the die and join
+# each partition's TopMetal1 supply pins, and they are fed from taps on the
+# north and south edges.
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.16 -offset 12.54
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 10.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions, joined from above through their TopMetal1 pins
+define_pdn_grid -name partition -macro -cells deskew_partition -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

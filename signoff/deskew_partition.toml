@@ -1,0 +1,81 @@
+# deskew_partition as implemented: views, modes and port budgets of the partition
+
+include = "signoff/deskew_partition.limits.toml"
+design = "designs/deskew_partition.json"
+
+[files]
+synth = "build/impl/deskew_partition/synth/deskew_partition.v"
+def = "build/impl/deskew_partition/deskew_partition_placed.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# One constraint file serves every mode through SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/deskew_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/deskew_partition.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/deskew_partition.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/deskew_partition.sdc"]
+
+# Track inputs come straight from the top's pins above the partition, so
+# the partition keeps 0.5 ns of the top's 3.5 ns for the wire.
+[[timing.port]]
+name = ["trk_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.2, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Paths to and from the hub run register to register, half a cycle each side
+[[timing.port]]
+name = ["rst_track_n", "cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.2, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan inputs outside shift, where the scan flops still time them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.2, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# The 20 ns test budget on every data port during shift
+[[timing.port]]
+name = ["scan_*", "trk_*", "rst_track_n", "cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*"]
+modes = ["shift"]
+input_ns = [0.2, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# The clock, the test controls and the scan ports outside shift
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan flops, chains and lockup latches come in during layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan swap and stitch run on the placed database"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch that holds its last bit for half a cycle"
