@@ -66,7 +66,7 @@ is not enabled, the track's inputs are ignored.
 Tape format of one track
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``WINDOW`` is 36 in this design. Each sync pattern is the low ``WINDOW`` bits
+``WINDOW`` is 28 in this design. Each sync pattern is the low ``WINDOW`` bits
 of a 44-bit constant, sent most significant bit first.
 
 .. list-table::
@@ -74,16 +74,16 @@ of a 44-bit constant, sent most significant bit first.
 
    * - Pattern
      - 44-bit constant
-     - Sent at ``WINDOW`` = 36
+     - Sent at ``WINDOW`` = 28
    * - Forward sync (FSYNC)
      - ``44'h93F_A5AA_3C81``
-     - ``36'hF_A5AA_3C81``
+     - ``28'h5AA_3C81``
    * - Backward sync (BSYNC)
      - ``44'hAE6_FE3B_890B``
-     - ``36'h6_FE3B_890B``
+     - ``28'hE3B_890B``
    * - Resync (RESYNC)
      - ``44'h721_D269_A9A5``
-     - ``36'h1_D269_A9A5``
+     - ``28'h269_A9A5``
 
 A codeword set of ``L`` 64-bit words (``L`` from 1 to 64, so 8 to 512 bytes) is
 sent as this sequence of valid bits:
@@ -321,7 +321,7 @@ Register map
    * - 0x008
      - THRESH
      - RW
-     - 0x0004_0404
+     - 0x0003_0303
      - bits 5:0 FSYNC, 13:8 BSYNC, 21:16 RESYNC Hamming threshold
    * - 0x00C
      - SEARCH

@@ -191,7 +191,7 @@ All are on ``clk_track``. Every output leaves a flop.
      - read one word; ``rd_last`` frees the slot after the read
    * - ``rd_data[63:0]``
      - out
-     - the word, on the port three cycles after ``rd_valid`` is on the port
+     - the word, on the port four cycles after ``rd_valid`` is on the port
    * - ``cnt_track[2:0]``, ``cnt_sel[1:0]``
      - in
      - counter select
@@ -265,10 +265,14 @@ the output queue, and skips a cycle on a macro after 31 reads of it in a row.
 Read path
 ~~~~~~~~~
 
-Six cycles from the hub's request register to ``ecc_data``: request register,
-partition input register, macro access, partition output register, hub
-crossbar register, output register. The two spare cycles against the limit of
-eight are kept for a repeater register each way at the end partitions. The
+Seven cycles from the hub's request register to ``ecc_data``: request register,
+partition input register, macro access, the register beside each macro's read
+data, partition output register, hub crossbar register, output register. The
+macro's read data arrives 6.4 ns after the clock at the slow corner, which
+leaves too little of the 8.696 ns period for the four-way macro select and the
+wire to the partition's edge, so the plan's first spare cycle went to the
+register beside each macro. One spare cycle is left against the limit of
+eight. The
 output queue holds the words in flight plus two, and ``ecc_ready`` enables the
 output register and the queue pop within the cycle. An RTL assertion in the
 hub holds the request-to-output latency to eight cycles whenever the queue was

@@ -211,9 +211,9 @@ module ahb_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
-      thr_fsync <= 6'd4;
-      thr_bsync <= 6'd4;
-      thr_resync <= 6'd4;
+      thr_fsync <= 6'd3;
+      thr_bsync <= 6'd3;
+      thr_resync <= 6'd3;
       search <= 4'd4;
       track_en <= '1;
     end else if (register_write) begin
@@ -310,9 +310,9 @@ module ahb_regs
     if (!rst_n) begin
       copy_enable <= 1'b0;
       copy_flush <= 1'b0;
-      copy_thr_fsync <= 6'd4;
-      copy_thr_bsync <= 6'd4;
-      copy_thr_resync <= 6'd4;
+      copy_thr_fsync <= 6'd3;
+      copy_thr_bsync <= 6'd3;
+      copy_thr_resync <= 6'd3;
       copy_search <= 4'd4;
       copy_track_en <= '1;
     end else begin

@@ -75,9 +75,9 @@ module cfg_shadow (
   always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
-      cfg_thr_fsync <= 6'd4;
-      cfg_thr_bsync <= 6'd4;
-      cfg_thr_resync <= 6'd4;
+      cfg_thr_fsync <= 6'd3;
+      cfg_thr_bsync <= 6'd3;
+      cfg_thr_resync <= 6'd3;
       cfg_search <= 4'd4;
       cfg_track_en <= '1;
     end else begin

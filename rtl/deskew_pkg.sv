@@ -1,8 +1,8 @@
 // Shared constants of the track deskew aligner
 package deskew_pkg;
 
-  // Correlator window, planned at 36 and allowed from 28 to 44
-  localparam int WINDOW = 36;
+  // Correlator window, planned at 36, allowed from 28 to 44, set to 28 from the trial synthesis
+  localparam int WINDOW = 28;
 
   // Sync patterns: the low WINDOW bits are sent, most significant first
   localparam logic [43:0] FSYNC_PATTERN = 44'h93F_A5AA_3C81;
