@@ -94,7 +94,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/model/scoreboard_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "deskew_partition"
