@@ -50,6 +50,10 @@ switch $mode {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The kit's fanout limit, on every net. Without it, repair buffers the reset
+# and scan enable nets as long chains instead of trees.
+set_max_fanout 8 [current_design]
+
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set track [at_mean_arrival clk_track]

@@ -27,8 +27,14 @@ set_timing_derate -late 1.05
 if {$mode ne "flow"} {
   set test_mode_clocks [get_fanin -to [get_pins u_partition_0/test_mode] -startpoints_only -flat]
   set test_mode_pins [lmap register [get_cells -of_objects $test_mode_clocks] { get_pins [get_full_name $register]/Q }]
-  set bist_clocks [get_fanin -to [get_pins u_partition_0/bist_en] -startpoints_only -flat]
-  set bist_pins [lmap register [get_cells -of_objects $bist_clocks] { get_pins [get_full_name $register]/Q }]
+  # Each partition's BIST enable has a pipeline register of its own
+  set bist_pins {}
+  foreach partition {0 1 2 3} {
+    set bist_clocks [get_fanin -to [get_pins u_partition_$partition/bist_en] -startpoints_only -flat]
+    foreach register [get_cells -of_objects $bist_clocks] {
+      lappend bist_pins [get_pins [get_full_name $register]/Q]
+    }
+  }
   set resets [get_ports {rst_track_n rst_fabric_n rst_jtag_n}]
 }
 switch $mode {
@@ -60,6 +66,10 @@ switch $mode {
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# The kit's fanout limit, on every net. Without it, repair buffers the reset
+# and scan enable nets as long chains instead of trees.
+set_max_fanout 8 [current_design]
 
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -319,3 +319,87 @@ Memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 up r0) on all 16 macros at once, ten operations a word on 512 words. The
 engine raises ``bist_en``, waits two idle cycles, runs, waits two idle cycles,
 lowers ``bist_en`` and waits two more before it lets the datapath run.
+
+Floorplan
+---------
+
+Sizes below follow the first synthesis (runs r01 and r02) and are recomputed
+whenever the cell count moves by more than a few percent.
+
+Partition
+~~~~~~~~~
+
+The four macros (784.48 by 191.34 um each) stand in one column in the middle
+of the partition. M0 and M1 face each other across a 60 um pin channel, since
+each macro has its signal pins on one long edge. M2 and M3 do the same, and
+M1 and M2 stand back to back 10.08 um apart. The column is therefore
+4 x 191.34 + 2 x 60 + 10.08 = 895.4 um tall. Track slices 0 to 3 are placed
+west of the column and 4 to 7 east of it, each band about 248 um wide after
+the 10 um halo. The track pins are on the north edge over their slices, in
+detector order with track 0 at the west end. Every other pin is on the south
+edge, facing the hub.
+
+The outline is 1,320 by 1,270 um (core 1,299.84 by 1,243.62 um). The core
+outside the macros and their halos is 968,600 um2. At placement the cells take
+432,800 um2, or 44.7%. The clock tree, hold buffers and timing repair are
+expected to add 7 to 10 points, which gives about 53% at the routed stage.
+
+The partition routes on Metal1 to Metal5. Its grid has Metal1 rails, Metal5
+straps across the macros' Metal4 supply pins, and TopMetal1 straps (2.2 um
+at a 50.16 um pitch) that are the partition's supply pins.
+
+Top
+~~~
+
+The block is 5,542 by 1,445 um (3.84 to 1). From west to east it holds a
+150 um column for the AHB registers, the TAP, test control and the BIST
+engine, then P0 to P3 in a row with plain 30.24 um channels between them.
+A strip 151 um tall along the south edge, under the partitions, holds the
+reset and configuration pipelines and the hub, centred over the ``ecc_*``
+pins. The width is 150.24 + 4 x 1,320 + 3 x 30.24 plus the core margins.
+
+The top routes up to TopMetal1. TopMetal2 carries only power, in straps 8 um
+wide at a 60 um pitch, fed by six taps a rail, three on each long edge at a
+sixth, a half and five sixths of the width.
+
+Clocking and budgets
+--------------------
+
+At 8.696 ns the 3% setup uncertainty is 0.261 ns, which leaves 8.435 ns for
+a register-to-register path at the slow corner. Every path between a
+partition and the top runs from a register to a register, so a wire of up to
+about 2.7 mm (hub to the far corner of P0 or P3) has a whole cycle. The
+partition's budgets for its hub-facing ports are half a cycle (4.5 ns) each
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External budget
+     - Left inside the block
+   * - track inputs
+     - 3.5 ns
+     - 8.696 - 3.5 - 0.261 = 4.9 ns for the pin, the wire into the
+       partition and its input register
+   * - ``ecc_*`` outputs
+     - 3.9 ns
+     - 4.5 ns from the output register to the pin
+   * - ``ecc_ready``
+     - 3.9 ns
+     - 4.5 ns for the output register's enable and the queue pop
+   * - AHB-Lite
+     - 5.0 ns
+     - 10 - 5.0 - 0.3 = 4.7 ns for the address decode into the response
+       registers
+   * - test port
+     - 20 ns
+     - 50 - 20 - 1.5 = 28.5 ns
+
+The read path takes seven of the eight cycles allowed (see "Read path"). The
+drain rate is 64 words in 66 cycles on a 64-word set, 970 per 1,000, less the
+release overhead. The workload run measures 969.
+
+Each crossing between the three clocks has a ``set_max_delay`` of 8 ns with
+clock latency ignored, and no hold check, so the handshakes see their data
+settled within one period of the slowest receiver.

@@ -2,11 +2,13 @@
 //
 // Four lanes take one slot record per partition per cycle into the copy. The
 // aligner decides each release of N from the copy and hands its read and
-// erase lists to the scheduler, which issues one word a cycle against the
+// erase lists to the scheduler, which sends one word a cycle against the
 // output queue's credits. The words come back through the crossbar register
-// into the queue and the ecc_* stream register in issue order.
+// into the queue and the ecc_* stream register in the order they were sent.
 module hub #(
-  parameter int READ_LATENCY = 3
+  // Cycles from rd_valid on a partition's port to its rd_data, 5 with a
+  // repeater register each way
+  parameter int READ_LATENCY = 4
 ) (
   input  logic clk_track,
   input  logic rst_n,

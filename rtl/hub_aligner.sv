@@ -3,9 +3,9 @@
 // N is loaded by a pass of the four lanes over all 128 records followed by a
 // short compare of the four lane results, and the copy's flags are then
 // refreshed by one more pass before any decision. While N is valid the
-// aligner decides from stage B, the registered reductions of the copy's
+// aligner decides from a register that holds the reductions of the copy's
 // per-track summary, and hands the read and erase lists to the scheduler.
-// When the release has issued its last word we free the slots for N that are
+// When the release has sent its last word we free the slots for N that are
 // left, which belong to the erased tracks, and advance N by one.
 module hub_aligner (
   input  logic clk_track,
@@ -56,8 +56,8 @@ module hub_aligner (
   // partition has freed.
   localparam logic [3:0] LIVE_DELAY = 4'd8;
 
-  // One pass of the records through the lane and into the copy, and that
-  // plus stages A and B
+  // One pass of the records through the lanes into the copy, and that plus
+  // the reduction register, each with a few cycles to spare
   localparam logic [5:0] FRESH_CYCLES = 6'd36;
   localparam logic [5:0] REFRESH_CYCLES = 6'd40;
 
@@ -80,7 +80,7 @@ module hub_aligner (
   logic flush_active;
   logic [5:0] phase;
   logic [5:0] fresh;
-  logic [1:0] settle;
+  logic settling;
   logic [31:0] enable_previous;
   logic [3:0] live_count;
   logic [31:0] enable_rising;
@@ -92,13 +92,13 @@ module hub_aligner (
   logic [15:0] candidate_distance;
   logic candidate_older;
 
-  logic any_next_b;
-  logic all_waited_b;
-  logic trigger_any_b;
-  logic complete_any_b;
-  logic length_missing_b;
-  logic [31:0] read_b;
-  logic [5:0] reference_b;
+  logic any_next_reduced;
+  logic all_waited_reduced;
+  logic trigger_reduced;
+  logic complete_reduced;
+  logic length_missing_reduced;
+  logic [31:0] read_reduced;
+  logic [5:0] reference_reduced;
   logic [5:0] reference_next;
 
   logic decide;
@@ -158,7 +158,7 @@ module hub_aligner (
     end
   end
 
-  // Stage B: reductions of the copy's per-track summary
+  // Reductions of the copy's per-track summary
   always_comb begin
     reference_next = '0;
     for (int t = 31; t >= 0; t--) begin
@@ -170,21 +170,21 @@ module hub_aligner (
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
-      any_next_b <= 1'b0;
-      all_waited_b <= 1'b0;
-      trigger_any_b <= 1'b0;
-      complete_any_b <= 1'b0;
-      length_missing_b <= 1'b0;
-      read_b <= '0;
-      reference_b <= '0;
+      any_next_reduced <= 1'b0;
+      all_waited_reduced <= 1'b0;
+      trigger_reduced <= 1'b0;
+      complete_reduced <= 1'b0;
+      length_missing_reduced <= 1'b0;
+      read_reduced <= '0;
+      reference_reduced <= '0;
     end else begin
-      any_next_b <= (has_next != 32'd0);
-      all_waited_b <= ((waiting & ~hold) == 32'd0);
-      trigger_any_b <= triggered;
-      complete_any_b <= (complete != 32'd0);
-      length_missing_b <= (length_missing != 32'd0);
-      read_b <= hold;
-      reference_b <= reference_next;
+      any_next_reduced <= (has_next != 32'd0);
+      all_waited_reduced <= ((waiting & ~hold) == 32'd0);
+      trigger_reduced <= triggered;
+      complete_reduced <= (complete != 32'd0);
+      length_missing_reduced <= (length_missing != 32'd0);
+      read_reduced <= hold;
+      reference_reduced <= reference_next;
     end
   end
 
@@ -194,14 +194,14 @@ module hub_aligner (
   assign candidate_older = !candidate_distance[15] && (candidate_distance != 16'd0);
 
   // Decision
-  assign decide = (state == DECIDE) && run_request && (settle == 2'd0) && start_ready;
-  assign reload = decide && !any_next_b;
-  assign flush_done = flush_active && !complete_any_b && (settle == 2'd0)
+  assign decide = (state == DECIDE) && run_request && !settling && start_ready;
+  assign reload = decide && !any_next_reduced;
+  assign flush_done = flush_active && !complete_reduced && !settling
                       && (state != RELEASE) && (state != FINISH);
   // A set N whose length has not come in yet would be erased, so even a
   // flush or a trigger waits for it
-  assign start = decide && any_next_b && !length_missing_b
-                 && (all_waited_b || trigger_any_b || (flush_active && !flush_done));
+  assign start = decide && any_next_reduced && !length_missing_reduced
+                 && (all_waited_reduced || trigger_reduced || (flush_active && !flush_done));
   // The copy's erase flag is taken through a register for timing, and the
   // first cycle of FINISH sees it as it was at the end of the release.
   assign finish = (state == FINISH) && (fresh == FRESH_CYCLES) && !erase_busy_q;
@@ -212,9 +212,9 @@ module hub_aligner (
   assign drop_enable = next_valid && ((state == DECIDE) || (state == RELEASE));
 
   assign release_start = start;
-  assign release_read = read_b;
-  assign release_erase = track_enable & ~read_b;
-  assign reference_length = reference_b;
+  assign release_read = read_reduced;
+  assign release_erase = track_enable & ~read_reduced;
+  assign reference_length = reference_reduced;
   assign releasing = (state == RELEASE) || (state == FINISH);
 
   always_ff @(posedge clk_track or negedge rst_n) begin
@@ -225,7 +225,7 @@ module hub_aligner (
       flush_active <= 1'b0;
       phase <= '0;
       fresh <= '0;
-      settle <= '0;
+      settling <= 1'b0;
       best_found <= 1'b0;
       best_count <= '0;
       erase_busy_q <= 1'b0;
@@ -236,7 +236,7 @@ module hub_aligner (
       next_valid <= 1'b0;
       flush_active <= 1'b0;
       phase <= '0;
-      settle <= '0;
+      settling <= 1'b0;
       erase_busy_q <= 1'b0;
       scan_active <= 1'b0;
       scan_clear <= 1'b0;
@@ -246,9 +246,7 @@ module hub_aligner (
       if (fresh != FRESH_CYCLES) begin
         fresh <= fresh + 6'd1;
       end
-      if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
-      end
+      settling <= 1'b0;
       if (flush_request) begin
         flush_active <= 1'b1;
       end else if (flush_done) begin
@@ -303,7 +301,6 @@ module hub_aligner (
           phase <= phase + 6'd1;
           if (phase == REFRESH_CYCLES) begin
             phase <= '0;
-            settle <= '0;
             state <= DECIDE;
           end
         end
@@ -326,10 +323,11 @@ module hub_aligner (
         end
 
         FINISH: begin
+          // The reductions show the copy after the advance one cycle later
           if (finish) begin
             next_count <= next_count + 16'd1;
             fresh <= '0;
-            settle <= 2'd2;
+            settling <= 1'b1;
             state <= DECIDE;
           end
         end

@@ -1,7 +1,7 @@
 // Read scheduler: one word a cycle in track order against output credits
 //
 // A release hands over its read and erase lists. We walk the tracks in
-// ascending order and issue each track's words, a read to its partition or a
+// ascending order and send each track's words, a read to its partition or a
 // zero word for an erased track, while a credit is left. After 31 reads in a
 // row to one macro the next read to it waits a cycle, so the macro gets a
 // cycle for its pending writes.
@@ -72,7 +72,7 @@ module hub_scheduler #(
 
   logic [3:0] macro;
   logic blocked;
-  logic issue;
+  logic send;
   logic last_word;
   logic load_next;
 
@@ -94,12 +94,12 @@ module hub_scheduler #(
 
   assign first_erased = !source_read[first_track];
 
-  // Issue
+  // Send
   assign macro = {current_track[4:3], current_track[1:0]};
   assign blocked = !current_erased && run_active && (run_macro == macro) && (run_count == 5'd31);
-  assign issue = active && current_valid && (credits != '0) && !blocked;
+  assign send = active && current_valid && (credits != '0) && !blocked;
   assign last_word = (word == current_length);
-  assign load_next = release_start || (issue && last_word);
+  assign load_next = release_start || (send && last_word);
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,7 +121,7 @@ module hub_scheduler #(
         active <= first_valid;
         read_list <= release_read;
         reference_held <= reference_length;
-      end else if (issue && last_word && !first_valid) begin
+      end else if (send && last_word && !first_valid) begin
         active <= 1'b0;
       end
 
@@ -134,7 +134,7 @@ module hub_scheduler #(
         current_slot <= hold_slot[first_track];
         remaining <= source & ~(32'd1 << first_track);
         word <= '0;
-      end else if (issue) begin
+      end else if (send) begin
         word <= word + 6'd1;
       end
     end
@@ -148,8 +148,8 @@ module hub_scheduler #(
       run_macro <= '0;
       run_count <= '0;
     end else begin
-      credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(credit_return);
-      if (issue && !current_erased) begin
+      credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_return);
+      if (send && !current_erased) begin
         run_active <= 1'b1;
         run_macro <= macro;
         if (run_active && (run_macro == macro)) begin
@@ -164,7 +164,7 @@ module hub_scheduler #(
   end
 
   // Slot free on the last read
-  assign free_valid = issue && !current_erased && last_word;
+  assign free_valid = send && !current_erased && last_word;
   assign free_track = current_track;
   assign free_slot = current_slot;
 
@@ -185,13 +185,13 @@ module hub_scheduler #(
       tag_parity <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        rd_valid[p] <= issue && !current_erased && (current_track[4:3] == 2'(p));
+        rd_valid[p] <= send && !current_erased && (current_track[4:3] == 2'(p));
         rd_track[p] <= current_track[2:0];
         rd_slot[p] <= current_slot;
         rd_word[p] <= word;
         rd_last[p] <= last_word;
       end
-      tag_valid <= issue;
+      tag_valid <= send;
       tag_erased <= current_erased;
       tag_track <= current_track;
       tag_first <= (word == 6'd0);

@@ -1,8 +1,8 @@
 // Tag pipeline, crossbar register, output queue and the ecc_* stream register
 //
-// Every issued word, read or erased, sends its tag down a pipeline as long as
+// Every word sent, read or erased, puts its tag into a pipeline as long as
 // the partitions' read latency, so the tag meets its read data and the words
-// stay in issue order. The crossbar register takes the data of the tag's
+// stay in order. The crossbar register takes the data of the tag's
 // partition, or zero for an erased word. A word goes straight to the output
 // register when the queue is empty and the register is free, and into the
 // queue otherwise. ecc_ready loads the output register and pops the queue in
@@ -10,7 +10,7 @@
 // counts of the last two releases are held here, so a release may only start
 // when no word of the release before the last one is still on its way.
 module hub_stream #(
-  parameter int READ_LATENCY = 3,
+  parameter int READ_LATENCY = 4,
   parameter int QUEUE_DEPTH = 7
 ) (
   input  logic clk_track,
@@ -48,6 +48,8 @@ module hub_stream #(
   localparam int WORD_BITS = TAG_BITS + 64;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int OUTSTANDING_BITS = $clog2(QUEUE_DEPTH + 2);
+  localparam int LATENCY_LIMIT = 8;
 
   logic [TAG_BITS-1:0] tag_in;
   logic [READ_LATENCY-1:0] pipe_valid;
@@ -69,7 +71,7 @@ module hub_stream #(
   logic [WORD_BITS-1:0] output_word;
   logic [WORD_BITS-1:0] queue_head;
   logic [1:0][15:0] release_count;
-  logic [1:0][3:0] outstanding;
+  logic [1:0][OUTSTANDING_BITS-1:0] outstanding;
   logic [WORD_BITS-1:0] next_word;
 
   // Tag pipeline
@@ -176,7 +178,7 @@ module hub_stream #(
   assign ecc_track = output_word[73:69];
 
   // Counts of the last two releases
-  assign start_ready = (outstanding[!release_parity] == 4'd0);
+  assign start_ready = (outstanding[!release_parity] == '0);
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,49 +192,51 @@ module hub_stream #(
       end
       for (int q = 0; q < 2; q++) begin
         outstanding[q] <= outstanding[q]
-                          + 4'(tag_valid && (tag_parity == 1'(q)))
-                          - 4'(credit_return && (output_word[64] == 1'(q)));
+                          + OUTSTANDING_BITS'(tag_valid && (tag_parity == 1'(q)))
+                          - OUTSTANDING_BITS'(credit_return && (output_word[64] == 1'(q)));
       end
     end
   end
 
   // Latency check
   //
-  // Words leave in issue order, so the word issued k cycles ago has reached
-  // ecc_data once as many words have arrived as had been issued by then.
-  logic [4:0] issued_total;
+  // Words leave in the order they were sent, so every word that was in the
+  // request register LATENCY_LIMIT - 1 cycles ago or earlier has reached
+  // ecc_data once as many words have arrived as had been sent by then. The
+  // quiet count is cleared by reset, so the check waits for a full window.
+  logic [4:0] sent_total;
   logic [4:0] arrived_total;
-  logic [7:0][4:0] issued_history;
+  logic [LATENCY_LIMIT-2:0][4:0] sent_history;
   logic [3:0] quiet_cycles;
   logic signed [4:0] latency_margin;
   logic quiet;
 
   assign quiet = queue_empty && ecc_ready;
-  assign latency_margin = signed'(arrived_total - issued_history[6]);
+  assign latency_margin = signed'(arrived_total - sent_history[LATENCY_LIMIT-2]);
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
-      issued_total <= '0;
+      sent_total <= '0;
       arrived_total <= '0;
-      issued_history <= '0;
+      sent_history <= '0;
       quiet_cycles <= '0;
     end else begin
-      issued_total <= issued_total + 5'(tag_valid);
+      sent_total <= sent_total + 5'(tag_valid);
       arrived_total <= arrived_total + 5'(load_output && (!queue_empty || crossbar_valid));
-      issued_history[0] <= issued_total + 5'(tag_valid);
-      for (int i = 1; i < 8; i++) begin
-        issued_history[i] <= issued_history[i-1];
+      sent_history[0] <= sent_total + 5'(tag_valid);
+      for (int i = 1; i < LATENCY_LIMIT - 1; i++) begin
+        sent_history[i] <= sent_history[i-1];
       end
       if (!quiet) begin
         quiet_cycles <= '0;
-      end else if (quiet_cycles != 4'd8) begin
+      end else if (quiet_cycles != 4'(LATENCY_LIMIT)) begin
         quiet_cycles <= quiet_cycles + 4'd1;
       end
     end
   end
 
   latency_bound : assert property (@(posedge clk_track)
-    (quiet && (quiet_cycles >= 4'd7)) |-> (latency_margin >= 5'sd0))
+    (quiet && (quiet_cycles >= 4'(LATENCY_LIMIT - 1))) |-> (latency_margin >= 5'sd0))
     else $error("word took more than 8 cycles from request to ecc_data");
 
 endmodule

@@ -1,8 +1,8 @@
 // BIST port of the four macros and their sticky fail bits. Commands are
 // registered once and go to every macro at the same time. The read data of a
-// checked command is compared one cycle after the macro access, four bits
-// at a time, and the groups are folded into the fail bits a cycle later. In
-// test mode the compare is held off, so no unknown macro output is captured.
+// checked command is compared in the register beside each macro and folded
+// straight into the fail bits, so a fail bit rises four cycles after its
+// command is on the port. In test mode the compare is held off.
 module partition_bist (
   input  logic clk,
   input  logic rst_n,
@@ -16,13 +16,14 @@ module partition_bist (
   input  logic bist_check,
   input  logic bist_expect,
   input  logic bist_clear,
-  input  logic [3:0][63:0] macro_data,
+  input  logic [3:0][63:0] macro_word,
   output logic macro_bist_enable,
   output logic macro_memory_enable,
   output logic macro_write_enable,
   output logic macro_read_enable,
   output logic [8:0] macro_address,
   output logic [63:0] macro_write_data,
+  output logic macro_bist_read,
   output logic [3:0] bist_fail
 );
 
@@ -32,7 +33,8 @@ module partition_bist (
   logic clear;
   logic check_access;
   logic expect_access;
-  logic [3:0][15:0] group_fail;
+  logic check_word;
+  logic expect_word;
 
   // Command register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,36 +62,38 @@ module partition_bist (
   end
 
   assign macro_write_data = {64{data}};
+  assign macro_bist_read = macro_bist_enable && macro_memory_enable && macro_read_enable;
 
-  // Check and expected value in step with the macro access
+  // Check and expected value in step with the macro access, then with the
+  // registered read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_access <= 1'b0;
       expect_access <= 1'b0;
+      check_word <= 1'b0;
+      expect_word <= 1'b0;
     end else begin
       check_access <= check;
       expect_access <= expect_value;
+      check_word <= check_access;
+      expect_word <= expect_access;
     end
   end
 
-  // The macro's read data arrives late in the cycle, so each group of four
-  // bits is compared and registered before the groups are joined.
+  // Sticky fail bits. Each word is reduced to "any one" and "any zero"
+  // beside its macro, so the expected value only picks between the two.
   for (genvar m = 0; m < 4; m++) begin : g_compare
-    for (genvar g = 0; g < 16; g++) begin : g_group
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          group_fail[m][g] <= 1'b0;
-        end else begin
-          group_fail[m][g] <= check_access && !test_mode && macro_data[m][4*g +: 4] != {4{expect_access}};
-        end
-      end
-    end
+    logic any_one;
+    logic any_zero;
+
+    assign any_one = |macro_word[m];
+    assign any_zero = !(&macro_word[m]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bist_fail[m] <= 1'b0;
       end else begin
-        bist_fail[m] <= (bist_fail[m] && !clear) || group_fail[m] != 16'd0;
+        bist_fail[m] <= (bist_fail[m] && !clear) || (check_word && !test_mode && (expect_word ? any_zero : any_one));
       end
     end
   end

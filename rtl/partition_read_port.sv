@@ -1,7 +1,10 @@
-// Read data of the four macros, the test-mode copies of their write data and
-// the rd_data output register. In test mode every macro's read data is
-// replaced by the last word written to it, so no unknown value from a macro
-// reaches a scan chain.
+// Read data of the four macros and the rd_data output register. The macros'
+// read data comes too late in the cycle for the four-way select, so each
+// macro's word is first taken into a register beside it, and the output
+// register selects among those a cycle later. In test mode the register
+// beside a macro takes the macro's write data on every write instead, so it
+// holds the last word written and no unknown value from a macro reaches a
+// scan chain.
 module partition_read_port (
   input  logic clk,
   input  logic rst_n,
@@ -9,57 +12,68 @@ module partition_read_port (
   input  logic test_mode,
   input  logic [3:0] write,
   input  logic [3:0][63:0] write_data,
+  input  logic [3:0] access,
+  input  logic [3:0] read,
   input  logic [3:0][63:0] macro_data,
-  input  logic read,
-  input  logic [1:0] read_macro,
+  output logic [3:0][63:0] macro_word,
   output logic [63:0] rd_data
 );
 
-  logic [3:0][63:0] write_copy;
-  logic read_done;
-  logic [1:0] done_macro;
+  logic [3:0] access_done;
+  logic [3:0] read_done;
+  logic [3:0] read_ready;
+  logic [63:0] selected;
   logic output_clk;
 
-  // Copies of the last written word
-  for (genvar m = 0; m < 4; m++) begin : g_copy
-    logic copy_clk;
-    logic [63:0] copy;
+  // Macro accesses in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_done <= '0;
+      read_done <= '0;
+      read_ready <= '0;
+    end else begin
+      access_done <= access;
+      read_done <= read;
+      read_ready <= read_done;
+    end
+  end
 
-    clock_gate u_copy_gate (
+  // Registers beside the macros
+  for (genvar m = 0; m < 4; m++) begin : g_word
+    logic word_clk;
+    logic [63:0] word;
+
+    clock_gate u_word_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(write[m]),
+      .enable(test_mode ? write[m] : access_done[m]),
       .test_enable(scan_en),
-      .gated_clk(copy_clk)
+      .gated_clk(word_clk)
     );
 
-    always_ff @(posedge copy_clk or negedge rst_n) begin
+    always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
-        copy <= '0;
+        word <= '0;
       end else begin
-        copy <= write_data[m];
+        word <= test_mode ? write_data[m] : macro_data[m];
       end
     end
 
-    assign write_copy[m] = copy;
+    assign macro_word[m] = word;
   end
 
-  // Macro access of the read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-      done_macro <= '0;
-    end else begin
-      read_done <= read;
-      done_macro <= read_macro;
+  // Output register, with one select bit for each macro
+  always_comb begin
+    selected = '0;
+    for (int m = 0; m < 4; m++) begin
+      selected = selected | (macro_word[m] & {64{read_ready[m]}});
     end
   end
 
-  // Output register
   clock_gate u_output_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(read_done),
+    .enable(read_ready != 4'd0),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -68,7 +82,7 @@ module partition_read_port (
     if (!rst_n) begin
       rd_data <= '0;
     end else begin
-      rd_data <= test_mode ? write_copy[done_macro] : macro_data[done_macro];
+      rd_data <= selected;
     end
   end
 

@@ -1,19 +1,22 @@
-// Slot-state sender: one registered slot record a cycle, over all 32 slots in turn
+// Slot-state sender: one slot record a cycle, over all 32 slots in turn. At
+// each edge every slice registers the record of slot next_slot[1:0] of its
+// track, counting with a slot counter of its own, and a cycle later the
+// sender takes the record of track next_slot[4:2] into the output register
+// through a one-hot select. A record on the port therefore shows its slot as
+// it was two edges before.
 module partition_slot_sender
   import deskew_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
-  output logic [1:0] report_slot,
-  input  logic [7:0][1:0] report_state,
-  input  logic [7:0][15:0] report_count,
-  input  logic [7:0][5:0] report_length,
-  input  logic [7:0][1:0] report_flags,
-  input  logic [7:0][6:0] report_words,
-  input  logic [7:0] report_epoch,
-  input  logic [7:0] report_newest,
-  input  logic [7:0] all_allocated,
-  input  logic [7:0] in_sync,
+  input  logic [7:0][1:0] record_state,
+  input  logic [7:0][15:0] record_count,
+  input  logic [7:0][5:0] record_length,
+  input  logic [7:0][1:0] record_flags,
+  input  logic [7:0] record_epoch,
+  input  logic [7:0] record_trigger,
+  input  logic [7:0] record_newest,
+  input  logic [7:0] record_sync,
   output logic [2:0] slot_track,
   output logic [1:0] slot_index,
   output logic [1:0] slot_state,
@@ -27,23 +30,58 @@ module partition_slot_sender
 );
 
   logic [4:0] next_slot;
-  logic [2:0] track;
-  logic [7:0] three_length;
-  logic written_enough;
-  logic trigger;
+  logic [2:0] select_track;
+  logic [1:0] select_index;
+  logic [7:0] track_select;
+  logic [1:0] chosen_state;
+  logic [15:0] chosen_count;
+  logic [5:0] chosen_length;
+  logic [1:0] chosen_flags;
+  logic chosen_epoch;
+  logic chosen_trigger;
+  logic chosen_newest;
+  logic chosen_sync;
 
-  assign track = next_slot[4:2];
-  assign report_slot = next_slot[1:0];
-
-  // Erase trigger, for the newest slot of a full track once floor(3L/8) words
-  // are written, or at once for a set under eight words
-  assign three_length = 8'd3 * ({2'b00, report_length[track]} + 8'd1);
-  assign written_enough = {1'b0, report_words[track]} >= {3'b000, three_length[7:3]} || report_length[track] < 6'd7;
-  assign trigger = report_state[track] == SLOT_WRITING && all_allocated[track] && report_newest[track] && written_enough;
-
+  // Slot of the records now in the slices
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_slot <= '0;
+      select_track <= '0;
+      select_index <= '0;
+      track_select <= '0;
+    end else begin
+      next_slot <= next_slot + 5'd1;
+      select_track <= next_slot[4:2];
+      select_index <= next_slot[1:0];
+      track_select <= 8'b0000_0001 << next_slot[4:2];
+    end
+  end
+
+  // Track select
+  always_comb begin
+    chosen_state = '0;
+    chosen_count = '0;
+    chosen_length = '0;
+    chosen_flags = '0;
+    chosen_epoch = 1'b0;
+    chosen_trigger = 1'b0;
+    chosen_newest = 1'b0;
+    chosen_sync = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      chosen_state = chosen_state | (record_state[t] & {2{track_select[t]}});
+      chosen_count = chosen_count | (record_count[t] & {16{track_select[t]}});
+      chosen_length = chosen_length | (record_length[t] & {6{track_select[t]}});
+      chosen_flags = chosen_flags | (record_flags[t] & {2{track_select[t]}});
+      chosen_epoch = chosen_epoch | (record_epoch[t] & track_select[t]);
+      chosen_trigger = chosen_trigger | (record_trigger[t] & track_select[t]);
+      chosen_newest = chosen_newest | (record_newest[t] & track_select[t]);
+      chosen_sync = chosen_sync | (record_sync[t] & track_select[t]);
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_track <= '0;
       slot_index <= '0;
       slot_state <= SLOT_FREE;
@@ -55,17 +93,16 @@ module partition_slot_sender
       slot_newest <= 1'b0;
       slot_sync <= 1'b0;
     end else begin
-      next_slot <= next_slot + 5'd1;
-      slot_track <= track;
-      slot_index <= next_slot[1:0];
-      slot_state <= report_state[track];
-      slot_count <= report_count[track];
-      slot_length <= report_length[track];
-      slot_flags <= report_flags[track];
-      slot_epoch <= report_epoch[track];
-      slot_trigger <= trigger;
-      slot_newest <= report_newest[track];
-      slot_sync <= in_sync[track];
+      slot_track <= select_track;
+      slot_index <= select_index;
+      slot_state <= chosen_state;
+      slot_count <= chosen_count;
+      slot_length <= chosen_length;
+      slot_flags <= chosen_flags;
+      slot_epoch <= chosen_epoch;
+      slot_trigger <= chosen_trigger;
+      slot_newest <= chosen_newest;
+      slot_sync <= chosen_sync;
     end
   end
 

@@ -30,6 +30,8 @@ module track_framer
   output logic [1:0] write_slot,
   output logic [6:0] set_words,
   output logic pending_valid,
+  output logic pending_load,
+  output logic pending_next,
   output logic [1:0] pending_slot,
   output logic [5:0] pending_word,
   output logic [63:0] pending_data
@@ -159,16 +161,19 @@ module track_framer
     end
   end
 
-  // Pending write, withheld at once when the track is disabled
+  // Pending write, withheld at once when the track is disabled. The arbiter
+  // picks its next write from pending_next, the flag after this edge unless
+  // a grant takes the word, and pending_load, which keeps a newly packed word
+  // whatever the grant.
+  assign pending_load = push_odd;
+  assign pending_next = enabled && (push_odd ? write_active && !free_mask[write_slot]
+                                             : pending_held && !free_mask[pending_slot]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_held <= 1'b0;
-    end else if (!enabled) begin
-      pending_held <= 1'b0;
-    end else if (push_odd) begin
-      pending_held <= write_active && !free_mask[write_slot];
-    end else if (write_grant || free_mask[pending_slot]) begin
-      pending_held <= 1'b0;
+    end else begin
+      pending_held <= pending_next && (pending_load || !write_grant);
     end
   end
 

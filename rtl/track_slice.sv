@@ -1,6 +1,8 @@
 // One track of the partition: input register, correlator, framing, decoder,
 // CRC check, framer, slot records and status counters. Bits are framed one
-// cycle after they enter the correlator, in step with their hit flags.
+// cycle after they enter the correlator, in step with their hit flags. The
+// record of one slot a cycle, erase trigger included, is registered here for
+// the slot-state sender, so every field of a record is taken in one cycle.
 module track_slice
   import deskew_pkg::*;
 (
@@ -9,34 +11,36 @@ module track_slice
   input  logic scan_en,
   input  logic trk_data,
   input  logic trk_valid,
-  input  logic enabled,
+  input  logic track_enable,
   input  logic [5:0] threshold_fsync,
   input  logic [5:0] threshold_bsync,
   input  logic [5:0] threshold_resync,
-  input  logic [3:0] search,
+  input  logic [3:0] search_window,
   input  logic [3:0] free_mask,
   input  logic drop_command,
   input  logic write_grant,
   output logic pending_valid,
+  output logic pending_load,
+  output logic pending_next,
   output logic [1:0] pending_slot,
   output logic [5:0] pending_word,
   output logic [63:0] pending_data,
-  input  logic [1:0] report_slot,
-  output logic [1:0] report_state,
-  output logic [15:0] report_count,
-  output logic [5:0] report_length,
-  output logic [1:0] report_flags,
-  output logic [6:0] report_words,
-  output logic report_epoch,
-  output logic report_newest,
-  output logic all_allocated,
-  output logic in_sync,
+  output logic [1:0] record_state,
+  output logic [15:0] record_count,
+  output logic [5:0] record_length,
+  output logic [1:0] record_flags,
+  output logic record_epoch,
+  output logic record_trigger,
+  output logic record_newest,
+  output logic record_sync,
   input  logic [1:0] counter_select,
   output logic [15:0] counter_value
 );
 
   localparam int HISTORY_BITS = (WINDOW > 34) ? WINDOW : 34;
 
+  logic enabled;
+  logic [3:0] search;
   logic data_in;
   logic valid_in;
   logic shift;
@@ -77,6 +81,24 @@ module track_slice
   logic [3:0][1:0] slot_flags;
   logic [3:0] slot_epoch;
   logic [1:0] newest_slot;
+  logic in_sync;
+  logic [1:0] report_slot;
+  logic [5:0] newest_length;
+  logic [7:0] three_length;
+  logic written_enough;
+  logic trigger;
+
+  // Local copy of the enable and the search window, which reach every part
+  // of the slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+      search <= '0;
+    end else begin
+      enabled <= track_enable;
+      search <= search_window;
+    end
+  end
 
   // Input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,6 +214,8 @@ module track_slice
     .write_slot(write_slot),
     .set_words(set_words),
     .pending_valid(pending_valid),
+    .pending_load(pending_load),
+    .pending_next(pending_next),
     .pending_slot(pending_slot),
     .pending_word(pending_word),
     .pending_data(pending_data)
@@ -234,14 +258,37 @@ module track_slice
     .value(counter_value)
   );
 
-  // Record for the slot-state sender
-  assign report_state = slot_state[report_slot];
-  assign report_count = slot_count[report_slot];
-  assign report_length = slot_length[report_slot];
-  assign report_flags = slot_flags[report_slot];
-  assign report_words = set_words;
-  assign report_epoch = slot_epoch[report_slot];
-  assign report_newest = newest_slot == report_slot && slot_state[report_slot] != SLOT_FREE;
-  assign all_allocated = !free_found;
+  // Erase trigger of the newest slot: every slot allocated and floor(3L/8)
+  // words written, or at once for a set under eight words
+  assign newest_length = slot_length[newest_slot];
+  assign three_length = 8'd3 * ({2'b00, newest_length} + 8'd1);
+  assign written_enough = {1'b0, set_words} >= {3'b000, three_length[7:3]} || newest_length < 6'd7;
+  assign trigger = !free_found && slot_state[newest_slot] == SLOT_WRITING && written_enough;
+
+  // Record for the slot-state sender. The slot counter runs in step with the
+  // sender's own from reset, so that no select has to cross the partition.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_slot <= '0;
+      record_state <= SLOT_FREE;
+      record_count <= '0;
+      record_length <= '0;
+      record_flags <= '0;
+      record_epoch <= 1'b0;
+      record_trigger <= 1'b0;
+      record_newest <= 1'b0;
+      record_sync <= 1'b0;
+    end else begin
+      report_slot <= report_slot + 2'd1;
+      record_state <= slot_state[report_slot];
+      record_count <= slot_count[report_slot];
+      record_length <= slot_length[report_slot];
+      record_flags <= slot_flags[report_slot];
+      record_epoch <= slot_epoch[report_slot];
+      record_trigger <= trigger && newest_slot == report_slot;
+      record_newest <= newest_slot == report_slot && slot_state[report_slot] != SLOT_FREE;
+      record_sync <= in_sync;
+    end
+  end
 
 endmodule

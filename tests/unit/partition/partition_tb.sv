@@ -27,9 +27,9 @@ module partition_tb;
   logic [7:0] trk_valid = '0;
   logic cfg_run = 1'b0;
   logic [7:0] cfg_track_en = '1;
-  logic [5:0] cfg_thr_fsync = 6'd4;
-  logic [5:0] cfg_thr_bsync = 6'd4;
-  logic [5:0] cfg_thr_resync = 6'd4;
+  logic [5:0] cfg_thr_fsync = 6'd3;
+  logic [5:0] cfg_thr_bsync = 6'd3;
+  logic [5:0] cfg_thr_resync = 6'd3;
   logic [3:0] cfg_search = 4'd4;
   logic [2:0] slot_track;
   logic [1:0] slot_index;
@@ -235,6 +235,49 @@ module partition_tb;
     end
   end
 
+  // Record monitor: every record shows its slot exactly as the slot table
+  // held it two edges before, erase trigger included
+  for (genvar t = 0; t < TRACKS; t++) begin : g_record_check
+    bit [29:0] view[2][4];
+
+    function automatic bit [29:0] slot_view(input int s);
+      bit all_allocated;
+      bit newest;
+      bit trigger;
+      int newest_slot;
+      int length;
+      all_allocated = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        if (dut.g_track[t].u_slice.slot_state[i] == SLOT_FREE) begin
+          all_allocated = 1'b0;
+        end
+      end
+      newest_slot = int'(dut.g_track[t].u_slice.newest_slot);
+      length = int'(dut.g_track[t].u_slice.slot_length[newest_slot]) + 1;
+      newest = newest_slot == s && dut.g_track[t].u_slice.slot_state[s] != SLOT_FREE;
+      trigger = newest_slot == s && all_allocated && dut.g_track[t].u_slice.slot_state[s] == SLOT_WRITING
+                && (int'(dut.g_track[t].u_slice.set_words) >= 3 * length / 8 || length < 8);
+      return {dut.g_track[t].u_slice.slot_state[s], dut.g_track[t].u_slice.slot_count[s],
+              dut.g_track[t].u_slice.slot_length[s], dut.g_track[t].u_slice.slot_flags[s],
+              dut.g_track[t].u_slice.slot_epoch[s], trigger, newest, dut.g_track[t].u_slice.in_sync};
+    endfunction
+
+    always @(negedge clk_track) begin
+      if (rst_track_n && int'(slot_track) == t) begin
+        if ({slot_state, slot_count, slot_length, slot_flags, slot_epoch, slot_trigger, slot_newest, slot_sync}
+            !== view[1][slot_index]) begin
+          fail($sformatf("record of track %0d slot %0d is %h, the slot was %h", t, slot_index,
+                         {slot_state, slot_count, slot_length, slot_flags, slot_epoch, slot_trigger, slot_newest, slot_sync},
+                         view[1][slot_index]));
+        end
+      end
+      view[1] = view[0];
+      for (int s = 0; s < 4; s++) begin
+        view[0][s] = slot_view(s);
+      end
+    end
+  end
+
   // Hub model: copy of the slot records and the reads of complete slots
   typedef struct {
     int track;
@@ -301,9 +344,10 @@ module partition_tb;
   // Reads: at most 31 in a row to one macro, then a free cycle
   int next_word = 0;
   bit reader_active = 1'b0;
-  bit [63:0] check_word[4];
-  bit check_valid[4];
-  string check_name[4];
+  // rd_data follows rd_valid by four cycles
+  bit [63:0] check_word[5];
+  bit check_valid[5];
+  string check_name[5];
 
   initial begin
     int run_length;
@@ -312,14 +356,14 @@ module partition_tb;
     last_macro = -1;
     forever begin
       @(negedge clk_track);
-      for (int i = 3; i > 0; i--) begin
+      for (int i = 4; i > 0; i--) begin
         check_valid[i] = check_valid[i - 1];
         check_word[i] = check_word[i - 1];
         check_name[i] = check_name[i - 1];
       end
       check_valid[0] = 1'b0;
-      if (check_valid[3] && rd_data !== check_word[3]) begin
-        fail($sformatf("%s: read %h, expected %h", check_name[3], rd_data, check_word[3]));
+      if (check_valid[4] && rd_data !== check_word[4]) begin
+        fail($sformatf("%s: read %h, expected %h", check_name[4], rd_data, check_word[4]));
       end
       if (reader_active) begin
         rd_valid <= 1'b0;
@@ -607,10 +651,15 @@ module partition_tb;
     if (bist_fail != 4'b0000) begin
       fail($sformatf("fail bits %b after a clean pass", bist_fail));
     end
+    // The fail bits rise four cycles after the checked command is on the port
     bist_command(1'b0, 37, 1'b0, 1'b1, 1'b0);
-    repeat (5) @(negedge clk_track);
+    repeat (2) @(negedge clk_track);
+    if (bist_fail != 4'b0000) begin
+      fail($sformatf("fail bits %b three cycles after a wrong expect, expected 0000", bist_fail));
+    end
+    @(negedge clk_track);
     if (bist_fail != 4'b1111) begin
-      fail($sformatf("fail bits %b after a wrong expect, expected 1111", bist_fail));
+      fail($sformatf("fail bits %b four cycles after a wrong expect, expected 1111", bist_fail));
     end
     @(negedge clk_track);
     bist_clear <= 1'b1;
@@ -634,10 +683,17 @@ module partition_tb;
     tape_set set;
     cfg_run = 1'b1;
     write_set(0, 7, 1, 1'b1);
-    set = expected[0][0];
     wait_streams(20000);
+
+    // A word written in test mode replaces macro 0's read data, which the
+    // read of an unwritten address then must not disturb
     test_mode = 1'b1;
-    // Macro 0 returns the last word written to it, macro 1 its reset copy
+    hub_reads = 1'b0;
+    write_set(0, 8, 1, 1'b1);
+    set = expected[0][0];
+    while (jobs.size() == 0) begin
+      @(negedge clk_track);
+    end
     @(negedge clk_track);
     rd_valid <= 1'b1;
     rd_track <= 3'd4;
@@ -647,7 +703,7 @@ module partition_tb;
     rd_track <= 3'd1;
     @(negedge clk_track);
     rd_valid <= 1'b0;
-    @(negedge clk_track);
+    repeat (2) @(negedge clk_track);
     if (rd_data !== set.words[0]) begin
       fail($sformatf("test-mode read of macro 0 gave %h, expected %h", rd_data, set.words[0]));
     end
@@ -655,7 +711,11 @@ module partition_tb;
     if (rd_data !== 64'd0) begin
       fail($sformatf("test-mode read of macro 1 gave %h, expected 0", rd_data));
     end
+
+    // Back in mission mode the set reads from the macro
     test_mode = 1'b0;
+    hub_reads = 1'b1;
+    wait_streams(20000);
   endtask
 
   // Watchdog

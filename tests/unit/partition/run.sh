@@ -13,8 +13,8 @@ verilator $flags --top-module partition_tb -Mdir "$build/partition_tb" -o partit
   $rtl "$here/sg13g2_slgcp_1.sv" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$here/partition_tb.sv" > "$build/partition_tb.build.log"
 
-# The correlator alone, at the planned window and at the largest allowed
-for window in 36 44; do
+# The correlator alone, at the design's window and at the largest allowed
+for window in 28 44; do
   verilator $flags --top-module correlator_tb -GWINDOW_BITS=$window -Mdir "$build/correlator_$window" \
     -o correlator_tb "$root/rtl/deskew_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/track_correlator.sv" \
     "$here/sg13g2_slgcp_1.sv" "$here/correlator_tb.sv" > "$build/correlator_$window.build.log"
@@ -35,7 +35,7 @@ for test in sets slip control bist testmode; do
 done
 run sets.full +test=sets +seed=3 +valid=100
 run slip.full +test=slip +seed=3 +valid=100
-for window in 36 44; do
+for window in 28 44; do
   log=$build/correlator_$window.log
   "$build/correlator_$window/correlator_tb" +seed=1 > "$log" 2>&1 || status=1
   grep -h "^BENCH" "$log" || echo "BENCH FAIL: correlator $window, no verdict"
