@@ -33,6 +33,10 @@ define content_stamp
 	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
 endef
 
+# The placed database is the one after the flow's setup repair that follows
+# detailed placement, which is where placed timing is judged
+PLACED_DB := 3_6_place_repair_timing.odb
+
 # Layout of one level through placement:
 # $(call place_level,LEVEL,NETLIST,WORK_DIR,FLOW_VARIABLES,TIMING_VIEWS)
 # The flow starts from the netlist of synthesis. It is handed over as the
@@ -48,12 +52,13 @@ define place_level
 	  -o $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v) \
 	  -o $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc) \
 	  $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb) \
-	  $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc) > $(3)/place.log 2>&1 \
+	  $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc) \
+	  $(abspath $(3)/orfs/results/ihp-sg13g2/$(1)/base/$(PLACED_DB)) > $(3)/place.log 2>&1 \
 	  || (tail -40 $(3)/place.log; exit 1)
 	$(call no_unmatched,$(3)/orfs/logs/ihp-sg13g2/$(1)/base/*.log)
-	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb DEF_OUT=$(3)/$(1)_placed.def \
+	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/$(PLACED_DB) DEF_OUT=$(3)/$(1)_placed.def \
 	  $(LAYOUT_TCL) flow/write_def.tcl > $(3)/write_def.log 2>&1 || (tail -20 $(3)/write_def.log; exit 1)
-	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb SDC_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc \
+	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/$(PLACED_DB) SDC_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc \
 	  LIBS="$(SLOW_LIBS) $(5)" $(LAYOUT_TCL) flow/report_placed.tcl > $(3)/placed_timing.txt 2>&1 \
 	  || (tail -20 $(3)/placed_timing.txt; exit 1)
 	grep -E '^(clock|cells|utilization)' $(3)/placed_timing.txt
@@ -88,7 +93,7 @@ CORNER_LIBS_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(S
 P_VIEWS := $(P)/views
 
 define partition_view
-	DB_IN=$(P_RESULTS)/3_place.odb SDC_IN=$(P_VIEWS)/deskew_partition_view.sdc DESIGN=deskew_partition \
+	DB_IN=$(P_RESULTS)/$(PLACED_DB) SDC_IN=$(P_VIEWS)/deskew_partition_view.sdc DESIGN=deskew_partition \
 	  LIBS="$(CORNER_LIBS_$(1))" LIB_OUT=$(P_VIEWS)/deskew_partition_$(1).lib LEF_OUT=$(P_VIEWS)/deskew_partition.lef \
 	  $(LAYOUT_TCL) flow/write_views.tcl > $(P_VIEWS)/$(1).log 2>&1 || (tail -20 $(P_VIEWS)/$(1).log; exit 1)
 endef
@@ -140,7 +145,7 @@ early-top: $(T_DEF)
 
 # Equivalence of the placed partition, scan stitched, to its RTL
 $(P)/placed_netlist.v: $(P_DEF)
-	DB_IN=$(P_RESULTS)/3_place.odb VERILOG_OUT=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(P)/write_netlist.log 2>&1
+	DB_IN=$(P_RESULTS)/$(PLACED_DB) VERILOG_OUT=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(P)/write_netlist.log 2>&1
 
 equivalence-partition: $(P)/placed_netlist.v
 	$(call equivalence,deskew_partition,$(PARTITION_RTL),$(P)/placed_netlist.v,$(P)/synth/stages,$(P)/equivalence,clk_track,$(SLOW_LIBS))

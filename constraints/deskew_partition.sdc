@@ -64,6 +64,14 @@ set track [at_mean_arrival clk_track]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 4.5}] $scan_inputs
 set_input_delay {*}$track -min 0.2 $scan_inputs
+if {$mode eq "flow"} {
+  # The flow runs at the functional period with scan_en free. scan_en only
+  # changes while shifting at the 50 ns test clock, and sign-off times it in
+  # shift mode alone (it is held in every other mode), so the flow gives its
+  # 4,500 loads the same window of five functional periods.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 4.5}] $scan_outputs
 set_output_delay {*}$track -min 0.0 $scan_outputs
@@ -77,8 +85,14 @@ set track_inputs [get_ports {trk_data* trk_valid*}]
 set_input_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 4.0}] $track_inputs
 set_input_delay {*}$track -min 0.2 $track_inputs
 
-# Hub and reset pipeline inputs, each from a register at the top
-set hub_inputs [get_ports {rst_track_n cfg_* cmd_* rd_valid rd_track* rd_slot* rd_word* rd_last cnt_track* cnt_sel* bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_check bist_expect bist_clear}]
+# The reset comes from a pipeline register of its own beside the
+# partition's pin, which leaves the partition most of the cycle to spread it
+# to its 4,500 registers.
+set_input_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 2.0}] [get_ports rst_track_n]
+set_input_delay {*}$track -min 0.2 [get_ports rst_track_n]
+
+# Hub inputs, each from a register at the top
+set hub_inputs [get_ports {cfg_* cmd_* rd_valid rd_track* rd_slot* rd_word* rd_last cnt_track* cnt_sel* bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_check bist_expect bist_clear}]
 set_input_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 4.5}] $hub_inputs
 set_input_delay {*}$track -min 0.2 $hub_inputs
 

@@ -109,6 +109,14 @@ set_output_delay {*}$jtag -min 0.0 [get_ports jtag_tdo]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$track -max [expr {$shift ? 20.0 : 4.5}] $scan_inputs
 set_input_delay {*}$track -min 0.2 $scan_inputs
+if {$mode eq "flow"} {
+  # The flow runs at the functional period with scan_en free. scan_en only
+  # changes while shifting at the 50 ns test clock, and sign-off times it in
+  # shift mode alone (it is held in every other mode), so the flow gives it
+  # the same window of five functional periods.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$track -max [expr {$shift ? 20.0 : 4.5}] $scan_outputs
 set_output_delay {*}$track -min 0.0 $scan_outputs

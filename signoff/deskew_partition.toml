@@ -36,9 +36,17 @@ input_ns = [0.2, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# The reset leaves a pipeline register at the top beside the partition's pin
+[[timing.port]]
+name = ["rst_track_n"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.2, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 # Paths to and from the hub run register to register, half a cycle each side
 [[timing.port]]
-name = ["rst_track_n", "cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*"]
+name = ["cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.2, 4.5]
 output_ns = [0.0, 4.5]
