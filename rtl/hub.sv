@@ -6,8 +6,7 @@
 // output queue's credits. The words come back through the crossbar register
 // into the queue and the ecc_* stream register in the order they were sent.
 module hub #(
-  // Cycles from rd_valid on a partition's port to its rd_data, 5 with a
-  // repeater register each way
+  // Cycles from rd_valid on a partition's port to its rd_data
   parameter int READ_LATENCY = 4
 ) (
   input  logic clk_track,

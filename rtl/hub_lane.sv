@@ -5,7 +5,7 @@
 // relation to N and never the count itself. A result that is still in the
 // lane when N advances is shifted by one, so what reaches the copy is always
 // relative to the N of the cycle in which it is written. While N is reloaded
-// the same subtractor compares against the lane's running oldest count.
+// a second subtractor keeps the lane's running oldest count.
 module hub_lane (
   input  logic clk_track,
   input  logic rst_n,
@@ -59,8 +59,8 @@ module hub_lane (
   logic input_sync;
 
   logic input_live;
-  logic [15:0] base;
   logic [15:0] difference;
+  logic [15:0] scan_difference;
   logic older;
   logic [3:0] equal;
   logic far;
@@ -93,10 +93,9 @@ module hub_lane (
     end
   end
 
-  // Relation to N, or to the running oldest during a reload
+  // Relation to N
   assign input_live = track_live[input_track];
-  assign base = scan_active ? scan_oldest : next_count;
-  assign difference = input_count - base;
+  assign difference = input_count - next_count;
   assign older = difference[15] && (difference[14:0] != 15'd0);
   assign far = !older && (difference[15:2] != 14'd0);
 
@@ -107,8 +106,10 @@ module hub_lane (
   end
 
   // Running oldest count
+  assign scan_difference = input_count - scan_oldest;
   assign scan_take = scan_active && input_live && (input_state != SLOT_FREE)
-                     && (scan_clear || !scan_found || older);
+                     && (scan_clear || !scan_found
+                         || (scan_difference[15] && (scan_difference[14:0] != 15'd0)));
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,11 +150,7 @@ module hub_lane (
       record_trigger <= input_trigger;
       record_newest <= input_newest;
       record_sync <= input_sync;
-      if (scan_active) begin
-        record_older <= 1'b0;
-        record_equal <= '0;
-        record_far <= 1'b0;
-      end else if (advance) begin
+      if (advance) begin
         record_older <= older || equal[0];
         record_equal <= {1'b0, equal[3:1]};
         record_far <= 1'b0;

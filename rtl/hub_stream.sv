@@ -11,7 +11,7 @@
 // when no word of the release before the last one is still on its way.
 module hub_stream #(
   parameter int READ_LATENCY = 4,
-  parameter int QUEUE_DEPTH = 7
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic clk_track,
   input  logic rst_n,
