@@ -165,7 +165,7 @@ check-floorplan-test: $(P_DEF)
 # Layout pictures for the documents
 pictures: $(P_DEF) $(T_DEF)
 	mkdir -p runs
-	DEF=$(P_DEF) PNG=runs/deskew_partition_placed.png RESOLUTION=1.5 $(PICTURE) flow/picture.tcl
+	DEF=$(P_DEF) PNG=runs/deskew_partition_placed.png RESOLUTION=3 $(PICTURE) flow/picture.tcl
 	DEF=$(T_DEF) PNG=runs/deskew_top_placed.png RESOLUTION=5 \
 	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef $(PICTURE) flow/picture.tcl
 

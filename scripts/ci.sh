@@ -1,40 +1,54 @@
 #!/usr/bin/env bash
-# Steps of continuous integration, each counted as passed or failed
+# Steps of continuous integration, each counted as passed or failed. The
+# sign-off function checks run beside the layout steps.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failed_steps=""
+rm -f build/ci/*.status
 
-step() {
+run_step() {
   local name=$1
   shift
   local started=$SECONDS
-  echo "== $name: $*"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - started)) s"
+    echo "passed $((SECONDS - started))" >"build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    echo "   FAILED in $((SECONDS - started)) s; last lines:"
-    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+    echo "FAILED $((SECONDS - started))" >"build/ci/$name.status"
   fi
 }
 
 # Specification, bench and mutants at both levels
-step top_function signoff run signoff/deskew_top.toml --only lock,design,bench,mutants
-step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench
+(
+  run_step top_function signoff run signoff/deskew_top.toml --only lock,design,bench,mutants
+  run_step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench \
+    --out build/signoff/deskew_partition.function
+) &
+function_checks=$!
 
-# Partition through global placement, equivalence, floorplan targets
-step partition_flow make ci-flow
+# Partition through placement, its equivalence and early sign-off, then the
+# top's placement, its early sign-off and the floorplan targets
+run_step partition_place make place-partition
+run_step partition_equivalence make equivalence-partition
+run_step partition_early make early-partition
+run_step top_place make place-top
+run_step top_early make early-top
+run_step floorplan_check make check-floorplan
+run_step floorplan_check_catches_faults make check-floorplan-test
+wait $function_checks
 
-# Constraints and taps at each level before routing
-step partition_early make early-partition
-step top_early make early-top
+passed=0
+failed=0
+for name in top_function partition_function partition_place partition_equivalence partition_early \
+    top_place top_early floorplan_check floorplan_check_catches_faults; do
+  read -r verdict seconds <"build/ci/$name.status"
+  printf '%-32s %-6s %5d s\n' "$name" "$verdict" "$seconds"
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 25 "build/ci/$name.log" | sed 's/^/  | /'
+  fi
+done
 
-echo
-[ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
