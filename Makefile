@@ -164,10 +164,12 @@ check-floorplan-test: $(P_DEF)
 
 # Layout pictures for the documents
 pictures: $(P_DEF) $(T_DEF)
-	mkdir -p runs
-	DEF=$(P_DEF) PNG=runs/deskew_partition_placed.png RESOLUTION=3 $(PICTURE) flow/picture.tcl
-	DEF=$(T_DEF) PNG=runs/deskew_top_placed.png RESOLUTION=5 \
+	mkdir -p runs $(IMPL)/pictures
+	DEF=$(P_DEF) PNG=$(IMPL)/pictures/partition.png RESOLUTION=1.0 $(PICTURE) flow/picture.tcl
+	DEF=$(T_DEF) PNG=$(IMPL)/pictures/top.png RESOLUTION=1.5 \
 	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef $(PICTURE) flow/picture.tcl
+	convert $(IMPL)/pictures/partition.png -resize 600x -colors 32 runs/deskew_partition_placed.png
+	convert $(IMPL)/pictures/top.png -resize 1200x -colors 32 runs/deskew_top_placed.png
 
 # What CI runs: the partition through placement with its early sign-off
 # and equivalence, then the top's placement for the floorplan check

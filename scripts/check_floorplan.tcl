@@ -242,18 +242,20 @@ proc ::is_scan {inst} {
   expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
 }
 
-# The next element of a chain behind a net, through the buffers that
-# placement repair puts on long or heavy nets: a scan_out port, or the scan
-# input of a scan flop, lockup latch, chain end flop or partition.
+# The next element of a chain behind a net, through the buffers and
+# inverter pairs that placement and timing repair put on long or heavy nets:
+# a scan_out port, or the scan input of a scan flop, lockup latch, chain end
+# flop or partition. An element reached through an odd number of inverters
+# is reported as inverted.
 proc ::scan_successor {net} {
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set found {}
   while {[llength $queue] && [llength $found] == 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port $bterm]
+        lappend found [list port $bterm $inverted]
       }
     }
     foreach iterm [$net getITerms] {
@@ -266,11 +268,16 @@ proc ::scan_successor {net} {
       if {($pin eq "SCD" && [::is_scan $inst]) || ($pin eq "D" && [string match sg13g2_dl* $master])
           || ($pin eq "D" && [string match scan_end_* [$inst getName]])
           || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
-        lappend found [list pin $iterm]
+        lappend found [list pin $iterm $inverted]
       } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
-          lappend queue $out
+          lappend queue [list $out $inverted]
+        }
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue [list $out [expr {!$inverted}]]
         }
       }
     }
@@ -294,7 +301,10 @@ for {set c [lindex $chain_range 0]} {$c <= [lindex $chain_range 1]} {incr c} {
       lappend faults "chain $c forks or stops after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
       break
     }
-    lassign [lindex $next 0] kind next
+    lassign [lindex $next 0] kind next inverted
+    if {$inverted} {
+      lappend faults "chain $c is inverted after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+    }
     if {$kind eq "port"} {
       set end [$next getName]
       break

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a short record beside this table. Slack
+is at the slow corner (setup) and the worst of both corners (hold), in ns,
+from the flow's own report unless the record says sign-off. Area is the
+standard-cell area in um2, macros excluded. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 trial synthesis <r01_trial_synthesis.rst>`_
+     - partition
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 346,052 (18,569 cells)
+   * - `r01 trial synthesis <r01_trial_synthesis.rst>`_
+     - top
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 273,688 (16,075 cells)
+   * - `r02 first placement <r02_first_placement.rst>`_
+     - partition
+     - global and detailed placement
+     - -5.354
+     - -123.3
+     - -0.505
+     - ``-``
+     - ``-``
+     - 432,803
+   * - `r02 first placement <r02_first_placement.rst>`_
+     - top
+     - global and detailed placement
+     - -24.534
+     - -3,401.5
+     - +0.228
+     - ``-``
+     - ``-``
+     - 357,159
