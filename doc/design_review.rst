@@ -12,7 +12,8 @@ is a wrong figure or claim in the plan that the design survives. The fix column
 names the section of the interface document (Interface of the track deskew
 aligner) or of the design specification that now holds the rule. The last
 column names the testbench run (``+test=NAME``) or check that covers the case.
-No run had passed when this table was written, so each is marked planned.
+Each run named passed on the RTL of the trial netlist, in the testbench's
+Verilator runs and in CI, unless the row says open.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ No run had passed when this table was written, so each is marked planned.
      - ``ecc_ready`` is not registered. It enables the output register and the
        queue pop in the same cycle, which leaves about 4.5 ns for a few gates
        (interface, Output stream. Specification, Read path).
-     - ``+test=backpressure`` (planned)
+     - ``+test=backpressure``
    * - R2
      - A write is followed at once by a read of ID. With every AHB input
        registered at its pin, the response and read data come from flops loaded
@@ -44,7 +45,7 @@ No run had passed when this table was written, so each is marked planned.
        registers directly, with 4.7 ns left for it after the 5.0 ns input
        budget. A bad size or address gets the two-cycle ERROR response
        (interface, AHB-Lite port).
-     - ``+test=ahb`` (planned)
+     - ``+test=ahb``
    * - R3
      - ``N`` starts at 0. If the first set on the tape is 0x9000, every set
        looks older than ``N`` and is dropped until the counts wrap, about one
@@ -56,7 +57,7 @@ No run had passed when this table was written, so each is marked planned.
        reset, at enable and whenever no enabled track holds or writes ``N``.
        Sets outside ``N`` to ``N+3`` are dropped and counted. Headers carry a
        CRC-8 (interface, Header codeword and Release rules).
-     - ``+test=wrap`` and ``+test=restart`` (planned)
+     - ``+test=wrap`` and ``+test=restart``
    * - R4
      - One track runs 9,000 cycles ahead of a healthy one. If four full slots
        include the one being written, the healthy track is erased in every set
@@ -68,7 +69,7 @@ No run had passed when this table was written, so each is marked planned.
        has all four slots allocated and part of the newest written (amount as
        in S2). A track with no free slot drops the set whole, counts it and is
        erased for it (interface, Reception rules and Release rules).
-     - ``+test=skew`` (planned)
+     - ``+test=skew``
    * - R5
      - Track 9 completes set ``N`` with good CRCs, then loses sync in a long
        dropout before a slower track delivers ``N``. Judged dead, its good set
@@ -81,7 +82,7 @@ No run had passed when this table was written, so each is marked planned.
        aligner waits only for tracks writing ``N`` or in sync behind it. FLUSH
        releases the held sets at a tape stop (interface, Release rules and
        Register map).
-     - ``+test=dropout`` and ``+test=restart`` with a flush (planned)
+     - ``+test=dropout`` and ``+test=restart`` with a flush
    * - R6
      - BIST has run once, so a toggle-based start signal stands at 1. A track
        reset alone clears the receiving synchronizer, which then sees the 1 and
@@ -94,7 +95,7 @@ No run had passed when this table was written, so each is marked planned.
        request low, and a requester that sees the other side in reset
        withdraws. A waiting counter read then ends with ERROR (specification,
        Crossings).
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - R7
      - ``rst_fabric_n`` rises just after a clock edge, as AHB allows. Behind a
        two-stage synchronizer the register block stays in reset for two more
@@ -104,7 +105,7 @@ No run had passed when this table was written, so each is marked planned.
      - The register block uses ``rst_fabric_n`` directly and its release is
        timed against ``clk_fabric``. The TAP uses ``rst_jtag_n`` directly,
        released with TMS high (interface, Clocks and resets).
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - R8
      - The last BIST run passed. A new start is refused because the datapath
        is enabled, and the old PASS stays on show. If software enables the
@@ -116,7 +117,7 @@ No run had passed when this table was written, so each is marked planned.
        the engine's answer (done or refused) clears BUSY. The datapath is held
        off from acceptance until two cycles after ``A_BIST_EN`` falls
        (interface, Memory BIST. Specification, Test).
-     - ``+test=bist`` (planned)
+     - ``+test=bist``
    * - R9
      - With about 30 bits of state per track sent in parallel, a partition
        needs 240 wires plus 64 of read data to the hub. Beside the hub one cut
@@ -128,7 +129,7 @@ No run had passed when this table was written, so each is marked planned.
        index, and the hub keeps a copy of all 128 slots at most 32 cycles old.
        The busiest cut falls to about 220 wires (specification, Partition ports
        and Slot copy and aligner).
-     - Slot-record ports of the partition and the top placement run (planned)
+     - Slot-record ports of the partition, and the top placed with them (runs r02 and r04)
    * - R10
      - A partition chain that ends in its lockup latch launches ``scan_out`` at
        the falling edge, 25 ns into the 50 ns shift period. After the 20 ns
@@ -149,7 +150,7 @@ No run had passed when this table was written, so each is marked planned.
      - serious
      - A copy starts after every write and when either domain leaves reset
        (interface, Configuration copy).
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - R12
      - A track's set is 64 reads of one macro, so one free cycle in every 32
        costs two cycles a set and the drain is 970 words per 1,000 cycles
@@ -160,7 +161,7 @@ No run had passed when this table was written, so each is marked planned.
      - The 63-cycle bound is stated, and the drain is budgeted at about 965
        words per 1,000 cycles against the goal of 950 (specification, Memory
        arbitration. Interface, Read latency).
-     - ``+test=workload``, drain figure (planned)
+     - ``+test=workload``, drain figure
    * - R13
      - The correlator computes the distance of the older ``WINDOW - 1`` bits a
        cycle ahead, which takes only the newest bit's add and the compare out
@@ -168,11 +169,11 @@ No run had passed when this table was written, so each is marked planned.
        is still nearly the whole path.
      - minor
      - The popcount is named as the slice's longest path and is timed at
-       ``WINDOW`` = 44 in synthesis. An RTL assertion holds the registered hit
-       equal to the full-window distance one cycle earlier (specification,
-       Track slice).
+       ``WINDOW`` = 44 in synthesis. An RTL assertion holds the distance that
+       the hit flop takes equal to the full-window distance in every cycle
+       (specification, Track slice).
      - Correlator timing at ``WINDOW`` = 44 in the synthesis run, and the
-       correlator's one-cycle hit assertion (planned)
+       correlator's one-cycle hit assertion, run r01
    * - S1
      - Every track is writing set 100 when software or a fabric reset clears
        ENABLE. Nothing frees those slots, so when the datapath is enabled again
@@ -185,7 +186,7 @@ No run had passed when this table was written, so each is marked planned.
        then every slot is freed. At the end of each release the slot for ``N``
        of every erased track is freed and any write into it is abandoned
        (interface, Release rules. Specification, Partition ports).
-     - ``+test=restart`` (planned)
+     - ``+test=restart``
    * - S2
      - Sets are 160 bytes (20 words). Track 5 stops delivering valid bits while
        writing ``N``, and the other tracks fill their slots with ``N`` to
@@ -197,7 +198,7 @@ No run had passed when this table was written, so each is marked planned.
      - The wait ends at ``floor(3L/8)`` words into the newest set, or at once
        for sets under eight words (interface, Release rules. Specification,
        ``slot_trigger`` in Partition ports). The margin is checked below.
-     - ``+test=short_sets`` (planned)
+     - ``+test=short_sets``
    * - S3
      - After enable, track 0 takes the header of set 0 at cycle 0 and holds the
        whole set by about cycle 4,224. Track 9 is 5,000 cycles behind, well
@@ -209,7 +210,7 @@ No run had passed when this table was written, so each is marked planned.
      - The aligner also waits for every enabled track that has not accepted a
        header since the datapath was enabled, until the fourth-slot rule ends
        the wait (interface, Release rules).
-     - ``+test=skew`` (planned)
+     - ``+test=skew``
    * - S4
      - A write's data phase is also the address phase of a read of the same
        register. With zero wait states the read returns the old value although
@@ -220,7 +221,7 @@ No run had passed when this table was written, so each is marked planned.
      - A read whose address phase falls in a write's data phase gets one wait
        state and returns the value after the write, status bits included
        (interface, AHB-Lite port).
-     - ``+test=ahb`` and ``+test=bist`` (planned)
+     - ``+test=ahb`` and ``+test=bist``
    * - S5
      - The tester loads MBIST_RUN while ``rst_track_n`` is low. The TAP raises
        its request and sets BUSY, but it cannot see the track reset, and after
@@ -233,7 +234,7 @@ No run had passed when this table was written, so each is marked planned.
        the fabric's. A requester that sees the track domain in reset withdraws,
        clears BUSY and reports DONE with ABORTED (specification, Crossings.
        Interface, Memory BIST).
-     - ``+test=bist`` (planned)
+     - ``+test=bist``
 
 Fourth-slot margin
 ------------------
@@ -242,7 +243,7 @@ The fourth-slot rule must stop the wait early enough that the track furthest
 ahead can keep writing until the release of ``N`` frees a slot. After the rule
 fires, that track still writes ``L - floor(3L/8)`` words at 66 cycles each at
 the fastest, and then the CRC codeword, BSYNC, the next FSYNC and the next
-header (138 cycles at ``WINDOW`` = 36) before it needs another slot. In the
+header (122 cycles at ``WINDOW`` = 28) before it needs another slot. In the
 worst case its slot for ``N`` is read last, so the whole release has to fit. A
 release takes one cycle per word on each of the 32 tracks plus the skipped
 macro cycles, and we add 32 cycles for the age of the slot copy and 8 for the
@@ -257,21 +258,21 @@ read path. The table gives a few lengths, with ``ecc_ready`` held at 1.
      - Release (cycles)
    * - 1
      - 0 (at the header)
-     - 204
+     - 188
      - 72
    * - 8
      - 3
-     - 468
+     - 452
      - 296
    * - 20
      - 7
-     - 996
+     - 980
      - 680
    * - 64
      - 24
-     - 2,778
+     - 2,762
      - 2,152
 
-The smallest margin over every length from 1 to 64 is 132 cycles, at ``L`` = 1.
+The smallest margin over every length from 1 to 64 is 116 cycles, at ``L`` = 1.
 With ``ecc_ready`` low for long, a track can still run out of slots. It then
 drops the set whole, as R4 describes.

@@ -20,8 +20,9 @@ Clocks and resets
    * - ``rst_track_n``
      - in
      - Track reset, active low, asynchronous. Released through a two-stage
-       synchronizer, so the track domain leaves reset on the second or third
-       rising edge of ``clk_track`` after the release.
+       synchronizer and a reset pipeline, so the track domain leaves reset a
+       few rising edges of ``clk_track`` after the release, all four
+       partitions and the aligner in the same cycle.
    * - ``clk_fabric``
      - in
      - Fabric clock, 100 MHz (10 ns). AHB-Lite.
@@ -169,7 +170,15 @@ threshold. After FSYNC the track frames the header on the next 33 valid bits.
   way and the track hunts again.
 - The set's flags: even bad when the even CRC fails or any data or CRC
   codeword of the set is invalid; odd bad likewise for the odd CRC. Each bad
-  codeword counts once in the bad-codeword counter.
+  half of a set that reaches its CRC codeword counts once in the
+  bad-codeword counter (0 to 2 a set), also when the set was dropped or
+  abandoned.
+- After a re-frame, the later RESYNC and BSYNC positions count from the new
+  framing. Only the first RESYNC found inside a search window is taken.
+- Hunting starts again after a BSYNC hit, or ``S`` bits after the expected
+  BSYNC end when none was found.
+- A track is in sync from an FSYNC found while hunting until an untrusted
+  header, a missed BSYNC, or its disable.
 
 Output stream
 -------------
@@ -235,7 +244,11 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
 - When a release ends, the slot for ``N`` of every erased track is freed and
   any write still going into it is abandoned. ``N`` then advances by one.
 - A flush releases every held set in count order without waiting, erasing the
-  missing tracks, until no enabled track holds a complete set.
+  missing tracks, until no enabled track holds a complete set. A flush while
+  the datapath is disabled does nothing.
+- A count that no enabled track holds when its release is decided (by the
+  trigger or a flush) is skipped without output. A count exactly
+  ``N + 32768`` counts as out of range.
 - When the datapath is disabled, the release in progress completes, and then
   every slot of every track is freed.
 
@@ -358,7 +371,11 @@ Register map
        2 bad codewords, 3 dropped sets. 16 bits, saturating, cleared only by a
        track reset.
 
-Writes to RO registers are ignored with an OKAY response. Unused bits read 0.
+Writes to RO registers and to COUNT are ignored with an OKAY response. Unused
+bits read 0. An access whose address is not a multiple of four gets ERROR.
+STATUS bit 0 stays 1 for 32 ``clk_track`` cycles after a track reset ends, so
+that the TAP's slower clock always sees the reset. A COUNT read in that time
+ends with ERROR, and a BIST start is answered with DONE and ABORTED.
 A COUNT read waits (``ahb_readyout`` 0) until the track domain answers, which
 takes a few ``clk_track`` cycles. If the track domain is in reset when the
 read starts or while it waits, the read ends with the ERROR response.

@@ -100,8 +100,10 @@ Track slice
 The correlator computes the distance of the older ``WINDOW - 1`` bits of the
 next window a cycle ahead, in a register, so the hit cycle has only the newest
 bit's add and the threshold compare. The popcount of ``WINDOW - 1`` bits is then
-the longest path of the slice. An RTL assertion holds the registered hit equal
-to a direct computation of the full-window distance one cycle earlier.
+the correlator's longest path (3.5 ns at ``WINDOW`` = 44 in synthesis, run r01),
+which is not the slice's longest. An RTL assertion holds the distance that the
+hit flop takes equal, in every cycle, to a direct popcount of the whole window,
+so the hit is in its flop on the edge after the pattern's last bit entered.
 
 Each track owns four slots. A slot is free, writing or complete. It records the
 set's count, ``L - 1``, its two flags, the words written and an epoch bit that
@@ -403,3 +405,38 @@ release overhead. The workload run measures 969.
 Each crossing between the three clocks has a ``set_max_delay`` of 8 ns with
 clock latency ignored, and no hold check, so the handshakes see their data
 settled within one period of the slowest receiver.
+
+Details of the implementation
+-----------------------------
+
+These follow from the RTL and its unit benches. They are invisible at the
+ports except through timing.
+
+- A slot record on the partition's port shows its slot as it was two edges
+  earlier, so the hub's copy is at most 34 cycles old. A free by
+  ``cmd_*`` or ``rd_last`` changes the slot's state at the third edge after
+  the command is on the port.
+- The hub stores for each slot its state, its epoch and whether its count is
+  ``N`` or ``N + 1``. Each count is compared with ``N`` once, in the lane that
+  takes the partition's records. A hub-only fourth state marks slots that
+  the hub freed, until a record with a new epoch or a free state arrives.
+- The hub ignores a track's records for 8 cycles after it is enabled, and
+  records with ``slot_trigger`` for 15 cycles after any free that it issued,
+  since those may predate the free.
+- Advances of ``N`` are at least 36 cycles apart, longer than a full round of
+  records, so each decision sees records taken after the previous release.
+- Each partition registers its configuration once more inside, so a change of
+  enable, search window or thresholds takes effect in all slices in the same
+  cycle.
+- Every register behind a clock gate also sees clock edges during reset: the
+  gate's enable is forced on while its domain is in reset.
+- The BIST engine waits 4 cycles with the datapath held before it raises
+  ``bist_en``, 2 idle cycles after, and 12 cycles after the last command
+  before it reads the fail bits. It releases the hold 2 cycles after
+  ``A_BIST_EN`` has fallen at the macros. A run takes 5,143 cycles from
+  acceptance to answer.
+- A ``handshake_req`` waits after its own reset until the acknowledge is seen
+  low, so an acknowledge left from before the reset is never taken as an
+  answer. A ``handshake_ack`` raises the acknowledge only while the request is
+  still high, so an answer to a requester that was reset in the meantime is
+  dropped.
