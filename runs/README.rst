@@ -55,3 +55,12 @@ produce the figure.
      - ``-``
      - ``-``
      - 357,159
+   * - `r03 partition placed timing <r03_partition_placed_timing.rst>`_
+     - partition
+     - placement and setup repair
+     - +0.595
+     - 0
+     - +0.114
+     - ``-``
+     - ``-``
+     - 451,332
