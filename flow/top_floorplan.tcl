@@ -44,9 +44,11 @@ foreach name $south {
   incr placed
 }
 
-# Bus, JTAG and scan ports on the west edge, from the south up
-set west {}
-foreach pattern {clk_fabric rst_fabric_n ahb_* clk_jtag rst_jtag_n jtag_* scan_en scan_in* scan_out*} {
+# Bus, JTAG and scan ports on the west edge, from the south up. The chain
+# inputs come first, those of the far partitions lowest, because they run
+# along the strip to partition pins up to 5 mm away.
+set west [lreverse [::bus_bits scan_in*]]
+foreach pattern {scan_en clk_fabric rst_fabric_n ahb_* clk_jtag rst_jtag_n jtag_* scan_out*} {
   lappend west {*}[::bus_bits $pattern]
 }
 set pitch [expr {floor(($die_y1 - 40.0) / [llength $west] / 0.42) * 0.42}]

@@ -43,8 +43,9 @@ module cfg_shadow (
   output logic             track_ready
 );
 
-  // Select register, top pipeline stage, then two cycles in the partition
-  localparam int COUNT_LATENCY = 4;
+  // Select register, top pipeline stage, two cycles in the partition and the
+  // top register that brings the value back
+  localparam int COUNT_LATENCY = 5;
 
   logic copy_request;
   logic shadow_clk;

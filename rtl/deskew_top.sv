@@ -1,8 +1,11 @@
 // Track deskew aligner: four partitions, the hub and the control and test logic.
-// The track reset is synchronized and then pipelined by two registers to the
-// hub and all four partitions alike, and test mode bypasses both so that the
-// pin drives the resets. Configuration, counter select and BIST commands reach
-// every partition through a register stage of its own, placed beside it.
+// The track reset is synchronized and then pipelined by two registers. The
+// second one is copied for every reset tree (each partition, the registers
+// beside it, the hub and the control logic), so all of them leave reset in the
+// same cycle. Test mode bypasses the pipeline so that the pin drives the resets. Configuration, counter select
+// and BIST commands reach every partition through a register stage of its
+// own, placed beside the partition's pins with its reset register, and the
+// counter value and BIST fail bits come back through one.
 module deskew_top (
   // Track clock, reset and inputs
   input  logic        clk_track,
@@ -48,8 +51,12 @@ module deskew_top (
   // Resets and test mode
   logic test_mode;
   logic reset_synced;
-  logic [1:0] reset_pipe;
+  logic reset_stage;
+  logic control_reset;
+  logic hub_reset;
   logic track_rst_n;
+  logic hub_rst_n;
+  logic [3:0] part_rst_n;
 
   // Configuration shadow
   logic cfg_enable;
@@ -137,9 +144,11 @@ module deskew_top (
   logic [3:0][63:0] rd_data;
   logic [3:0][15:0] cnt_data;
   logic [3:0][3:0] bist_fail;
+  logic [3:0][15:0] part_cnt_data;
+  logic [3:0][3:0] part_bist_fail;
 
   // Track reset
-  // Both pipeline registers are cleared by the pin itself, so a reset reaches
+  // Every pipeline register is cleared by the pin itself, so a reset reaches
   // every partition at once and only its release is synchronous.
   cdc_sync #(
     .RESET_VALUE(1'b0)
@@ -152,13 +161,18 @@ module deskew_top (
 
   always_ff @(posedge clk_track or negedge rst_track_n) begin
     if (!rst_track_n) begin
-      reset_pipe <= 2'b00;
+      reset_stage <= 1'b0;
+      control_reset <= 1'b0;
+      hub_reset <= 1'b0;
     end else begin
-      reset_pipe <= {reset_pipe[0], reset_synced};
+      reset_stage <= reset_synced;
+      control_reset <= reset_stage;
+      hub_reset <= reset_stage;
     end
   end
 
-  assign track_rst_n = test_mode ? rst_track_n : reset_pipe[1];
+  assign track_rst_n = test_mode ? rst_track_n : control_reset;
+  assign hub_rst_n = test_mode ? rst_track_n : hub_reset;
 
   // Register block
   ahb_regs u_ahb_regs (
@@ -221,7 +235,7 @@ module deskew_top (
     .cfg_track_en(cfg_track_en),
     .cnt_track(cnt_track),
     .cnt_sel(cnt_sel),
-    .cnt_data(cnt_data),
+    .cnt_data(part_cnt_data),
     .track_ready(track_ready)
   );
 
@@ -247,7 +261,7 @@ module deskew_top (
     .bist_data(bist_data),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail)
+    .bist_fail(part_bist_fail)
   );
 
   // Test access port
@@ -265,48 +279,107 @@ module deskew_top (
   );
 
   // Partition pipelines
-  always_ff @(posedge clk_track or negedge track_rst_n) begin
-    if (!track_rst_n) begin
-      part_thr_fsync <= {4{6'd4}};
-      part_thr_bsync <= {4{6'd4}};
-      part_thr_resync <= {4{6'd4}};
-      part_search <= {4{4'd4}};
-      part_track_en <= '1;
-      part_cnt_track <= '0;
-      part_cnt_sel <= '0;
-      part_bist_en <= '0;
-      part_bist_men <= '0;
-      part_bist_wen <= '0;
-      part_bist_ren <= '0;
-      part_bist_addr <= '0;
-      part_bist_data <= '0;
-      part_bist_expect <= '0;
-      part_bist_clear <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        part_thr_fsync[p] <= cfg_thr_fsync;
-        part_thr_bsync[p] <= cfg_thr_bsync;
-        part_thr_resync[p] <= cfg_thr_resync;
-        part_search[p] <= cfg_search;
-        part_track_en[p] <= cfg_track_en[8*p +: 8];
-        part_cnt_track[p] <= cnt_track;
-        part_cnt_sel[p] <= cnt_sel;
-        part_bist_en[p] <= bist_en;
-        part_bist_men[p] <= bist_men;
-        part_bist_wen[p] <= bist_wen;
-        part_bist_ren[p] <= bist_ren;
-        part_bist_addr[p] <= bist_addr;
-        part_bist_data[p] <= bist_data;
-        part_bist_expect[p] <= bist_expect;
-        part_bist_clear[p] <= bist_clear;
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    logic partition_reset;
+    logic pipeline_reset;
+    logic pipeline_rst_n;
+    logic [5:0] thr_fsync;
+    logic [5:0] thr_bsync;
+    logic [5:0] thr_resync;
+    logic [3:0] search;
+    logic [7:0] track_en;
+    logic [2:0] count_track;
+    logic [1:0] count_sel;
+    logic bist_en_q;
+    logic bist_men_q;
+    logic bist_wen_q;
+    logic bist_ren_q;
+    logic [8:0] bist_addr_q;
+    logic bist_data_q;
+    logic bist_expect_q;
+    logic bist_clear_q;
+    logic [15:0] count_data;
+    logic [3:0] fail;
+
+    // The partition's reset pin and the registers beside it have a final
+    // stage each, so the pin sees a short wire and the local reset tree
+    // stays out of its path.
+    always_ff @(posedge clk_track or negedge rst_track_n) begin
+      if (!rst_track_n) begin
+        partition_reset <= 1'b0;
+        pipeline_reset <= 1'b0;
+      end else begin
+        partition_reset <= reset_stage;
+        pipeline_reset <= reset_stage;
       end
     end
+
+    assign part_rst_n[p] = test_mode ? rst_track_n : partition_reset;
+    assign pipeline_rst_n = test_mode ? rst_track_n : pipeline_reset;
+
+    always_ff @(posedge clk_track or negedge pipeline_rst_n) begin
+      if (!pipeline_rst_n) begin
+        thr_fsync <= 6'd3;
+        thr_bsync <= 6'd3;
+        thr_resync <= 6'd3;
+        search <= 4'd4;
+        track_en <= '1;
+        count_track <= '0;
+        count_sel <= '0;
+        bist_en_q <= 1'b0;
+        bist_men_q <= 1'b0;
+        bist_wen_q <= 1'b0;
+        bist_ren_q <= 1'b0;
+        bist_addr_q <= '0;
+        bist_data_q <= 1'b0;
+        bist_expect_q <= 1'b0;
+        bist_clear_q <= 1'b0;
+        count_data <= '0;
+        fail <= '0;
+      end else begin
+        thr_fsync <= cfg_thr_fsync;
+        thr_bsync <= cfg_thr_bsync;
+        thr_resync <= cfg_thr_resync;
+        search <= cfg_search;
+        track_en <= cfg_track_en[8*p +: 8];
+        count_track <= cnt_track;
+        count_sel <= cnt_sel;
+        bist_en_q <= bist_en;
+        bist_men_q <= bist_men;
+        bist_wen_q <= bist_wen;
+        bist_ren_q <= bist_ren;
+        bist_addr_q <= bist_addr;
+        bist_data_q <= bist_data;
+        bist_expect_q <= bist_expect;
+        bist_clear_q <= bist_clear;
+        count_data <= cnt_data[p];
+        fail <= bist_fail[p];
+      end
+    end
+
+    assign part_thr_fsync[p] = thr_fsync;
+    assign part_thr_bsync[p] = thr_bsync;
+    assign part_thr_resync[p] = thr_resync;
+    assign part_search[p] = search;
+    assign part_track_en[p] = track_en;
+    assign part_cnt_track[p] = count_track;
+    assign part_cnt_sel[p] = count_sel;
+    assign part_bist_en[p] = bist_en_q;
+    assign part_bist_men[p] = bist_men_q;
+    assign part_bist_wen[p] = bist_wen_q;
+    assign part_bist_ren[p] = bist_ren_q;
+    assign part_bist_addr[p] = bist_addr_q;
+    assign part_bist_data[p] = bist_data_q;
+    assign part_bist_expect[p] = bist_expect_q;
+    assign part_bist_clear[p] = bist_clear_q;
+    assign part_cnt_data[p] = count_data;
+    assign part_bist_fail[p] = fail;
   end
 
   // Hub
   hub u_hub (
     .clk_track(clk_track),
-    .rst_n(track_rst_n),
+    .rst_n(hub_rst_n),
     .cfg_enable(cfg_enable),
     .cfg_flush(cfg_flush),
     .cfg_track_en(cfg_track_en),
@@ -347,7 +420,7 @@ module deskew_top (
   // Every BIST read is checked, so bist_check takes the read enable's register.
   deskew_partition u_partition_0 (
     .clk_track(clk_track),
-    .rst_track_n(track_rst_n),
+    .rst_track_n(part_rst_n[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[5:0]),
@@ -397,7 +470,7 @@ module deskew_top (
 
   deskew_partition u_partition_1 (
     .clk_track(clk_track),
-    .rst_track_n(track_rst_n),
+    .rst_track_n(part_rst_n[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:6]),
@@ -447,7 +520,7 @@ module deskew_top (
 
   deskew_partition u_partition_2 (
     .clk_track(clk_track),
-    .rst_track_n(track_rst_n),
+    .rst_track_n(part_rst_n[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[17:12]),
@@ -497,7 +570,7 @@ module deskew_top (
 
   deskew_partition u_partition_3 (
     .clk_track(clk_track),
-    .rst_track_n(track_rst_n),
+    .rst_track_n(part_rst_n[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[23:18]),

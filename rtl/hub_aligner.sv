@@ -74,7 +74,7 @@ module hub_aligner (
   aligner_state_t state;
   logic run_request;
   logic flush_request;
-  logic [31:0] track_request;
+  logic part_run_next;
   logic part_run_delayed;
   logic next_valid;
   logic flush_active;
@@ -99,6 +99,8 @@ module hub_aligner (
   logic length_missing_reduced;
   logic [31:0] read_reduced;
   logic [5:0] reference_reduced;
+  logic [31:0] hold_covered;
+  logic [31:0] hold_first;
   logic [5:0] reference_next;
 
   logic decide;
@@ -112,33 +114,40 @@ module hub_aligner (
     if (!rst_n) begin
       run_request <= 1'b0;
       flush_request <= 1'b0;
-      track_request <= '0;
     end else begin
       run_request <= cfg_enable && !bist_hold;
       flush_request <= cfg_flush;
-      track_request <= cfg_track_en;
     end
   end
 
   // Run control
+  always_comb begin
+    part_run_next = part_run;
+    if (!part_run) begin
+      part_run_next = run_request;
+    end else if (!run_request && (state != RELEASE)) begin
+      part_run_next = 1'b0;
+    end
+  end
+
+  // The track enables are registered beside part_run, from the same next
+  // value, so the copy's per-track masks start at a flop instead of at the
+  // fanout of part_run.
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       part_run <= 1'b0;
       part_run_delayed <= 1'b0;
       hub_idle <= 1'b0;
+      track_enable <= '0;
     end else begin
-      if (!part_run) begin
-        part_run <= run_request;
-      end else if (!run_request && (state != RELEASE)) begin
-        part_run <= 1'b0;
-      end
+      part_run <= part_run_next;
       part_run_delayed <= part_run;
       hub_idle <= !part_run && !part_run_delayed && (state != RELEASE);
+      track_enable <= cfg_track_en & {32{part_run_next}};
     end
   end
 
-  // Enabled and live tracks
-  assign track_enable = track_request & {32{part_run}};
+  // Live tracks
   assign enable_rising = track_enable & ~enable_previous;
 
   always_ff @(posedge clk_track or negedge rst_n) begin
@@ -159,12 +168,21 @@ module hub_aligner (
   end
 
   // Reductions of the copy's per-track summary
+  // The reference length is that of the lowest track that holds N, picked
+  // with a one-hot mask from a prefix OR.
+  always_comb begin
+    hold_covered = hold;
+    for (int step = 1; step < 32; step = step * 2) begin
+      hold_covered = hold_covered | (hold_covered << step);
+    end
+  end
+
+  assign hold_first = hold & ~(hold_covered << 1);
+
   always_comb begin
     reference_next = '0;
-    for (int t = 31; t >= 0; t--) begin
-      if (hold[t]) begin
-        reference_next = track_length[t];
-      end
+    for (int t = 0; t < 32; t++) begin
+      reference_next = reference_next | ({6{hold_first[t]}} & track_length[t]);
     end
   end
 

@@ -1,6 +1,8 @@
 // Read scheduler: one word a cycle in track order against output credits
 //
-// A release hands over its read and erase lists. We walk the tracks in
+// A release hands over its read and erase lists at the decision. We take them
+// into the remaining list and load the first track in the next cycle, so the
+// decision and the track select never share a cycle. We walk the tracks in
 // ascending order and send each track's words, a read to its partition or a
 // zero word for an erased track, while a credit is left. After 31 reads in a
 // row to one macro the next read to it waits a cycle, so the macro gets a
@@ -63,12 +65,15 @@ module hub_scheduler #(
   logic [3:0] run_macro;
   logic [4:0] run_count;
 
-  logic [31:0] source;
-  logic [31:0] source_read;
-  logic [5:0] source_reference;
+  logic pending;
+  logic [31:0] covered;
+  logic [31:0] first;
   logic first_valid;
   logic [4:0] first_track;
   logic first_erased;
+  logic [5:0] first_length;
+  logic [1:0] first_flags;
+  logic [1:0] first_slot;
 
   logic [3:0] macro;
   logic blocked;
@@ -77,33 +82,44 @@ module hub_scheduler #(
   logic load_next;
 
   // Next track in order
-  assign source = release_start ? (release_read | release_erase) : remaining;
-  assign source_read = release_start ? release_read : read_list;
-  assign source_reference = release_start ? reference_length : reference_held;
-
+  // The lowest remaining track comes from a prefix OR in five steps, and its
+  // fields are picked with the one-hot result rather than a priority chain.
   always_comb begin
-    first_valid = 1'b0;
-    first_track = '0;
-    for (int t = 31; t >= 0; t--) begin
-      if (source[t]) begin
-        first_valid = 1'b1;
-        first_track = 5'(t);
-      end
+    covered = remaining;
+    for (int step = 1; step < 32; step = step * 2) begin
+      covered = covered | (covered << step);
     end
   end
 
-  assign first_erased = !source_read[first_track];
+  assign first = remaining & ~(covered << 1);
+  assign first_valid = covered[31];
+
+  always_comb begin
+    first_track = '0;
+    first_length = '0;
+    first_flags = '0;
+    first_slot = '0;
+    for (int t = 0; t < 32; t++) begin
+      first_track = first_track | ({5{first[t]}} & 5'(t));
+      first_length = first_length | ({6{first[t]}} & track_length[t]);
+      first_flags = first_flags | ({2{first[t]}} & track_flags[t]);
+      first_slot = first_slot | ({2{first[t]}} & hold_slot[t]);
+    end
+  end
+
+  assign first_erased = (first & read_list) == 32'd0;
 
   // Send
   assign macro = {current_track[4:3], current_track[1:0]};
   assign blocked = !current_erased && run_active && (run_macro == macro) && (run_count == 5'd31);
   assign send = active && current_valid && (credits != '0) && !blocked;
   assign last_word = (word == current_length);
-  assign load_next = release_start || (send && last_word);
+  assign load_next = pending || (send && last_word);
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      pending <= 1'b0;
       remaining <= '0;
       read_list <= '0;
       reference_held <= '0;
@@ -116,23 +132,27 @@ module hub_scheduler #(
       word <= '0;
       release_done <= 1'b0;
     end else begin
+      pending <= release_start;
       release_done <= load_next && !first_valid;
       if (release_start) begin
-        active <= first_valid;
+        active <= 1'b1;
         read_list <= release_read;
         reference_held <= reference_length;
-      end else if (send && last_word && !first_valid) begin
-        active <= 1'b0;
+        remaining <= release_read | release_erase;
+      end else if (load_next) begin
+        if (!first_valid) begin
+          active <= 1'b0;
+        end
+        remaining <= remaining & ~first;
       end
 
       if (load_next) begin
         current_valid <= first_valid;
         current_track <= first_track;
         current_erased <= first_erased;
-        current_length <= first_erased ? source_reference : track_length[first_track];
-        current_flags <= first_erased ? 2'b00 : track_flags[first_track];
-        current_slot <= hold_slot[first_track];
-        remaining <= source & ~(32'd1 << first_track);
+        current_length <= first_erased ? reference_held : first_length;
+        current_flags <= first_erased ? 2'b00 : first_flags;
+        current_slot <= first_slot;
         word <= '0;
       end else if (send) begin
         word <= word + 6'd1;

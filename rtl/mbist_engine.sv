@@ -37,6 +37,8 @@ module mbist_engine (
   // Waits, counted in engine states. The command registers, one top pipeline
   // stage and the partition's input register lie between a state and the
   // macros, so EXIT keeps the hold until two cycles after A_BIST_EN falls.
+  // A fail bit reaches us six cycles after its command leaves the engine,
+  // through the partition and the top register beside it, well within DRAIN.
   localparam logic [3:0] SETTLE_CYCLES = 4'd4;
   localparam logic [3:0] ENTER_CYCLES = 4'd2;
   localparam logic [3:0] DRAIN_CYCLES = 4'd12;

@@ -18,9 +18,22 @@ export PARTITION_CHANNEL = 30.24
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 
+# Regions: the hub at the placement density in the middle of the strip,
+# below a band along its top that stays open (um). Each partition's pipeline
+# registers take a box of PIPELINE_BAND (um) under its pins, and its reset
+# register one RESET_BOX wide (um) at the reset pin.
+export OPEN_BAND = 30.24
+export PIPELINE_BAND = 11.34
+export RESET_BOX = 30
+
 # Pins: tracks on the north edge above their partitions, the stream and
 # track clock centred on the south edge, bus and test ports on the west edge
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top_floorplan.tcl
+
+# Ports stay unbuffered. The partitions cover the core under the north edge,
+# so a buffer on a track input could only stand in the strip, and its wires
+# would run down and back the height of a partition.
+export DONT_BUFFER_PORTS = 1
 
 # Power: Metal1 rails and TopMetal1 straps in the standard cell area,
 # TopMetal2 straps over everything, which also join the partitions' pins

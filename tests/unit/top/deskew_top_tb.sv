@@ -369,7 +369,7 @@ module deskew_top_tb;
     // Reset values
     track_cycles(60);
     expect_read(ADDR_CTRL, 32'h0);
-    expect_read(ADDR_THRESH, 32'h0004_0404);
+    expect_read(ADDR_THRESH, 32'h0003_0303);
     expect_read(ADDR_SEARCH, 32'h4);
     expect_read(ADDR_TRACK_EN, 32'hFFFF_FFFF);
     expect_read(ADDR_BIST_CTRL, 32'h0);
@@ -477,7 +477,7 @@ module deskew_top_tb;
     @(negedge clk_fabric);
     rst_fabric_n = 1'b1;
     wait_copy_idle();
-    expect_datapath_config(1'b0, 32'h0004_0404, 4'h4, 32'hFFFF_FFFF);
+    expect_datapath_config(1'b0, 32'h0003_0303, 4'h4, 32'hFFFF_FFFF);
     bus_write(ADDR_THRESH, 32'h0011_2233);
     bus_write(ADDR_SEARCH, 32'h3);
     bus_write(ADDR_TRACK_EN, 32'h0000_5555);
@@ -547,7 +547,7 @@ module deskew_top_tb;
     @(negedge clk_track);
     rst_track_n = 1'b0;
     track_cycles(1);
-    check(dut.cfg_enable == 1'b0 && dut.u_cfg_shadow.cfg_thr_fsync == 6'd4, "track reset clears the shadow");
+    check(dut.cfg_enable == 1'b0 && dut.u_cfg_shadow.cfg_thr_fsync == 6'd3, "track reset clears the shadow");
     rst_track_n = 1'b1;
     track_cycles(2);
     check(dut.track_rst_n == 1'b0, "track reset is released through the synchronizer");
@@ -563,9 +563,9 @@ module deskew_top_tb;
     rst_fabric_n = 1'b1;
     count_read(3, 3, value, resp, waits);
     check(!resp && value == count_expected(3, 3), "COUNT read in the first cycle after a fabric reset");
-    expect_read(ADDR_THRESH, 32'h0004_0404);
+    expect_read(ADDR_THRESH, 32'h0003_0303);
     wait_copy_idle();
-    expect_datapath_config(1'b0, 32'h0004_0404, 4'h4, 32'hFFFF_FFFF);
+    expect_datapath_config(1'b0, 32'h0003_0303, 4'h4, 32'hFFFF_FFFF);
 
     // BIST from the fabric
     bus.delete();
