@@ -64,3 +64,12 @@ produce the figure.
      - ``-``
      - ``-``
      - 451,332
+   * - `r04 top placed timing <r04_top_placed_timing.rst>`_
+     - top
+     - placement and setup repair
+     - +0.139
+     - 0
+     - +0.231
+     - ``-``
+     - ``-``
+     - 364,870
