@@ -35,9 +35,11 @@ Clocks and resets
      - 50 ns
      - TAP
 
-``rst_track_n`` is synchronized by two flops at the top (``reset_sync``) and
-reaches each partition and the hub through two more pipeline registers, equal
-for all four partitions. In test mode the synchronizer is bypassed, so the
+``rst_track_n`` is synchronized by two flops at the top (``u_reset_sync``)
+and reaches each partition and the hub through two more pipeline registers.
+The second stage is copied for each reset tree (each partition's pin, the
+registers beside each partition, the hub and the control logic), all of the
+same depth, so everything leaves reset in the same cycle. In test mode the synchronizer is bypassed, so the
 pin drives the resets directly. ``rst_fabric_n`` and ``rst_jtag_n`` are used as
 they come, as asynchronous resets whose release is timed as an input.
 
@@ -359,6 +361,14 @@ engine, then P0 to P3 in a row with plain 30.24 um channels between them.
 A strip 151 um tall along the south edge, under the partitions, holds the
 reset and configuration pipelines and the hub, centred over the ``ecc_*``
 pins. The width is 150.24 + 4 x 1,320 + 3 x 30.24 plus the core margins.
+
+The hub came to about 15,300 cells and 282,000 um2 after placement, so its
+region is 3.79 mm by 121 um at a density of 0.6, under a 30 um band kept open
+along the top of the strip for the wires to the partitions' pins. The
+crossbar register has a column of its own at the middle of the partitions'
+read-data pins. Each partition has a box of pipeline registers beside its
+south pins: the last reset stage, its configuration, counter-select and BIST
+registers, and the registers that take its counter and fail bits back.
 
 The top routes up to TopMetal1. TopMetal2 carries only power, in straps 8 um
 wide at a 60 um pitch, fed by six taps a rail, three on each long edge at a
