@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Steps of continuous integration, each counted as passed or failed. The
-# sign-off function checks run beside the layout steps.
+# Steps of continuous integration, each counted as passed or failed
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -17,13 +16,11 @@ run_step() {
   fi
 }
 
-# Specification, bench and mutants at both levels
-(
-  run_step top_function signoff run signoff/deskew_top.toml --only lock,design,bench,mutants
-  run_step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench \
-    --out build/signoff/deskew_partition.function
-) &
-function_checks=$!
+# Specification, bench and mutants at both levels, first and alone, since
+# the bench's run time is held to 40 s
+run_step top_function signoff run signoff/deskew_top.toml --only lock,design,bench,mutants
+run_step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench \
+  --out build/signoff/deskew_partition.function
 
 # Partition through placement, its equivalence and early sign-off, then the
 # top's placement, its early sign-off and the floorplan targets
@@ -34,7 +31,6 @@ run_step top_place make place-top
 run_step top_early make early-top
 run_step floorplan_check make check-floorplan
 run_step floorplan_check_catches_faults make check-floorplan-test
-wait $function_checks
 
 passed=0
 failed=0

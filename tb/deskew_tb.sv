@@ -685,6 +685,34 @@ module deskew_tb;
     foreach (offset[t]) offset[t] = $urandom_range(minimum, maximum);
   endfunction
 
+  // Pad the listed tapes to the longest of them. Tapes cleared together then
+  // start their next sets in the same cycle.
+  function automatic void align_tapes(bit [31:0] tracks);
+    int longest;
+    longest = 0;
+    foreach (tapes[t]) begin
+      if (tracks[t] && tapes[t].length() > longest) longest = tapes[t].length();
+    end
+    foreach (tapes[t]) begin
+      if (tracks[t]) tapes[t].pad_to(longest);
+    end
+  endfunction
+
+  // Errors on a sync pattern of a set, spread from the given offset
+  function automatic void pattern_errors(set_faults faults, int first_position, int errors, int offset);
+    for (int i = 0; i < errors; i++) begin
+      faults.flip(first_position + (offset + 11 * i) % WINDOW);
+    end
+  endfunction
+
+  // Start again from empty buffers with every track enabled and the tapes cleared
+  task automatic fresh_start();
+    disable_datapath();
+    wait_copy_done();
+    clear_tapes();
+    enable_datapath('1);
+  endtask
+
   // Tests
 
   // All 32 tracks streaming full sets with skew: throughput and activity
@@ -841,6 +869,121 @@ module deskew_tb;
     wait_stream_idle(200, 4000);
     board.check_all_released("threshold_settings_released");
     check_counters("threshold_settings_counters", 32'h0000_00FF, dropped);
+
+    code_violations(dropped);
+    threshold_edges(dropped);
+  endtask
+
+  // Codewords sent with the wrong flag decode to the right word, so the CRC
+  // passes and only the code check can mark the set bad
+  task automatic code_violations(int dropped[32]);
+    tape_set set;
+    set_faults faults;
+    set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
+    board.expect_jump();
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40 + t);
+      for (int s = 0; s < 3; s++) begin
+        set = new(16'h0C00 + 16'(s), 4);
+        faults = new();
+        case (s)
+          0: faults.miscode(t % 8);
+          1: begin
+            if (t % 2 == 0) begin
+              faults.miscode(8);
+            end else begin
+              faults.miscode(-1);
+              board.allow_erase(t, set.count);
+            end
+          end
+          default: begin
+            faults.miscode((t + 3) % 8);
+            faults.miscode((t + 6) % 8);
+          end
+        endcase
+        tapes[t].add_set(set, faults);
+        tapes[t].add_filler(30);
+      end
+    end
+    wait_tapes_done(6000);
+    wait_stream_idle(200, 3000);
+    board.check_all_released("code_violations_flagged");
+    check_counters("code_violations_counted", '1, dropped);
+  endtask
+
+  // Each pattern at its threshold is found and one error over it is not, at
+  // thresholds of 0 and above the reset value
+  task automatic threshold_edges(int dropped[32]);
+    tape_set set;
+    set_faults faults;
+    int length;
+    length = 9;
+
+    // threshold 0, one error too many
+    set_thresholds(0, 0, 0, SEARCH_RESET);
+    board.expect_jump();
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40 + t);
+      for (int s = 0; s < 3; s++) begin
+        set = new(16'h0D00 + 16'(s), length);
+        faults = new();
+        if (s == 1) begin
+          if (t % 4 == 0) begin
+            faults.flip(3 * (t / 4));
+            board.allow_erase(t, set.count);
+          end else begin
+            faults.flip(bsync_position(length, t % WINDOW));
+            faults.flip(resync_position(1, (t + 9) % WINDOW));
+          end
+        end
+        if (s == 2 && t % 2 == 1) begin
+          faults.slip(resync_position(1, 0) - 5, t % 4 == 1);
+        end
+        tapes[t].add_set(set, faults);
+        tapes[t].add_filler(30);
+      end
+    end
+    wait_tapes_done(8000);
+    wait_stream_idle(200, 3000);
+    board.check_all_released("threshold_zero_released");
+    check_counters("threshold_zero_counters", '1, dropped);
+
+    // thresholds 4, 5 and 2, at and over
+    set_thresholds(4, 5, 2, SEARCH_RESET);
+    board.expect_jump();
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40 + t);
+      for (int s = 0; s < 3; s++) begin
+        set = new(16'h0E00 + 16'(s), length);
+        faults = new();
+        case (s)
+          0: begin
+            pattern_errors(faults, 0, 4, t);
+            pattern_errors(faults, bsync_position(length, 0), 5, t + 3);
+            pattern_errors(faults, resync_position(1, 0), 2, t + 7);
+          end
+          1: begin
+            if (t % 2 == 0) begin
+              pattern_errors(faults, 0, 5, t);
+              board.allow_erase(t, set.count);
+            end else begin
+              pattern_errors(faults, bsync_position(length, 0), 6, t);
+              pattern_errors(faults, resync_position(1, 0), 3, t + 5);
+            end
+          end
+          default: begin
+            pattern_errors(faults, bsync_position(length, 0), 5, t + 1);
+          end
+        endcase
+        tapes[t].add_set(set, faults);
+        tapes[t].add_filler(30);
+      end
+    end
+    wait_tapes_done(8000);
+    wait_stream_idle(200, 3000);
+    board.check_all_released("threshold_edges_released");
+    check_counters("threshold_edges_counters", '1, dropped);
+    set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
   endtask
 
   // Skew near the buffer limit, a late track at the start and a dead track
@@ -896,6 +1039,126 @@ module deskew_tb;
     board.check_all_released("skew_all_released");
     foreach (dropped[t]) dropped[t] = 0;
     check_counters("no_drop_near_limit", 32'h8000_0021, dropped);
+
+    wait_rules();
+  endtask
+
+  // Which tracks the aligner waits for: one that skipped N and is ahead is
+  // not waited for, one in sync and behind is, one out of sync and behind is not
+  task automatic wait_rules();
+    tape_set set;
+    set_faults broken;
+    int length[32];
+    int dropped[32];
+    int late;
+    logic [15:0] count;
+    bit [31:0] lost;
+    fresh_start();
+    foreach (length[t]) length[t] = 2 + t % 3;
+    broken = new();
+    pattern_errors(broken, bsync_position(2, 0), 7, 0);
+
+    // Even tracks skip 4001 and odd ones 4003, with lengths 2 to 4. Nothing
+    // follows, so no trigger can end a wrong wait.
+    for (int s = 0; s < 5; s++) begin
+      for (int t = 0; t < 32; t++) begin
+        if (s == 0) tapes[t].add_filler(40);
+        if ((s == 1 && t % 2 == 0) || (s == 3 && t % 2 == 1)) begin
+          board.allow_erase(t, 16'h4000 + 16'(s));
+          continue;
+        end
+        set = new(16'h4000 + 16'(s), length[t]);
+        tapes[t].add_set(set);
+        tapes[t].add_filler(30);
+      end
+      align_tapes('1);
+    end
+    wait_tapes_done(6000);
+    wait_stream_idle(200, 2000);
+    board.check_all_released("skipped_count_not_waited_for");
+
+    // A track one set behind whose newest set sits in slot 1 is still waited
+    // for. Ready is held low so that its older set keeps slot 0 until the newer
+    // one has arrived, and the others are a set ahead when ready returns.
+    for (int round = 0; round < 2; round++) begin
+      int behind;
+      int others_done;
+      behind = (round == 0) ? 30 : 13;
+      count = 16'h4100 + 16'(4 * round);
+      clear_tapes();
+      board.expect_jump();
+      ready_mode = READY_RANDOM;
+      ready_percent = 0;
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 32; t++) begin
+          if (s == 0) tapes[t].add_filler(40);
+          if ((s == 2 && t == behind) || (s == 3 && t != behind)) continue;
+          if (s == 3) tapes[t].add_filler(300);
+          set = new(count + 16'(s < 3 ? s : 2), 2);
+          tapes[t].add_set(set);
+          tapes[t].add_filler(30);
+        end
+        align_tapes('1);
+        if (s == 2) others_done = tapes[0].length();
+      end
+      track_cycles(others_done + 60);
+      ready_mode = READY_ALWAYS;
+      wait_tapes_done(3000);
+      wait_stream_idle(200, 2000);
+      board.check_all_released($sformatf("behind_in_slot_1_waited_for_%0d", behind));
+    end
+
+    // One track comes late while the other tracks of its partition lose sync at
+    // BSYNC, so that only its own sync state keeps the aligner waiting. Each
+    // round takes another partition and local track.
+    clear_tapes();
+    board.expect_jump();
+    for (int k = 0; k < 8; k++) begin
+      late = 8 * ((k + 1) % 4) + k;
+      count = 16'h4200 + 16'(k);
+      for (int t = 0; t < 32; t++) begin
+        set = new(count, 2);
+        if (t == late) begin
+          tapes[t].add_filler(320);
+          tapes[t].add_set(set);
+        end else if (t / 8 == late / 8) begin
+          tapes[t].add_set(set, broken);
+        end else begin
+          tapes[t].add_set(set);
+        end
+        tapes[t].add_filler(30);
+      end
+      align_tapes('1);
+    end
+
+    // local track 3 of each partition loses sync at BSYNC and goes silent
+    lost = 32'h0808_0808;
+    for (int s = 0; s < 3; s++) begin
+      count = 16'h4208 + 16'(s);
+      for (int t = 0; t < 32; t++) begin
+        set = new(count, 2);
+        if (!lost[t]) begin
+          tapes[t].add_set(set);
+        end else if (s == 0) begin
+          tapes[t].add_set(set, broken);
+        end else begin
+          board.allow_erase(t, count);
+        end
+        tapes[t].add_filler(30);
+      end
+      align_tapes('1);
+    end
+
+    wait_tapes_done(10000);
+    wait_stream_idle(200, 3000);
+    board.check_all_released("wait_rules_released");
+    if (board.previous_count != 16'h420A) begin
+      bench_log::fail("silent_track_not_waited_for", $sformatf("last release %04h, expected 420A", board.previous_count));
+    end else begin
+      bench_log::pass("silent_track_not_waited_for", "sets after a track went silent out of sync came out without a flush");
+    end
+    foreach (dropped[t]) dropped[t] = 0;
+    check_counters("wait_rules_counters", '1, dropped);
   endtask
 
   // Counts through 0xFFFF to 0, with one set far outside the window
@@ -933,6 +1196,64 @@ module deskew_tb;
     foreach (dropped[t]) dropped[t] = 0;
     dropped[odd_track] = 1;
     check_counters("dropped_outside_window", 32'h0000_0700, dropped);
+
+    // N reloaded from the oldest held count: one lane alone holds it, near bit 8 and across the wrap
+    reload_oldest(16'h00FD, 2, dropped);
+    reload_oldest(16'hFFFC, 1, dropped);
+  endtask
+
+  // After the release of first, no track holds first + 1, so N is loaded again.
+  // The tracks of one lane then hold first + 2 and the others start at first + 3.
+  task automatic reload_oldest(logic [15:0] first, int lane, int dropped[32]);
+    tape_set set;
+    bit [31:0] lane_tracks;
+    int erased_before;
+    int length;
+    string check;
+    length = 6;
+    check = $sformatf("reload_oldest_%04h", first + 16'd2);
+    lane_tracks = 32'hFF << (8 * lane);
+    fresh_start();
+    board.strict_sequence = 1'b0;
+    erased_before = board.erased_parts;
+
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      set = new(first, length);
+      tapes[t].add_set(set);
+      tapes[t].add_filler(20);
+    end
+    align_tapes('1);
+    for (int t = 0; t < 32; t++) begin
+      set = new(lane_tracks[t] ? first + 16'd2 : first + 16'd3, length);
+      tapes[t].add_set(set);
+      tapes[t].add_filler(20);
+      if (!lane_tracks[t]) board.allow_erase(t, first + 16'd2);
+    end
+    align_tapes('1);
+    for (int t = 0; t < 32; t++) begin
+      if (lane_tracks[t]) begin
+        set = new(first + 16'd3, length);
+        tapes[t].add_set(set);
+        tapes[t].add_filler(20);
+      end
+    end
+    align_tapes('1);
+    for (int t = 0; t < 32; t++) begin
+      set = new(first + 16'd4, length);
+      tapes[t].add_set(set);
+      tapes[t].add_filler(20);
+    end
+
+    wait_tapes_done(6000);
+    wait_stream_idle(200, 3000);
+    board.check_all_released(check);
+    if (board.previous_count != first + 16'd4 || board.erased_parts - erased_before != 24) begin
+      bench_log::fail(check, $sformatf("last release %04h with %0d erased parts, expected %04h with 24",
+                      board.previous_count, board.erased_parts - erased_before, first + 16'd4));
+    end
+    check_counters(check, '1, dropped);
+    board.strict_sequence = 1'b1;
   endtask
 
   // Random and patterned ecc_ready
@@ -1095,6 +1416,8 @@ module deskew_tb;
     end else begin
       bench_log::pass("restart_after_fabric_reset", "datapath stopped by the fabric reset and started again");
     end
+    // a BSYNC threshold written just before the reset must be in force after it
+    reg_write(ADDR_THRESH, {10'h0, 6'(THRESHOLD_RESET), 2'b00, 6'd5, 2'b00, 6'(THRESHOLD_RESET)});
     #(1.7ns);
     rst_track_n = 1'b0;
     model_run = 1'b0;
@@ -1114,16 +1437,20 @@ module deskew_tb;
     // registers kept and copied again; a bit goes in as soon as STATUS is clear
     wait_copy_done();
     model_run = 1'b1;
+    settings.bsync_threshold = 5;
     board.restart();
     for (int t = 0; t < 32; t++) begin
       for (int s = 0; s < 3; s++) begin
         set = new(16'h4000 + 16'(s), 16);
-        tapes[t].add_set(set);
+        faults = new();
+        if (s == 1) pattern_errors(faults, bsync_position(16, 0), (t % 2 == 0) ? 5 : 6, t);
+        tapes[t].add_set(set, faults);
         tapes[t].add_filler(30);
       end
     end
     expect_read("registers_kept_over_track_reset", ADDR_CTRL, 32'h1);
     expect_read("registers_kept_over_track_reset", ADDR_TRACK_EN, 32'hFFFF_FFFF);
+    expect_read("registers_kept_over_track_reset", ADDR_THRESH, 32'h0003_0503);
     expect_read("no_bist_after_track_reset", ADDR_BIST_STATUS, bist_before);
     check_counters("counters_cleared_by_track_reset", 32'h0000_0004, dropped);
     wait_tapes_done(20000);
@@ -1131,6 +1458,7 @@ module deskew_tb;
     board.check_all_released("track_bit_after_reset");
     report_latency();
     expect_read("no_bist_after_track_reset", ADDR_BIST_STATUS, bist_before);
+    check_counters("threshold_copied_after_reset", '1, dropped);
   endtask
 
   // Every register, sizes, unmapped addresses and counter reads
@@ -1225,12 +1553,15 @@ module deskew_tb;
     @(negedge clk_fabric);
     expect_read("not_taken_without_ready", ADDR_SEARCH, 32'h5);
 
-    // counter reads during a track reset end in ERROR
+    // counter reads and STATUS during a track reset with no copy due
+    wait_copy_done();
     rst_track_n = 1'b0;
     track_cycles(3);
     count_read(0, 0, value, error);
     if (!error) bench_log::fail("count_read_in_reset", "COUNT read during a track reset was OKAY");
     else bench_log::pass("count_read_in_reset", "ERROR while the track domain is in reset");
+    fabric_cycles(10);
+    expect_read("status_in_track_reset", ADDR_STATUS, 32'h1);
     rst_track_n = 1'b1;
     wait_copy_done();
     fork
@@ -1655,6 +1986,114 @@ module deskew_tb;
     flush_held("flush_releases_held");
     wait_stream_idle(200, 3000);
     board.check_all_released("flush_releases_held");
+
+    first_release_latency();
+    late_window_disable();
+  endtask
+
+  // One-word sets right after an enable: N comes from the first successful
+  // scan, and the release latency limit holds for it too. The start moves by
+  // 12 cycles a trial, so the header meets the scan in every phase, and the
+  // counts have their high bits set, so a lane that reports a wrong oldest
+  // count makes N older than every set.
+  task automatic first_release_latency();
+    tape_set set;
+    int checks_before;
+    int longest;
+    string measured;
+    checks_before = board.latency_checks;
+    longest = 0;
+    measured = "";
+    for (int i = 0; i < 8; i++) begin
+      fresh_start();
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].add_filler(40 + 12 * i);
+        set = new(16'hFFF7 - 16'(i), 1);
+        tapes[t].add_set(set);
+        tapes[t].add_filler(30);
+      end
+      wait_tapes_done(2000);
+      wait_stream_idle(50, 1000);
+      board.check_all_released($sformatf("first_release_after_enable_%0d", i));
+      if (board.latency_last > longest) longest = board.latency_last;
+      measured = {measured, $sformatf(" %0d", board.latency_last)};
+    end
+    if (board.latency_checks - checks_before != 8) begin
+      bench_log::fail("first_release_latency", $sformatf("%0d of 8 first releases measured", board.latency_checks - checks_before));
+    end else begin
+      bench_log::pass("first_release_latency", $sformatf("cycles%s, limit %0d", measured, stream_scoreboard::LATENCY_LIMIT));
+    end
+  endtask
+
+  // A set whose header and first data bits read as RESYNC within the threshold.
+  // A resync window still open from before a disable would re-frame it at once.
+  function automatic tape_set resync_bait(logic [15:0] count_from, int search);
+    tape_set set;
+    logic [32:0] codeword;
+    logic [31:0] word;
+    int last;
+    int distance;
+    last = search - 1;
+    for (int c = 0; c < 65536; c++) begin
+      codeword = rll_encode(header_word(count_from + 16'(c), 2));
+      distance = 0;
+      for (int b = 0; b <= 26 - last; b++) distance += int'(codeword[b] ^ RESYNC[b + last + 1]);
+      if (distance > THRESHOLD_RESET) continue;
+      set = new(count_from + 16'(c), 2);
+
+      // data bits 0 to last of codeword 0 complete the pattern
+      word = 32'h5555_5555;
+      for (int b = 0; b < last; b++) word[31 - b] = RESYNC[last - 1 - b];
+      if (RESYNC[last]) begin
+        for (int b = 0; b < last; b++) word[31 - b] = word[31 - b] ^ RLL_MASK[31 - b];
+        for (int b = 0; b < 32 - last; b++) word[b] = 1'b0;
+      end
+      set.words[0][63:32] = word;
+      return set;
+    end
+    return null;
+  endfunction
+
+  // Disable the datapath while every track waits in the late part of a resync
+  // window, then start on a set that reads as RESYNC right after its header
+  task automatic late_window_disable();
+    tape_set set;
+    tape_set bait;
+    set_faults faults;
+    int search;
+    search = 15;
+    set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, search);
+    fresh_start();
+    faults = new();
+    for (int i = 0; i < WINDOW; i += 3) faults.flip(resync_position(1, i));
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40 + t);
+      set = new(16'h0E00, 9);
+      tapes[t].add_set_cut(set, resync_position(1, WINDOW), faults);
+    end
+    wait_tapes_done(3000);
+    track_cycles(20);
+    fresh_start();
+    board.expect_jump();
+    bait = resync_bait(16'h0E10, search);
+    if (bait == null) begin
+      bench_log::fail("late_window_cleared", "no header found that reads as RESYNC");
+      return;
+    end
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      tapes[t].add_set(bait);
+      tapes[t].add_filler(30);
+      for (int s = 1; s < 3; s++) begin
+        set = new(bait.count + 16'(s), 2);
+        tapes[t].add_set(set);
+        tapes[t].add_filler(30);
+      end
+    end
+    wait_tapes_done(4000);
+    wait_stream_idle(200, 2000);
+    board.check_all_released("late_window_cleared");
+    set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
   endtask
 
   // Main sequence

@@ -99,6 +99,7 @@ package scoreboard_pkg;
     longint drain_cycles;
     int drain_sets;
     int latency_max;
+    int latency_last;
     int latency_checks;
     longint stalls;
 
@@ -126,6 +127,7 @@ package scoreboard_pkg;
       drain_cycles = 0;
       drain_sets = 0;
       latency_max = 0;
+      latency_last = -1;
       latency_checks = 0;
       stalls = 0;
       part_set = null;
@@ -210,11 +212,15 @@ package scoreboard_pkg;
       have_previous = 1'b0;
     endfunction
 
-    // The datapath runs again from a fresh N
+    // The datapath runs again from a fresh N. Sets erased or expected to drop
+    // before it do not speak for sets of the same count after it.
     function void restart();
       stopped = 1'b0;
       have_previous = 1'b0;
       discard_pending();
+      erased_keys.delete();
+      erase_keys.delete();
+      drop_keys.delete();
     endfunction
 
     // Output stream, one call per clk_track cycle
@@ -403,6 +409,7 @@ package scoreboard_pkg;
           && ready_low_at_offer < latest_complete) begin
         latency = int'(release_first_offer - latest_complete);
         latency_checks++;
+        latency_last = latency;
         if (latency > latency_max) latency_max = latency;
         if (latency > LATENCY_LIMIT) begin
           bench_log::fail("release_latency", $sformatf("count %04h: first word %0d cycles after the last track completed",

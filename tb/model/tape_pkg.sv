@@ -47,6 +47,13 @@ package tape_pkg;
     return {zero_flag, word ^ (zero_flag ? RLL_MASK : 32'h0)};
   endfunction
 
+  // The other flag value: decodes to the same word, and the decoder must flag it
+  function automatic logic [32:0] rll_miscode(logic [31:0] word);
+    bit zero_flag;
+    zero_flag = !long_zero_run(word);
+    return {zero_flag, word ^ (zero_flag ? RLL_MASK : 32'h0)};
+  endfunction
+
   function automatic logic [31:0] rll_decode(logic [32:0] codeword, output bit invalid);
     logic [31:0] word;
     word = codeword[31:0] ^ (codeword[32] ? RLL_MASK : 32'h0);
@@ -159,8 +166,21 @@ package tape_pkg;
     bit slip_insert[$];
     int gap_at[$];
     int gap_cycles[$];
+    int miscode_at[$];
 
     function new();
+    endfunction
+
+    // Codeword sent with the wrong flag: -1 the header, 0 to 2L-1 data, 2L the CRC codeword
+    function void miscode(int codeword);
+      miscode_at.push_back(codeword);
+    endfunction
+
+    function bit miscoded(int codeword);
+      foreach (miscode_at[i]) begin
+        if (miscode_at[i] == codeword) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function void flip(int position);
@@ -204,22 +224,27 @@ package tape_pkg;
       end
     endfunction
 
-    function void add_codeword(ref bit bits[$], input logic [31:0] word);
+    function void add_codeword(ref bit bits[$], input logic [31:0] word, input bit wrong_flag = 1'b0);
       logic [32:0] codeword;
-      codeword = rll_encode(word);
+      codeword = wrong_flag ? rll_miscode(word) : rll_encode(word);
       for (int i = 32; i >= 0; i--) begin
         bits.push_back(codeword[i]);
       end
     endfunction
 
-    function void clean_bits(ref bit bits[$]);
+    // Bits of the set before bit faults; only miscoded codewords are taken from the faults
+    function void clean_bits(ref bit bits[$], input set_faults faults = null);
+      bit wrong;
       add_pattern(bits, FSYNC);
-      add_codeword(bits, header_word(count, length));
+      wrong = (faults != null) && faults.miscoded(-1);
+      add_codeword(bits, header_word(count, length), wrong);
       for (int i = 0; i < 2 * length; i++) begin
         if (i != 0 && i % RESYNC_SPACING == 0) add_pattern(bits, RESYNC);
-        add_codeword(bits, (i % 2 == 0) ? words[i / 2][63:32] : words[i / 2][31:0]);
+        wrong = (faults != null) && faults.miscoded(i);
+        add_codeword(bits, (i % 2 == 0) ? words[i / 2][63:32] : words[i / 2][31:0], wrong);
       end
-      add_codeword(bits, twin_crc(words));
+      wrong = (faults != null) && faults.miscoded(2 * length);
+      add_codeword(bits, twin_crc(words), wrong);
       add_pattern(bits, BSYNC);
     endfunction
 
@@ -228,7 +253,7 @@ package tape_pkg;
       bit bits[$];
       bit marks[$];
       int extra[$];
-      clean_bits(bits);
+      clean_bits(bits, faults);
       if (faults == null) begin
         foreach (bits[i]) stream.push_back(bits[i] ? SYMBOL_ONE : SYMBOL_ZERO);
         return;
@@ -320,9 +345,9 @@ package tape_pkg;
     endfunction
 
     // The start of a set only, as from a track that goes dead inside it
-    function void add_set_cut(tape_set set, int keep_bits);
+    function void add_set_cut(tape_set set, int keep_bits, set_faults faults = null);
       byte unsigned symbols[$];
-      set.symbols(symbols, null);
+      set.symbols(symbols, faults);
       for (int i = 0; i < keep_bits && i < symbols.size(); i++) stream.push_back(symbols[i]);
     endfunction
 
@@ -332,6 +357,16 @@ package tape_pkg;
 
     function int remaining();
       return stream.size() - read_index;
+    endfunction
+
+    // Symbols written so far, sent or not
+    function int length();
+      return stream.size();
+    endfunction
+
+    // Filler up to the given length, so that tapes built together stay in step
+    function void pad_to(int total);
+      if (stream.size() < total) add_filler(total - stream.size());
     endfunction
 
     // Next symbol, a gap once the tape has run out

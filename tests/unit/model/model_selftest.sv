@@ -170,6 +170,32 @@ module model_selftest;
     faults.flip(data_position(3, 0));
     one_set("noise_codeword", 8, faults, 1, 1, 1, 0, 0, 2);
 
+    // a codeword with the wrong flag decodes to its word and marks both halves
+    expect_value("rll_miscode_word", rll_miscode(32'hFFFE_0000), {1'b0, 32'hFFFE_0000});
+    decoded = rll_decode(rll_miscode(32'h1234_5678), invalid);
+    expect_value("rll_miscode_decoded", decoded, 32'h1234_5678);
+    expect_value("rll_miscode_invalid", invalid, 1);
+    faults = new();
+    faults.miscode(5);
+    one_set("miscoded_data", 4, faults, 1, 1, 1, 0, 0);
+    faults = new();
+    faults.miscode(8);
+    one_set("miscoded_crc", 4, faults, 1, 1, 1, 0, 0);
+    faults = new();
+    faults.miscode(-1);
+    one_set("miscoded_header", 4, faults, 0, 0, 0, 1, 0);
+
+    // a cut set with faults keeps its faults up to the cut
+    tape = new();
+    probe = new(16'h0E00, 9);
+    faults = new();
+    faults.flip(3);
+    tape.add_set_cut(probe, resync_position(1, WINDOW), faults);
+    expect_value("cut_length", tape.length(), resync_position(1, WINDOW));
+    expect_value("cut_fault", tape.stream[3], FSYNC[WINDOW - 4] ? SYMBOL_ZERO : SYMBOL_ONE);
+    tape.pad_to(tape.length() + 7);
+    expect_value("pad_to", tape.length(), resync_position(1, WINDOW) + 7);
+
     // untrusted header
     faults = new();
     faults.flip(header_position(20));
