@@ -10,7 +10,10 @@ include tools/tools.mk
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
-FLOW_FILES := flow/common.mk $(wildcard flow/*.tcl)
+# Hooks of the stages after placement are left out of the placement stamps,
+# so that editing them reruns only the stages that use them
+LATE_HOOKS := $(wildcard flow/partition_cts.tcl flow/partition_global_route.tcl flow/partition_final_report.tcl flow/partition_views.tcl)
+FLOW_FILES := flow/common.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 SIGNOFF ?= signoff
 
 # RTL as the design files list it; RTL_DIR can point at a copy of rtl/
@@ -21,7 +24,7 @@ TOP_RTL ?= $(call design_files,design.json)
 
 .PHONY: all FORCE synth-partition place-partition abstract-partition synth-top place-top ci \
 	early early-partition early-top equivalence-partition check-floorplan check-floorplan-test \
-	pictures ci-flow cts route gds views signoff clean
+	pictures ci-flow cts route gds views signoff-partition signoff clean
 
 all: place-partition place-top
 
@@ -78,7 +81,7 @@ $(P_NETLIST): $(P)/synth.hash
 
 synth-partition: $(P_NETLIST)
 
-$(P)/place.hash: $(P_NETLIST) constraints/deskew_partition.sdc flow/deskew_partition/config.mk $(FLOW_FILES) tools/tools.mk FORCE
+$(P)/place.hash: $(P_NETLIST) constraints/deskew_partition.sdc flow/deskew_partition/config.mk $(filter-out flow/top_%,$(FLOW_FILES)) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(P_DEF): $(P)/place.hash
@@ -178,8 +181,86 @@ ci-flow: place-partition early-partition equivalence-partition place-top check-f
 ci:
 	bash scripts/ci.sh
 
-# Later stages
-cts route gds views signoff:
+# Partition after placement: clock tree, routing, GDS and views. These
+# stages run in a flow variant of their own that starts from the placed
+# database after setup repair, so the placement results stay as they are.
+P_ROUTED := $(P)/orfs/results/ihp-sg13g2/deskew_partition/routed
+P_ROUTED_LOGS := $(P)/orfs/logs/ihp-sg13g2/deskew_partition/routed
+P_ROUTED_REPORTS := $(P)/orfs/reports/ihp-sg13g2/deskew_partition/routed
+P_ROUTED_DEF := $(P)/deskew_partition_routed.def
+P_GDS := $(P_ROUTED)/6_final.gds
+P_ROUTED_VIEWS := $(P)/routed_views
+ROUTED_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/deskew_partition/config.mk) WORK_HOME=$(abspath $(P)/orfs) \
+	FLOW_VARIANT=routed NETLIST=$(abspath $(P_NETLIST)) VERILOG_FILES=$(abspath $(P_NETLIST))
+
+# $(call routed_step,NAME,FLOW_TARGETS)
+define routed_step
+	$(ROUTED_FLOW) $(2) > $(P)/$(1).log 2>&1 || (tail -40 $(P)/$(1).log; exit 1)
+endef
+
+$(P)/cts.hash: $(P_DEF) flow/deskew_partition/config.mk flow/common.mk flow/partition_cts.tcl \
+		constraints/deskew_partition.sdc tools/tools.mk FORCE
+	$(content_stamp)
+
+$(P_ROUTED)/4_cts.odb: $(P)/cts.hash
+	rm -rf $(P_ROUTED) $(P_ROUTED_LOGS) $(P_ROUTED_REPORTS) $(P)/orfs/objects/ihp-sg13g2/deskew_partition/routed
+	mkdir -p $(P_ROUTED)
+	cp $(P_RESULTS)/$(PLACED_DB) $(P_ROUTED)/3_place.odb
+	cp $(P_RESULTS)/3_place.sdc $(P_ROUTED)/3_place.sdc
+	$(call routed_step,cts,do-4_1_cts do-4_cts)
+	$(call no_unmatched,$(P_ROUTED_LOGS)/4_*.log)
+	grep -E -A4 '^corner|^Clock clk_track' $(P_ROUTED_REPORTS)/4_cts_clock.rpt
+
+cts: $(P_ROUTED)/4_cts.odb
+
+$(P)/route.hash: flow/fastroute.tcl flow/partition_global_route.tcl FORCE
+	$(content_stamp)
+
+$(P_ROUTED)/5_route.odb: $(P_ROUTED)/4_cts.odb $(P)/route.hash
+	$(call routed_step,route,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call no_unmatched,$(P_ROUTED_LOGS)/5_*.log)
+
+route: $(P_ROUTED)/5_route.odb
+
+# Final reports and GDS. Sign-off reads a DEF written from the final database.
+$(P)/final.hash: flow/partition_final_report.tcl FORCE
+	$(content_stamp)
+
+$(P_GDS): $(P_ROUTED)/5_route.odb $(P)/final.hash
+	$(call routed_step,final,do-finish do-gds)
+	$(call no_unmatched,$(P_ROUTED_LOGS)/6_*.log)
+	DB_IN=$(P_ROUTED)/6_final.odb DEF_OUT=$(P_ROUTED_DEF) \
+	  $(LAYOUT_TCL) flow/write_def.tcl > $(P)/write_routed_def.log 2>&1 || (tail -20 $(P)/write_routed_def.log; exit 1)
+
+$(P_ROUTED_DEF): $(P_GDS)
+
+gds: $(P_GDS)
+
+# Views of the routed partition, one corner a session, with the parasitics
+# that the final report extracted
+# $(call routed_view,CORNER,MORE_VARIABLES)
+define routed_view
+	DB_IN=$(P_ROUTED)/6_final.odb SPEF_IN=$(P_ROUTED)/6_final.spef SDC_IN=$(P_ROUTED_VIEWS)/deskew_partition_view.sdc \
+	  DESIGN=deskew_partition LIBS="$(CORNER_LIBS_$(1))" LIB_OUT=$(P_ROUTED_VIEWS)/deskew_partition_$(1).lib $(2) \
+	  $(LAYOUT_TCL) flow/partition_views.tcl > $(P_ROUTED_VIEWS)/$(1).log 2>&1 || (tail -20 $(P_ROUTED_VIEWS)/$(1).log; exit 1)
+endef
+
+$(P_ROUTED_VIEWS)/views.done: $(P_GDS) flow/partition_views.tcl
+	rm -rf $(P_ROUTED_VIEWS) && mkdir -p $(P_ROUTED_VIEWS)
+	grep -v '^set_driving_cell' $(P_ROUTED)/6_final.sdc > $(P_ROUTED_VIEWS)/deskew_partition_view.sdc
+	$(call routed_view,slow,LEF_OUT=$(P_ROUTED_VIEWS)/deskew_partition.lef)
+	$(call routed_view,typ)
+	$(call routed_view,fast)
+	touch $@
+
+views: $(P_ROUTED_VIEWS)/views.done
+
+# The whole sign-off of the routed partition
+signoff-partition: $(P_GDS) $(P_ROUTED_DEF)
+	$(SIGNOFF) run signoff/deskew_partition.toml -D impl=$(IMPL)
+
+# Sign-off of the whole block
+signoff:
 	@echo "$@: not built yet"; exit 1
 
 clean:

@@ -334,19 +334,23 @@ Partition
 ~~~~~~~~~
 
 The four macros (784.48 by 191.34 um each) stand in one column in the middle
-of the partition. M0 and M1 face each other across a 60 um pin channel, since
-each macro has its signal pins on one long edge. M2 and M3 do the same, and
-M1 and M2 stand back to back 10.08 um apart. The column is therefore
-4 x 191.34 + 2 x 60 + 10.08 = 895.4 um tall. Track slices 0 to 3 are placed
-west of the column and 4 to 7 east of it, each band about 248 um wide after
-the 10 um halo. The track pins are on the north edge over their slices, in
+of the partition. M0 and M1 face each other across a 110 um pin channel,
+since each macro has its signal pins on one long edge. M2 and M3 do the same,
+and M1 and M2 stand back to back 10.08 um apart. The column is therefore
+4 x 191.34 + 2 x 110 + 10.08 = 995.4 um tall. About 500 nets leave each pin
+channel through its two mouths, so soft blockages cover each channel from
+both mouths to the middle (392 um each) and keep it for the registers and
+buffers at the macro pins. With 60 um channels the global route overflowed
+by 8,684 tracks at the mouths (run r05). Track slices 0 to 3 are placed west
+of the column and 4 to 7 east of it, each band about 248 um wide after the
+10 um halo. The track pins are on the north edge over their slices, in
 detector order with track 0 at the west end. Every other pin is on the south
 edge, facing the hub.
 
-The outline is 1,320 by 1,270 um (core 1,299.84 by 1,243.62 um). The core
-outside the macros and their halos is 968,600 um2. At placement the cells take
-432,800 um2, or 44.7%. The clock tree, hold buffers and timing repair are
-expected to add 7 to 10 points, which gives about 53% at the routed stage.
+The outline is 1,320 by 1,270 um (core 1,299.84 by 1,243.62 um). After
+routing, the standard cells (clock and repair buffers included, fill
+excluded) take 476,750 um2 of the 962,316 um2 of rows outside the macros and
+their halos, or 49.5%, against the planned 53%.
 
 The partition routes on Metal1 to Metal5. Its grid has Metal1 rails, Metal5
 straps across the macros' Metal4 supply pins, and TopMetal1 straps (2.2 um

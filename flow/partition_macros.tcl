@@ -28,10 +28,10 @@ foreach inst $macros bottom $bottoms orient {MX R0 MX R0} {
   $inst setPlacementStatus FIRM
 }
 
-# Soft blockages over the mouths of the two pin channels keep global
-# placement from crowding the ends, where every wire of the channel leaves.
-# The middle stays open for the logic on the macros' pins, whose read data
-# outputs drive little more than 60 fF.
+# Soft blockages from both mouths of each pin channel keep global placement
+# from filling the channel, whose wires all leave through its ends. Only the
+# registers and buffers at the macro pins, which the placer still puts there,
+# remain in it.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set mouth $::env(MACRO_CHANNEL_MOUTH)
 foreach lower {0 2} {

@@ -3,12 +3,22 @@
 include = "signoff/deskew_partition.limits.toml"
 design = "designs/deskew_partition.json"
 
+# Implementation folder, which -D impl=PATH moves to another build
+[vars]
+impl = "build/impl"
+
+# The routed partition, its DEF written from the final database
 [files]
-synth = "build/impl/deskew_partition/synth/deskew_partition.v"
-def = "build/impl/deskew_partition/deskew_partition_placed.def"
+synth = "$impl/deskew_partition/synth/deskew_partition.v"
+def = "$impl/deskew_partition/deskew_partition_routed.def"
+gds = "$impl/deskew_partition/orfs/results/ihp-sg13g2/deskew_partition/routed/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["g_macro*.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives the read data a capacitance limit of 6.4e-14 in a library whose unit is the pF, which no load meets"
 
 # One constraint file serves every mode through SIGNOFF_MODE
 [[mode]]

@@ -16,9 +16,13 @@ export CORE_AREA = 10.08 11.34 1309.92 1254.96
 # Macro column: M0 and M1 face each other across a pin channel, as do M2
 # and M3; M1 and M2 stand back to back.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/partition_macros.tcl
-export MACRO_PIN_CHANNEL = 60
+
+# The channels are 110 um wide and their mouth blockages meet in the middle,
+# so the placer leaves them to the wires that pass the mouths. With 60 um
+# channels full of logic, global routing overflowed at the mouths.
+export MACRO_PIN_CHANNEL = 110
 export MACRO_BACK_GAP = 10.08
-export MACRO_CHANNEL_MOUTH = 40
+export MACRO_CHANNEL_MOUTH = 392
 export MACRO_PLACE_HALO = 10 5
 
 # Pins: tracks on the north edge, everything else on the south edge
@@ -39,3 +43,25 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree. The kit's fanout limit of 8 holds on clock nets too, so each
+# leaf buffer drives at most 8 registers. No buffer distance is given: the
+# tree builder spaces its own buffers, and a forced distance of 160 um made
+# the tree 25 levels deep, with 2.0 ns of latency and more hold buffers.
+export CTS_CLUSTER_SIZE = 8
+
+# The port budgets count from the mean clock arrival at the registers, which
+# is only known once the tree stands. The hook reads the constraints again
+# with the tree built and then repairs setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/partition_cts.tcl
+export PARTITION_SDC = $(SDC_FILE)
+
+# Global routing: input diodes and the capacity of each layer
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_global_route.tcl
+
+# Fill: plain fill cells only, since decap cells break Metal1 spacing (M1.b)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final figures by corner beside the flow's own report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/partition_final_report.tcl
