@@ -73,3 +73,12 @@ produce the figure.
      - ``-``
      - ``-``
      - 364,870
+   * - `r05 partition routed <r05_partition_routed_signoff.rst>`_
+     - partition
+     - routed, GDS, whole sign-off (FAIL: mutants, record)
+     - +0.392
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 476,750
