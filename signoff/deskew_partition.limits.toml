@@ -32,3 +32,10 @@ uncertainty_ns = [0.05, 1.5]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at the planned 53% utilization: about 903,900 um2 of rows for the
+# routed standard cells, plus the macro column with its halos and the core
+# margins
+[[goal]]
+figure = "die_area_um2"
+max = 1620000

@@ -101,3 +101,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_drain_words_per_kcycle"
 min = 950
+
+# Outline of a 4:1 strip around four partitions at 53% utilization, the
+# plain channels, the west column and the hub strip
+[[goal]]
+figure = "die_area_um2"
+max = 8600000
