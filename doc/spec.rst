@@ -342,17 +342,44 @@ channel through its two mouths, so soft blockages cover each channel from
 both mouths to the middle (392 um each) and keep it for the registers and
 buffers at the macro pins. With 60 um channels the global route overflowed
 by 8,684 tracks at the mouths (run r05). Track slices 0 to 3 are placed west
-of the column and 4 to 7 east of it, each band about 248 um wide after the
-10 um halo. The track pins are on the north edge over their slices, in
-detector order with track 0 at the west end. Every other pin is on the south
-edge, facing the hub.
+of the column and 4 to 7 east of it. The track pins are on the north edge
+over their slices, in detector order with track 0 at the west end. Every
+other pin is on the south edge, facing the hub.
 
-The outline is 1,270.08 by 1,270 um (core 1,249.44 by 1,243.62 um). After
+The outline follows from the cell area and the block's 4:1 shape. After
 routing, the standard cells (clock and repair buffers included, fill
-excluded) take 479,067 um2 of the 899,638 um2 of rows outside the macros and
-their halos, or 53.3%, against the planned 53%. The first routed outline was
-50 um wider and came to 49.5% (run r05), so the two slice bands each lost
-25 um (run r07).
+excluded) took 479,067 um2 in run r07, so 53% utilization needs about
+904,000 um2 of rows outside the macros and their halos. The four macros with
+their halos take 4 x 804.48 x 201.34 = 647,900 um2, so the core is about
+1.55 mm2. The block's height is the partition's plus the 257 um hub strip
+and the north band, and its width four partitions plus the west column and
+three channels. A 4:1 block therefore needs partitions wider than tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 1,390.08 by 1,160 um, 1.612 mm2 (goal 1.62 mm2)
+   * - core
+     - 1,369.92 by 1,134.0 um (300 rows), margins 10.08 um east and west,
+       11.34 um south and 14.66 um north
+   * - macro column
+     - 995.4 um tall, centred on the row grid: 68.04 um of rows below it and
+       70.56 um above, or 63 and 66 um after its halos
+   * - slice bands
+     - 282.8 um west and 282.6 um east of the column after its halos, 60 um
+       wider than in the square outline
+   * - rows outside the macros and halos
+     - 899,298 um2
+
+The clock pin sits in the middle of the south edge, under the macro column,
+so that the tree starts from the centre of the partition. Near the west end
+of that edge, where it was first placed, the slow corner's insertion delay
+reached 2.18 ns; from the middle it reaches 1.80 ns, with the same tree
+settings. The top's tree feeds each partition from the hub strip directly
+below, so a central pin also shortens the top's branches.
 
 Read data leaves each SRAM on its bottom edge and runs to the read-port
 register in the pin channel. The SRAM's Liberty is characterized up to 64 fF
@@ -366,15 +393,26 @@ at a 50.16 um pitch) that are the partition's supply pins.
 Top
 ~~~
 
-The block is 5,342 by 1,566.12 um (3.41 to 1). From west to east it holds a
-150 um column for the AHB registers, the TAP, test control and the BIST
-engine, then P0 to P3 in a row with plain 30.24 um channels between them.
-A strip 257 um tall along the south edge, under the partitions, holds the
-reset and configuration pipelines and the hub, centred over the ``ecc_*``
-pins. A band of four rows (15.12 um) along the north edge, above the
-partitions, holds the buffers of the track inputs, since every port has a
-buffer beside its pin. The width is 150.24 + 4 x 1,270.08 + 3 x 30.24 plus
-the core margins.
+The block is 5,822 by 1,464.06 um, 3.98 to 1 and 8.52 mm2 (goal 8.6 mm2).
+From west to east it holds a 150 um column for the AHB registers, the TAP,
+test control and the BIST engine, then P0 to P3 in a row with plain
+30.24 um channels between them. A strip 257 um tall along the south edge,
+under the partitions, holds the reset and configuration pipelines and the
+hub, centred over the ``ecc_*`` pins. A band of six rows (22.68 um) along the
+north edge, above the partitions, holds the buffers of the track inputs,
+since every port has a buffer beside its pin. The band is two rows taller
+than the buffers need, so that a VDD and a VSS strap of the top grid both
+cross it (see "Power grid").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Sum (um)
+   * - width
+     - 10.08 + 150.24 + 4 x 1,390.08 + 3 x 30.24 + 10.64 = 5,822
+   * - height
+     - 11.34 + 257.04 + 1,160 + 0.46 + 22.68 + 12.54 = 1,464.06
 
 The strip sets the block's height. The partitions' abstracts block Metal1
 to Metal5, and TopMetal1 runs north to south, so every wire along the block

@@ -27,8 +27,8 @@ foreach {first band_x0 band_x1} [list 0 0 $macro_x0 4 $macro_x1 $die_x1] {
   }
 }
 
-# Every other pin on the south edge: test pins to the west, then the clock
-# and reset, the hub's inputs and the outputs, spread over the edge.
+# Every other pin on the south edge: test pins to the west, then the reset,
+# the hub's inputs and the outputs, spread over the edge.
 proc ::bus_bits {pattern} {
   set names [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
   set found [lsearch -all -inline -glob $names $pattern]
@@ -48,6 +48,10 @@ set south {}
 foreach pattern $groups {
   lappend south {*}[::bus_bits $pattern]
 }
+# The clock pin goes to the middle of the edge, under the macro column, so
+# that the tree starts from the centre of the partition
+set south [lsearch -all -inline -exact -not $south clk_track]
+set south [linsert $south [expr {[llength $south] / 2}] clk_track]
 set placed [llength [::bus_bits trk_*]]
 if {$placed + [llength $south] != [llength [$block getBTerms]]} {
   utl::error FLW 902 "pin plan covers [expr {$placed + [llength $south]}] of [llength [$block getBTerms]] ports"

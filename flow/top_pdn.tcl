@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.16 -offset 12.54
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 10.0
+# TopMetal2 pairs every 40 um, VDD then VSS 16 um apart, so that the last
+# pair lies over the north band of port buffers; the specification derives
+# the width from the drop budget
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 4.0 -pitch 40.0 -offset 18.66 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -58,14 +58,14 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of a clock domain wherever a chain changes domain"
 
 # Six taps a rail on TopMetal2, three on each long edge at a sixth, half
-# and five sixths of the width, on the outermost straps that cross the
-# partitions. The VDD strap above them (y = 1,551 um) serves only the band
-# of port buffers, and taps there left the shift workload at 1.95% drop.
+# and five sixths of the width. In the north they sit on the outermost
+# pair that crosses the partitions' supply pins, since the pair above it
+# over the port-buffer band reaches the grid only through the channels.
 [power]
-sources.VDD = [["TopMetal2", 890.0, 51.34], ["TopMetal2", 2671.0, 51.34], ["TopMetal2", 4452.0, 51.34],
-               ["TopMetal2", 890.0, 1491.34], ["TopMetal2", 2671.0, 1491.34], ["TopMetal2", 4452.0, 1491.34]]
-sources.VSS = [["TopMetal2", 890.0, 21.34], ["TopMetal2", 2671.0, 21.34], ["TopMetal2", 4452.0, 21.34],
-               ["TopMetal2", 890.0, 1521.34], ["TopMetal2", 2671.0, 1521.34], ["TopMetal2", 4452.0, 1521.34]]
+sources.VDD = [["TopMetal2", 970.3, 30.0], ["TopMetal2", 2911.0, 30.0], ["TopMetal2", 4851.7, 30.0],
+               ["TopMetal2", 970.3, 1390.0], ["TopMetal2", 2911.0, 1390.0], ["TopMetal2", 4851.7, 1390.0]]
+sources.VSS = [["TopMetal2", 970.3, 46.0], ["TopMetal2", 2911.0, 46.0], ["TopMetal2", 4851.7, 46.0],
+               ["TopMetal2", 970.3, 1406.0], ["TopMetal2", 2911.0, 1406.0], ["TopMetal2", 4851.7, 1406.0]]
 
 # AHB-Lite's HTRANS[0] only tells a sequential beat from a non-sequential
 # one, and every beat here is a single register access

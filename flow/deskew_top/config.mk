@@ -10,8 +10,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/deskew_top.sdc
 
 # Outline about 4:1: west column, P0 to P3 with plain channels between them,
 # and the hub strip along the south edge under the partitions
-export DIE_AREA = 0 0 5342 1566.12
-export CORE_AREA = 10.08 11.34 5331.84 1554.42
+export DIE_AREA = 0 0 5822 1464.06
+export CORE_AREA = 10.08 11.34 5811.84 1452.36
 export WEST_COLUMN = 150.24
 export WEST_PORT_BAND = 10.08
 export SOUTH_STRIP = 257.04
@@ -32,8 +32,9 @@ export RESET_BOX = 30
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top_floorplan.tcl
 
 # Every port gets a buffer beside its pin. The track inputs' buffers stand in
-# a band of rows along the north edge, above the partitions (NORTH_BAND, um).
-export NORTH_BAND = 15.12
+# a band of six rows along the north edge, above the partitions, tall enough
+# for a VDD and a VSS strap of the top grid to cross it (NORTH_BAND, um).
+export NORTH_BAND = 22.68
 
 # Power: Metal1 rails and TopMetal1 straps in the standard cell area,
 # TopMetal2 straps over everything, which also join the partitions' pins
