@@ -286,7 +286,7 @@ $(T)/route.hash: flow/fastroute.tcl flow/top_global_route.tcl FORCE
 # whose hold the flow's own constraints leave unchecked across clocks.
 # $(call eco_round,ROUND,MORE_VARIABLES)
 define eco_round
-	DB_IN=$(T_ROUTED)/5_route.odb SPEF_OUT=$(T)/eco/round_$(1) RCX_RULES=$(KIT)/rcx_patterns.rules \
+	DB_IN=$(T_ROUTED)/5_route.odb SPEF_OUT=$(T)/eco/round_$(1) RCX_RULES=$(KIT)/rcx_patterns.rules TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 	  $(LAYOUT_TCL) flow/eco_extract.tcl > $(T)/eco/extract_$(1).log 2>&1 || (tail -20 $(T)/eco/extract_$(1).log; exit 1)
 	DB_IN=$(T_ROUTED)/5_route.odb DB_OUT=$(T_ROUTED)/5_route.odb SPEF_IN=$(T)/eco/round_$(1) WORK=$(T)/eco ECO_ROUND=$(1) $(2) \
 	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout \
