@@ -29,7 +29,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	pictures ci-flow cts-partition route-partition gds-partition views-partition \
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
-	flat-timing flat-timing-signoff flat-timing-test
+	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test
 
 all: place-partition place-top
 
@@ -341,12 +341,12 @@ define handoff
 	cp $(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.spef $(HANDOFF)/$(2)/$(2).spef
 	cp $(1)/routed_views/$(2).lef $(1)/routed_views/$(2)_slow.lib $(1)/routed_views/$(2)_typ.lib \
 	  $(1)/routed_views/$(2)_fast.lib $(HANDOFF)/$(2)/
-	cp constraints/$(2).sdc $(HANDOFF)/$(2)/
 endef
 
 views: $(P_VIEWS)/views.done $(T_VIEWS)/views.done
 	$(call handoff,$(P),deskew_partition)
 	$(call handoff,$(T),deskew_top)
+	$(MAKE) views-sdc chain-files
 	ls -l $(HANDOFF)/*
 
 # Sign-off of each routed level. The partition comes first, as the top
@@ -364,7 +364,7 @@ signoff-top: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing-signoff scan-shift reset-check bist-gate check-layout shift-ir
+	$(MAKE) flat-timing-signoff scan-shift reset-check bist-gate bist-fault check-layout shift-ir cell-classes
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -444,6 +444,13 @@ flat-timing-signoff:
 flat-timing-test: $(P_GDS) $(T_GDS)
 	IMPL=$(IMPL) sh tests/cases/flat_timing/run.sh $(BUILD)/flat_timing_test
 
+# Placed cells by the step that added them, the partition counted four times
+cell-classes: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
+	python3 scripts/cell_classes.py deskew_partition:4=$(P_ROUTED_DEF) deskew_top=$(T_ROUTED_DEF)
+
+cell-classes-test:
+	sh tests/cases/cell_classes/run.sh
+
 # Layout pictures for the documents, of each level placed and routed
 pictures: $(P_DEF) $(T_DEF) $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 	mkdir -p runs $(IMPL)/pictures
@@ -464,3 +471,5 @@ clean:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+include make/handoff.mk

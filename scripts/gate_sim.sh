@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
-# Gate-level checks of the netlists: gate_sim.sh scan_shift|reset|bist [PLUSARGS...]
+# Gate-level checks of the netlists: gate_sim.sh scan_shift|reset|bist|bist_fault [PLUSARGS...]
 # Inputs come from the environment: PARTITION_NETLIST, TOP_NETLIST and, for
 # scan_shift, PARTITION_CHAINS and TOP_CHAINS (the stitch reports).
+# bist_fault runs the BIST bench with +expect_fault=N, so that it passes
+# only when macro N (4p+m for macro m of partition p) fails alone. +fault=N
+# makes that macro faulty in the testbench.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,12 +17,16 @@ fail() {
 }
 
 case "$check" in
-  scan_shift | reset | bist) ;;
+  scan_shift | reset | bist) bench=$check ;;
+  bist_fault) bench=bist ;;
   *)
-    echo "gate_sim FAIL: unknown check '$check', expected scan_shift, reset or bist"
+    echo "gate_sim FAIL: unknown check '$check', expected scan_shift, reset, bist or bist_fault"
     exit 1
     ;;
 esac
+if [ "$check" = bist_fault ]; then
+  printf '%s\n' "$@" | grep -q '^+expect_fault=[0-9][0-9]*$' || fail "no +expect_fault=N among the plusargs"
+fi
 
 . tools/gate_sim.sh
 command -v ${GATE_SIM%% *} > /dev/null || fail "simulator '${GATE_SIM%% *}' not found"
@@ -44,7 +51,7 @@ grep -q '^module deskew_top\b' "$TOP_NETLIST" || fail "$TOP_NETLIST holds no des
 
 {
   printf '%s\n' $models "$PARTITION_NETLIST" "$TOP_NETLIST"
-  printf '%s\n' tests/gate/jtag_host.sv "tests/gate/${check}_tb.sv"
+  printf '%s\n' tests/gate/jtag_host.sv "tests/gate/${bench}_tb.sv"
 } | sed "s|^\([^/]\)|$PWD/\1|" > "$out/files.f"
 
 # Expected chain lengths: a partition chain, its lockup latch and the top
@@ -98,7 +105,7 @@ fi
 
 # Run
 start=$(date +%s)
-(cd "$out" && gate_sim "$timeout_s" files.f "${check}_tb" "$@") > "$out/sim.log" 2>&1
+(cd "$out" && gate_sim "$timeout_s" files.f "${bench}_tb" "$@") > "$out/sim.log" 2>&1
 status=$?
 seconds=$(($(date +%s) - start))
 cat "$out/sim.log"

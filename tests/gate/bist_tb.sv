@@ -116,6 +116,30 @@ module bist_tb;
     end
   end
 
+  // With +expect_fault=4p+m the run must flag that macro alone, with DONE
+  // and without PASS
+  int expect_fault = -1;
+  string verdict = "bist";
+
+  initial begin
+    if ($value$plusargs("expect_fault=%d", expect_fault)) begin
+      verdict = "bist_fault";
+      if (expect_fault < 0 || expect_fault > 15) $fatal(1, "FAIL +expect_fault=%0d, expected 0 to 15", expect_fault);
+    end
+  end
+
+  function automatic string macros(logic [15:0] fail_bits);
+    string names = "";
+    for (int i = 0; i < 16; i++) begin
+      if (fail_bits[i] === 1'b1) begin
+        names = {names, $sformatf(" u_partition_%0d/g_macro[%0d]", i / 4, i % 4)};
+      end else if (fail_bits[i] !== 1'b0) begin
+        names = {names, $sformatf(" bit %0d unknown", i)};
+      end
+    end
+    return names == "" ? " none" : names;
+  endfunction
+
   // AHB-Lite master, from one falling edge of clk_fabric to another
   realtime address_phase_end;
   realtime data_phase_end;
@@ -157,9 +181,14 @@ module bist_tb;
     if (error !== 1'b0) fail($sformatf("read of %03h answered %b", address, error));
   endtask
 
-  // Status fields as the two status registers give them
+  // Status fields as the two status registers give them, against a clean
+  // run or the expected fault
   function automatic bit passed(logic busy, logic done, logic pass, logic refused, logic aborted,
                                 logic [15:0] fail_bits);
+    if (expect_fault >= 0) begin
+      return busy === 1'b0 && done === 1'b1 && pass === 1'b0 && refused === 1'b0 && aborted === 1'b0
+          && fail_bits === 16'd1 << expect_fault;
+    end
     return busy === 1'b0 && done === 1'b1 && pass === 1'b1 && refused === 1'b0 && aborted === 1'b0
         && fail_bits === 16'd0;
   endfunction
@@ -204,6 +233,7 @@ module bist_tb;
     tap_cycles = track_cycles(started, u_jtag.capture_dr_time);
     $display("BIST: TAP run, MBIST_STATUS %06h (fail bits %04h), DONE seen %0d clk_track cycles after Update-IR",
              tap_status[20:0], tap_status[20:5], tap_cycles);
+    $display("BIST: TAP run flags%s", macros(tap_status[20:5]));
     if (!passed(tap_status[0], tap_status[1], tap_status[2], tap_status[3], tap_status[4], tap_status[20:5])) begin
       fail($sformatf("TAP run: MBIST_STATUS %06h, fail bits %04h", tap_status[20:0], tap_status[20:5]));
     end
@@ -219,16 +249,20 @@ module bist_tb;
     ahb_cycles = track_cycles(started, address_phase_end);
     $display("BIST: AHB run, BIST_STATUS %08h (fail bits %04h), DONE seen %0d clk_track cycles after the write",
              status, status[31:16], ahb_cycles);
+    $display("BIST: AHB run flags%s", macros(status[31:16]));
     if (!passed(status[0], status[1], status[2], status[3], status[4], status[31:16]) || status[15:5] !== '0) begin
       fail($sformatf("AHB run: BIST_STATUS %08h, fail bits %04h", status, status[31:16]));
     end
     if (ahb_cycles > CYCLE_LIMIT) fail($sformatf("AHB run took %0d cycles, limit %0d", ahb_cycles, CYCLE_LIMIT));
 
-    if (failures == 0) begin
+    if (failures == 0 && expect_fault >= 0) begin
+      $display("bist_fault PASS: u_partition_%0d/g_macro[%0d] alone flagged, %0d and %0d cycles (TAP, AHB), limit %0d",
+               expect_fault / 4, expect_fault % 4, tap_cycles, ahb_cycles, CYCLE_LIMIT);
+    end else if (failures == 0) begin
       $display("bist PASS: all 16 macros, %0d and %0d cycles (TAP, AHB), limit %0d", tap_cycles, ahb_cycles,
                CYCLE_LIMIT);
     end else begin
-      $error("bist FAIL: %0d failures", failures);
+      $error("%s FAIL: %0d failures", verdict, failures);
     end
     $finish;
   end

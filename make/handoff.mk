@@ -1,0 +1,75 @@
+# Hand-off files beyond the views: constraints that stand alone in each
+# mode, one file per scan chain, and a BIST run with a faulty macro
+
+.PHONY: views-sdc chain-files bist-fault handoff-test views-sdc-test chain-files-test bist-fault-test
+
+HANDOFF_MODES := func shift capture mbist
+MODE_SDC_WORK := $(IMPL)/mode_sdc
+
+# Constraints by mode. Each is written in a session of its own from the
+# level's constraints, then read back alone in a fresh one, which must give
+# the same slack without a warning. OpenSTA runs both, as sign-off times
+# with it. The router's timer chose other reference registers for the port
+# budgets, and its warnings bypass the script, which could not then see a
+# name that matches nothing. The log is searched as well.
+MODE_SDC_STA ?= sta -no_init -no_splash -exit -threads $(TOOL_THREADS)
+
+# $(call mode_sdc,STEP,LEVEL,ROUTED_DIR,MORE_LIBERTY), in a loop over $$mode
+define mode_sdc
+MODE_SDC_STEP=$(1) LEVEL=$(2) SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS) $(4)" \
+	  NETLIST=$(3)/6_final.v SPEF=$(3)/6_final.spef SDC=constraints/$(2).sdc \
+	  MODE_SDC=$(HANDOFF)/$(2)/$(2)_$$mode.sdc FIGURES=$(MODE_SDC_WORK)/$(2)_$$mode.txt \
+	  $(MODE_SDC_STA) flow/write_mode_sdc.tcl > $(MODE_SDC_WORK)/$(2)_$${mode}_$(1).log 2>&1
+endef
+
+# $(call mode_sdc_level,LEVEL,ROUTED_DIR,MORE_LIBERTY)
+define mode_sdc_level
+	mkdir -p $(MODE_SDC_WORK) $(HANDOFF)/$(1)
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	  rm -f $(HANDOFF)/$(1)/$(1)_$$mode.sdc $(MODE_SDC_WORK)/$(1)_$$mode.txt $(MODE_SDC_WORK)/$(1)_$${mode}_*.log; \
+	  if $(call mode_sdc,write,$(1),$(2),$(3)) && $(call mode_sdc,check,$(1),$(2),$(3)) \
+	      && ! grep -q -E '$(UNMATCHED)' $(MODE_SDC_WORK)/$(1)_$${mode}_check.log; then \
+	    grep -h '^PASS' $(MODE_SDC_WORK)/$(1)_$${mode}_check.log; \
+	  else \
+	    status=1; echo "FAIL $(1) $$mode"; \
+	    grep -h -E '^(FAIL|Error)|$(UNMATCHED)' $(MODE_SDC_WORK)/$(1)_$${mode}_*.log; \
+	  fi; \
+	  grep -h '^mode_sdc .* all slack' $(MODE_SDC_WORK)/$(1)_$${mode}_check.log 2>/dev/null; \
+	done; exit $$status
+endef
+
+views-sdc: $(P_VIEWS)/views.done $(T_VIEWS)/views.done
+	$(call mode_sdc_level,deskew_partition,$(P_ROUTED))
+	$(call mode_sdc_level,deskew_top,$(T_ROUTED),$(P_VIEWS)/deskew_partition_slow.lib)
+
+# Scan chains traced through both routed netlists, checked against the
+# stitch reports
+CHAIN_FILES := $(HANDOFF)/chains
+
+chain-files: $(P_GDS) $(T_GDS)
+	python3 scripts/chain_files.py --partition-netlist $(P_ROUTED)/6_final.v --top-netlist $(T_ROUTED)/6_final.v \
+	  --partition-report $(P)/orfs/reports/ihp-sg13g2/deskew_partition/base/scan_chains.rpt \
+	  --top-report $(T)/orfs/reports/ihp-sg13g2/deskew_top/base/scan_chains.rpt \
+	  $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --out $(CHAIN_FILES)
+
+# BIST with bit 0 of one macro's read data stuck at 0 in the testbench's
+# model: both runs must flag that macro alone. BIST_FAULT is 4p+m for macro
+# m of partition p.
+BIST_FAULT ?= 6
+
+bist-fault: $(P_GDS) $(T_GDS)
+	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(IMPL)/gate_sim/bist_fault \
+	  bash scripts/gate_sim.sh bist_fault +fault=$(BIST_FAULT) +expect_fault=$(BIST_FAULT)
+
+# Each must fail on its bad inputs
+handoff-test: views-sdc-test chain-files-test bist-fault-test
+
+views-sdc-test: $(P_VIEWS)/views.done
+	NETLIST=$(P_ROUTED)/6_final.v SPEF=$(P_ROUTED)/6_final.spef LIBS="$(SLOW_LIBS)" MODE_SDC_STA="$(MODE_SDC_STA)" \
+	  sh tests/cases/mode_sdc/run.sh $(IMPL)/mode_sdc_test
+
+chain-files-test: $(P_GDS) $(T_GDS)
+	$(GATE_SIM_INPUTS) LIBERTY="$(SLOW_LIBS)" sh tests/cases/chain_files/run.sh $(IMPL)/chain_files_test
+
+bist-fault-test: $(P_GDS) $(T_GDS)
+	$(GATE_SIM_INPUTS) sh tests/cases/bist_fault/run.sh $(IMPL)/gate_sim_test/bist_fault
