@@ -12,11 +12,23 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
 # Flow settings and the hooks of the stages up to placement. The later
 # stages' hooks are stamped by those stages alone.
-FLOW_FILES := flow/common.mk $(addprefix flow/,check_macros.tcl check_supplies.tcl check_timing_setup.tcl \
+FLOW_FILES := flow/common.mk $(addprefix flow/,set_rc.tcl check_macros.tcl check_supplies.tcl check_timing_setup.tcl \
 	fastroute.tcl make_tracks.tcl rows.tcl scan_stitch.tcl scan_swap.tcl report_placed.tcl write_def.tcl \
 	partition_plan.tcl partition_macros.tcl partition_floorplan.tcl partition_pdn.tcl \
 	top_plan.tcl top_macros.tcl top_floorplan.tcl top_pdn.tcl)
 SIGNOFF ?= signoff
+
+# The flow's platform: links to every file of the kit's, with flow/set_rc.tcl
+# as its setRC.tcl. flow/common.mk points the flow at it.
+export FLOW_PLATFORM := $(abspath $(BUILD)/platform)
+PLATFORM_RC := $(FLOW_PLATFORM)/setRC.tcl
+$(PLATFORM_RC): flow/set_rc.tcl
+	rm -rf $(FLOW_PLATFORM) && mkdir -p $(FLOW_PLATFORM)
+	ln -s $(KIT)/* $(FLOW_PLATFORM)/
+	ln -sf $(abspath flow/set_rc.tcl) $@
+
+# Wire parasitics of the project's own layout sessions
+WIRE_RC := RCX_RULES=$(KIT)/rcx_patterns.rules TECH_LEF=$(KIT)/lef/sg13g2_tech.lef
 
 # RTL as the design files list it; RTL_DIR can point at a copy of rtl/
 RTL_DIR ?= rtl
@@ -29,7 +41,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	pictures ci-flow cts-partition route-partition gds-partition views-partition \
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
-	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test
+	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test correlation
 
 all: place-partition place-top
 
@@ -67,7 +79,8 @@ define place_level
 	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/$(PLACED_DB) DEF_OUT=$(3)/$(1)_placed.def \
 	  $(LAYOUT_TCL) flow/write_def.tcl > $(3)/write_def.log 2>&1 || (tail -20 $(3)/write_def.log; exit 1)
 	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/$(PLACED_DB) SDC_IN=$(3)/orfs/results/ihp-sg13g2/$(1)/base/3_place.sdc \
-	  LIBS="$(SLOW_LIBS) $(5)" $(LAYOUT_TCL) flow/report_placed.tcl > $(3)/placed_timing.txt 2>&1 \
+	  LIBS="$(SLOW_LIBS) $(5)" $(WIRE_RC) WIRE_OCCUPANCY=$$(sed -n "s/^export WIRE_OCCUPANCY = //p" flow/$(1)/config.mk) \
+	  $(LAYOUT_TCL) flow/report_placed.tcl > $(3)/placed_timing.txt 2>&1 \
 	  || (tail -20 $(3)/placed_timing.txt; exit 1)
 	grep -E '^(clock|cells|utilization)' $(3)/placed_timing.txt
 endef
@@ -86,7 +99,7 @@ $(P_NETLIST): $(P)/synth.hash
 
 synth-partition: $(P_NETLIST)
 
-$(P)/place.hash: $(P_NETLIST) constraints/deskew_partition.sdc flow/deskew_partition/config.mk $(filter-out flow/top_%,$(FLOW_FILES)) tools/tools.mk FORCE
+$(P)/place.hash: $(P_NETLIST) $(PLATFORM_RC) constraints/deskew_partition.sdc flow/deskew_partition/config.mk $(filter-out flow/top_%,$(FLOW_FILES)) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(P_DEF): $(P)/place.hash
@@ -121,7 +134,7 @@ $(T_NETLIST): $(T)/synth.hash
 
 synth-top: $(T_NETLIST)
 
-$(T)/place.hash: $(T_NETLIST) $(PARTITION_VIEW_FILES) constraints/deskew_top.sdc flow/deskew_top/config.mk $(FLOW_FILES) tools/tools.mk FORCE
+$(T)/place.hash: $(T_NETLIST) $(PLATFORM_RC) $(PARTITION_VIEW_FILES) constraints/deskew_top.sdc flow/deskew_top/config.mk $(FLOW_FILES) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(T_DEF): $(T)/place.hash
@@ -190,7 +203,7 @@ P_GDS := $(P_ROUTED)/6_final.gds
 P_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/deskew_partition/config.mk) WORK_HOME=$(abspath $(P)/orfs) \
 	FLOW_VARIANT=routed NETLIST=$(abspath $(P_NETLIST)) VERILOG_FILES=$(abspath $(P_NETLIST))
 
-$(P)/cts.hash: $(P_DEF) flow/deskew_partition/config.mk flow/common.mk flow/cts_repair.tcl \
+$(P)/cts.hash: $(P_DEF) $(PLATFORM_RC) flow/deskew_partition/config.mk flow/common.mk flow/cts_repair.tcl \
 		constraints/deskew_partition.sdc tools/tools.mk FORCE
 	$(content_stamp)
 
@@ -200,7 +213,7 @@ $(P_ROUTED)/4_cts.odb: $(P)/cts.hash
 	$(call no_unmatched,$(P_ROUTED_LOGS)/4_*.log)
 	grep -E -A4 '^corner|^Clock clk_track' $(P_ROUTED_REPORTS)/4_cts_clock.rpt
 
-$(P)/route.hash: flow/fastroute.tcl flow/partition_global_route.tcl FORCE
+$(P)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/partition_global_route.tcl FORCE
 	$(content_stamp)
 
 $(P_ROUTED)/5_route.odb: $(P_ROUTED)/4_cts.odb $(P)/route.hash
@@ -208,7 +221,7 @@ $(P_ROUTED)/5_route.odb: $(P_ROUTED)/4_cts.odb $(P)/route.hash
 	$(call no_unmatched,$(P_ROUTED_LOGS)/5_*.log)
 
 # Final reports and GDS. Sign-off reads a DEF written from the final database.
-$(P)/final.hash: flow/final_report.tcl FORCE
+$(P)/final.hash: $(PLATFORM_RC) flow/final_report.tcl FORCE
 	$(content_stamp)
 
 $(P_GDS): $(P_ROUTED)/5_route.odb $(P)/final.hash
@@ -263,7 +276,7 @@ T_VIEWS := $(T)/routed_views
 T_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/deskew_top/config.mk) WORK_HOME=$(abspath $(T)/orfs) \
 	FLOW_VARIANT=routed NETLIST=$(abspath $(T_NETLIST)) VERILOG_FILES=$(abspath $(T_NETLIST)) $(PARTITION_VIEWS)
 
-$(T)/cts.hash: $(T_DEF) $(PARTITION_VIEW_FILES) flow/deskew_top/config.mk flow/common.mk flow/cts_repair.tcl flow/shift_hold.tcl \
+$(T)/cts.hash: $(T_DEF) $(PLATFORM_RC) $(PARTITION_VIEW_FILES) flow/deskew_top/config.mk flow/common.mk flow/cts_repair.tcl flow/shift_hold.tcl \
 		constraints/deskew_top.sdc tools/tools.mk FORCE
 	$(content_stamp)
 
@@ -272,13 +285,13 @@ $(T_ROUTED)/4_cts.odb: $(T)/cts.hash
 	$(call routed_step,$(T),cts,$(T_FLOW),do-4_1_cts do-4_cts)
 	$(call no_unmatched,$(T_ROUTED_LOGS)/4_*.log)
 	grep -E -A4 '^corner|^Clock ' $(T_ROUTED_REPORTS)/4_cts_clock.rpt
-	DB_IN=$(T_ROUTED)/4_cts.odb DB_OUT=$(T_ROUTED)/4_cts.odb LEVEL_SDC=constraints/deskew_top.sdc HOLD_SLACK_MARGIN=0.1 \
+	DB_IN=$(T_ROUTED)/4_cts.odb DB_OUT=$(T_ROUTED)/4_cts.odb LEVEL_SDC=constraints/deskew_top.sdc HOLD_SLACK_MARGIN=0.1 $(WIRE_RC) \
 	  SLOW_LIBS="$(SLOW_LIBS) $(P_VIEWS)/deskew_partition_slow.lib" FAST_LIBS="$(CORNER_LIBS_fast) $(P_VIEWS)/deskew_partition_fast.lib" \
 	  $(LAYOUT_TCL) flow/shift_hold.tcl > $(T)/shift_hold.log 2>&1 || (tail -20 $(T)/shift_hold.log; exit 1)
 	$(call no_unmatched,$(T)/shift_hold.log)
 	grep -E 'worst slack|RSZ-00(32|46)' $(T)/shift_hold.log
 
-$(T)/route.hash: flow/fastroute.tcl flow/top_global_route.tcl FORCE
+$(T)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/top_global_route.tcl FORCE
 	$(content_stamp)
 
 # One ECO round on the routed top: an extraction session, then a repair
@@ -286,11 +299,11 @@ $(T)/route.hash: flow/fastroute.tcl flow/top_global_route.tcl FORCE
 # whose hold the flow's own constraints leave unchecked across clocks.
 # $(call eco_round,ROUND,MORE_VARIABLES)
 define eco_round
-	DB_IN=$(T_ROUTED)/5_route.odb SPEF_OUT=$(T)/eco/round_$(1) RCX_RULES=$(KIT)/rcx_patterns.rules TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
+	DB_IN=$(T_ROUTED)/5_route.odb SPEF_OUT=$(T)/eco/round_$(1) $(WIRE_RC) \
 	  $(LAYOUT_TCL) flow/eco_extract.tcl > $(T)/eco/extract_$(1).log 2>&1 || (tail -20 $(T)/eco/extract_$(1).log; exit 1)
 	DB_IN=$(T_ROUTED)/5_route.odb DB_OUT=$(T_ROUTED)/5_route.odb SPEF_IN=$(T)/eco/round_$(1) WORK=$(T)/eco ECO_ROUND=$(1) $(2) \
-	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout \
-	  ECO_MAX_WIRE=2000 ECO_MARGIN=20 ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.01 \
+	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout $(WIRE_RC) \
+	  ECO_MAX_WIRE=1400 ECO_MARGIN=20 ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.01 \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  SLOW_LIBS="$(SLOW_LIBS) $(P_VIEWS)/deskew_partition_slow.lib" FAST_LIBS="$(CORNER_LIBS_fast) $(P_VIEWS)/deskew_partition_fast.lib" \
 	  $(LAYOUT_TCL) flow/eco.tcl > $(T)/eco/round_$(1).log 2>&1 || (tail -20 $(T)/eco/round_$(1).log; exit 1)
@@ -298,7 +311,7 @@ define eco_round
 	grep -E 'worst slack|RSZ-00(34|36|38|32)|Number of violations' $(T)/eco/round_$(1).log | tail -8
 endef
 
-$(T_ROUTED)/5_route.odb: $(T_ROUTED)/4_cts.odb $(T)/route.hash flow/eco.tcl flow/eco_extract.tcl
+$(T_ROUTED)/5_route.odb: $(T_ROUTED)/4_cts.odb $(T)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/set_rc.tcl
 	$(call routed_step,$(T),route,$(T_FLOW),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call no_unmatched,$(T_ROUTED_LOGS)/5_*.log)
 	rm -rf $(T)/eco && mkdir -p $(T)/eco
@@ -306,7 +319,7 @@ $(T_ROUTED)/5_route.odb: $(T_ROUTED)/4_cts.odb $(T)/route.hash flow/eco.tcl flow
 	$(call eco_round,2)
 	$(call eco_round,3,SIGNOFF_MODE=shift)
 
-$(T)/final.hash: flow/final_report.tcl FORCE
+$(T)/final.hash: $(PLATFORM_RC) flow/final_report.tcl FORCE
 	$(content_stamp)
 
 $(T_GDS): $(T_ROUTED)/5_route.odb $(T)/final.hash $(P)/deskew_partition_merge.gds
@@ -450,6 +463,27 @@ cell-classes: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 
 cell-classes-test:
 	sh tests/cases/cell_classes/run.sh
+
+# The flow's wire estimates on the routed top, with the kit's setRC.tcl and
+# with flow/set_rc.tcl, against the parasitics of a sign-off run: setup at
+# the slow corner, hold at the fast one, slews and loads at both
+CORRELATION := $(BUILD)/correlation
+
+# $(call correlate,CORNER,SIGNOFF_CORNER)
+define correlate
+	DB_IN=$(T_ROUTED)/6_final.odb CORNER=$(1) LIBS="$(CORNER_LIBS_$(1)) $(P_VIEWS)/deskew_partition_$(1).lib" \
+	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout SPEF_IN=$(CORRELATION)/signoff/parasitics/$(2).spef \
+	  BEFORE_RC=$(KIT)/setRC.tcl AFTER_RC=flow/set_rc.tcl $(WIRE_RC) TABLE_OUT=$(CORRELATION)/$(1).rst \
+	  $(LAYOUT_TCL) scripts/correlate.tcl > $(CORRELATION)/$(1).log 2>&1 || (tail -20 $(CORRELATION)/$(1).log; exit 1)
+	tail -2 $(CORRELATION)/$(1).rst
+endef
+
+correlation: $(T_ROUTED_DEF) $(P_VIEWS)/views.done
+	rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
+	$(SIGNOFF) run signoff/deskew_top.toml --only slack -D impl=$(IMPL) --out $(CORRELATION)/signoff \
+	  > $(CORRELATION)/signoff.log 2>&1 || (tail -20 $(CORRELATION)/signoff.log; exit 1)
+	$(call correlate,slow,slow_1p08V_125C)
+	$(call correlate,fast,fast_1p32V_m40C)
 
 # Layout pictures for the documents, of each level placed and routed
 pictures: $(P_DEF) $(T_DEF) $(P_ROUTED_DEF) $(T_ROUTED_DEF)

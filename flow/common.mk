@@ -1,6 +1,14 @@
 # Flow settings shared by the partition and the top
 
 export PLATFORM = ihp-sg13g2
+
+# The flow's platform is a folder of links to the kit's, made by the project
+# Makefile, in which setRC.tcl is flow/set_rc.tcl: every stage then estimates
+# wires from the kit's extraction rules, as sign-off extracts them
+ifeq ($(FLOW_PLATFORM),)
+  $(error FLOW_PLATFORM is not set; run the flow through the project Makefile)
+endif
+export PLATFORM_DIR = $(FLOW_PLATFORM)
 export NUM_CORES ?= 4
 
 # Netlist from synthesis, handed in by the project Makefile

@@ -13,7 +13,7 @@ foreach lib $::env(FAST_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 
 # Parasitics from the extraction session
 foreach corner {slow fast} {

@@ -6,7 +6,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_sdc $::env(SDC_IN)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -18,7 +18,7 @@ set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 3

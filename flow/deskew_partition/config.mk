@@ -68,3 +68,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # SRAM read-data nets longer than this (um) get a buffer at the macro pin
 export MACRO_PIN_SPAN = 150
+
+# Wire estimates: the partition's routes keep closer to their estimates
+# than the top's, and its estimates meet sign-off's extraction with no
+# neighbours counted (flow/set_rc.tcl)
+export WIRE_OCCUPANCY = 0

@@ -75,10 +75,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Final figures by corner beside the flow's own report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
-# Margins of the repairs. The top's long nets (up to 5 mm from the west
-# column to P3) come out of sign-off's slow-corner extraction with up to a
-# third more capacitance and about 1 ns less setup slack than the flow's own
-# estimates give them, so repairs aim that much inside the limits.
-export SETUP_SLACK_MARGIN = 0.4
-export CAP_MARGIN = 30
-export SLEW_MARGIN = 30
+# Margins of the repairs, from the residual of the flow's wire estimates
+# against sign-off's extraction on the routed top (flow/set_rc.tcl, run
+# r08): setup 0.35 ns and load 10% cover 95% of the endpoints and nets, and
+# slew 35% covers 95% of the pins, whose detailed routes carry more cuts
+# than the estimates assume
+export SETUP_SLACK_MARGIN = 0.35
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 35
