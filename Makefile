@@ -38,18 +38,19 @@ TOP_RTL ?= $(call design_files,design.json)
 
 .PHONY: all FORCE synth-partition place-partition synth-top place-top ci \
 	early early-partition early-top equivalence-partition check-floorplan check-floorplan-test \
-	pictures ci-flow cts-partition route-partition gds-partition views-partition \
+	pictures cts-partition route-partition gds-partition views-partition \
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test correlation
 
 all: place-partition place-top
 
-# A stage's stamp holds the hash of its inputs and is rewritten only when
-# that hash changes, so dates alone never start a stage.
+# A stage's stamp holds the hash of its inputs' content, not of their
+# paths, and is rewritten only when that hash changes, so neither dates nor
+# the spelling of the build folder start a stage.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sum=$$(sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1); \
+	@sum=$$(sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
 	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
 endef
 
@@ -166,13 +167,9 @@ check-floorplan: $(P_DEF) $(T_DEF)
 	LEVEL=deskew_top DEF=$(T_DEF) CONFIG=flow/deskew_top/config.mk \
 	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef $(CHECK_FLOORPLAN)
 
-# The check must fail on a partition placed against its plan
-check-floorplan-test: $(P_DEF)
-	sh tests/cases/check_floorplan/run.sh $(P_DEF) $(IMPL)/check_floorplan_test
-
-# What CI runs: the partition through placement with its early sign-off
-# and equivalence, then the top's placement for the floorplan check
-ci-flow: place-partition early-partition equivalence-partition place-top check-floorplan check-floorplan-test
+# The check must fail on levels placed against their plan
+check-floorplan-test: $(P_DEF) $(T_DEF)
+	sh tests/cases/check_floorplan/run.sh $(P_DEF) $(IMPL)/check_floorplan_test $(T_DEF) $(P_VIEWS)/deskew_partition.lef
 
 ci:
 	bash scripts/ci.sh
@@ -378,6 +375,8 @@ signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-signoff scan-shift reset-check bist-gate bist-fault check-layout shift-ir cell-classes
+	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
+	  handoff-test cell-classes-test
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -507,3 +506,4 @@ FORCE:
 .DELETE_ON_ERROR:
 
 include make/handoff.mk
+include make/ci.mk

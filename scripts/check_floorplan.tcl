@@ -1,6 +1,7 @@
 # Floorplan and scan targets of a placed level, from its DEF and the flow's
 # settings. Run in openroad with LEVEL, DEF and CONFIG set (BLOCK_LEF for
-# the top). Prints one line an item and exits 1 if any fails.
+# the top, PLACEMENT=global for a DEF from global placement). Prints one
+# line an item and exits 1 if any fails.
 
 set level $::env(LEVEL)
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -108,7 +109,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-::item macros/halo [expr {[llength $intruders] == 0}] "cells inside a macro or its halo: [llength $intruders] [lrange $intruders 0 2]"
+# Global placement ignores the halos, which the rows carry until the cells
+# are legalized, so its count is reported only
+set global [expr {[info exists ::env(PLACEMENT)] && $::env(PLACEMENT) eq "global"}]
+::item macros/halo [expr {$global || [llength $intruders] == 0}] \
+  "cells inside a macro or its halo: [llength $intruders] [lrange $intruders 0 2][expr {$global ? " (global placement, reported only)" : ""}]"
+set crossing {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x
+        && [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      lappend crossing [$row getName]
+    }
+  }
+}
+::item macros/halo_rows [expr {[llength $crossing] == 0}] \
+  "rows inside a macro or its halo of [dict get $settings MACRO_PLACE_HALO] um: [llength $crossing] [lrange $crossing 0 2]"
 
 # Utilization: standard cells over the core outside the macros and halos
 set core [$block getCoreArea]
@@ -183,6 +201,14 @@ if {$level eq "deskew_partition"} {
   }
   ::item macros/channel_mouths [expr {$mouths >= 4}] "$mouths soft blockages over the ends of the pin channels, 4 planned"
 } else {
+  # Outline: a strip of 4:1
+  set die [$block getDieArea]
+  set width [::um [expr {[$die xMax] - [$die xMin]}]]
+  set height [::um [expr {[$die yMax] - [$die yMin]}]]
+  set aspect [expr {$width / $height}]
+  ::item outline/aspect [expr {$aspect >= 3.9 && $aspect <= 4.1}] \
+    [format "width over height %.2f (%.2f by %.2f um), 3.9 to 4.1" $aspect $width $height]
+
   # Partitions in a row from the west, with plain channels of at most 40 um
   set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
   ::item partitions/order [expr {[lmap inst $row { $inst getName }] eq {u_partition_0 u_partition_1 u_partition_2 u_partition_3}}] \

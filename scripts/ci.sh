@@ -5,6 +5,13 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.status
 
+# Cores of each step. The function checks and the layout share nothing, so
+# they run side by side. The top's mutants take the longest, so its checks
+# get 9 cores, the partition's 4 and each layout step 2 threads.
+TOP_FUNCTION_CORES=9
+PARTITION_FUNCTION_CORES=4
+export TOOL_THREADS=2
+
 run_step() {
   local name=$1
   shift
@@ -13,50 +20,57 @@ run_step() {
     echo "passed $((SECONDS - started))" >"build/ci/$name.status"
   else
     echo "FAILED $((SECONDS - started))" >"build/ci/$name.status"
+    return 1
   fi
 }
 
-# Specification, bench and mutants at both levels, first and alone, since
-# the bench's run time is held to 40 s
-run_step top_function signoff run signoff/deskew_top.toml --only lock,design,bench,mutants
-run_step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench \
-  --out build/signoff/deskew_partition.function
+started=$SECONDS
 
-# Partition through placement, its equivalence and early sign-off, then
-# routing to GDS and views; the top's placement, early sign-off and routing
-# to GDS; the floorplan targets, the gate-level checks, the layout checks
-# and flat timing of both routed levels, each check also on a bad input
-run_step partition_place make place-partition
-run_step partition_equivalence make equivalence-partition
-run_step partition_early make early-partition
-run_step partition_route make gds-partition views-partition
-run_step top_place make place-top
-run_step top_early make early-top
-run_step top_route make gds-top
-run_step floorplan_check make check-floorplan
-run_step floorplan_check_catches_faults make check-floorplan-test
-run_step gate_sim make scan-shift reset-check bist-gate
-run_step gate_sim_catches_faults make gate-sim-test
-run_step layout_check make check-layout shift-ir
-run_step layout_check_catches_faults make check-layout-test shift-ir-test
-run_step flat_timing make flat-timing
-run_step flat_timing_catches_faults make flat-timing-test
+# Specification, benches, mutants and coverage at both levels
+run_step top_function signoff run signoff/deskew_top.toml --only lock,design,bench,mutants,coverage \
+  -j $TOP_FUNCTION_CORES --out build/signoff/deskew_top.function &
+run_step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench,mutants,coverage \
+  -j $PARTITION_FUNCTION_CORES --out build/signoff/deskew_partition.function &
 
+# Layout: both levels synthesized and the partition placed, then its
+# early sign-off, its equivalence and the top's placement on the placed
+# partition's views side by side, and last the top's early sign-off beside
+# the floorplan checks
+layout() {
+  run_step partition_synth make synth-partition &
+  local partition_synth=$!
+  local top_synth=passed
+  run_step top_synth make synth-top || top_synth=failed
+  wait $partition_synth && run_step partition_place make ci-place-partition || return
+  run_step partition_early make ci-early-partition &
+  run_step partition_equivalence make ci-equivalence-partition &
+  [ $top_synth = passed ] && run_step top_place make ci-abstract-partition ci-place-top || return
+  run_step top_early make ci-early-top &
+  run_step floorplan_check make ci-check-floorplan &
+  run_step floorplan_check_catches_faults make ci-check-floorplan-test
+}
+layout
+wait
+
+steps="top_function partition_function partition_synth top_synth partition_place partition_early
+  partition_equivalence top_place top_early floorplan_check floorplan_check_catches_faults"
 passed=0
 failed=0
-for name in top_function partition_function partition_place partition_equivalence partition_early \
-    partition_route top_place top_early top_route floorplan_check floorplan_check_catches_faults \
-    gate_sim gate_sim_catches_faults layout_check layout_check_catches_faults flat_timing \
-    flat_timing_catches_faults; do
-  read -r verdict seconds <"build/ci/$name.status"
-  printf '%-32s %-6s %5d s\n' "$name" "$verdict" "$seconds"
+for name in $steps; do
+  if [ -f "build/ci/$name.status" ]; then
+    read -r verdict seconds <"build/ci/$name.status"
+  else
+    verdict="not run"
+    seconds=0
+  fi
+  printf '%-32s %-7s %5d s\n' "$name" "$verdict" "$seconds"
   if [ "$verdict" = passed ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    tail -n 25 "build/ci/$name.log" | sed 's/^/  | /'
+    [ -f "build/ci/$name.log" ] && tail -n 25 "build/ci/$name.log" | sed 's/^/  | /'
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
