@@ -430,27 +430,80 @@ read-data pins. Each partition has a box of pipeline registers beside its
 south pins: the last reset stage, its configuration, counter-select and BIST
 registers, and the registers that take its counter and fail bits back.
 
-The top routes up to TopMetal1. TopMetal2 carries only power, in straps 8 um
-wide at a 60 um pitch, fed by six taps a rail, three on each long edge at a
-sixth, a half and five sixths of the width, on the outermost straps that
-cross the partitions.
-
 The top's clock tree reads each partition's clock latency from its timing
-view (1.8 to 2.3 ns at the slow corner) and reaches the partitions' clock
+view (0.9 to 1.8 ns at the slow corner) and reaches the partitions' clock
 pins that much earlier than its own registers. In scan shift the tester
 pulses the three clocks together, and the bus and TAP trees reach their
 registers about 2.2 ns before the track tree does. After the tree, a hold
 repair under the shift mode's constraints therefore adds delay on the paths
 from those two domains into track registers (66 endpoints in run r07).
 
-After routing, two ECO rounds repair slew, load, setup and hold with
-parasitics extracted as sign-off extracts them: the kit's rules and cut
-resistances, with the capacitance 12% above and below nominal at the slow
-and fast corners. The flow's own estimates give each cut 2 ohms against the
-kit's 20, and left the top's longest nets up to 1 ns and a third of their
-load limit short of sign-off's view (run r07). The rounds also buffer wires
-longer than 2 mm, and give back the input buffers that earlier repairs had
-merged into their loads.
+Power grid
+~~~~~~~~~~
+
+The top routes up to TopMetal1, and TopMetal2 carries only power. Its straps
+run east to west in pairs, VDD then VSS 16 um apart, a pair every 40 um, each
+strap 12 um wide. Over the partitions they join the partitions' TopMetal1
+supply pins, and over the west column, the channels and the hub strip they
+join the top's own TopMetal1 straps (2.2 um every 50.16 um), which run north
+to south and feed the Metal1 rails. The taps, three a rail on each long
+edge, sit at a sixth, a half and five sixths of the width (970.3, 2,911 and
+4,851.7 um). In the north they are on the outermost pair that crosses the
+partitions' supply pins (VDD at y = 1,390 um, VSS at 1,406 um), and in the
+south on the first pair of the hub strip (30 and 46 um). The pair above the
+north taps lies over the six-row band of port buffers, which a single pair
+can only cross because the band is 22.68 um tall.
+
+The width follows from the drop budget of 0.8% of 1.08 V, or 8.6 mV, at
+1.25 times the functional workload. In run r07 each partition drew 14.7 mW
+and the top's own cells 22.1 mW, almost all of it in the hub strip, so at
+1.25 times a partition draws 17.0 mA and the strip 25.5 mA. The north taps
+feed about half of the partitions' current, 11.3 mA each, or 5.7 mA to each
+side over the 970 um to the next tap or the end. If all of it ran along the
+tap's own strap, whose resistance is 0.0145 ohm a square over the strap's
+width W, the drop at its far end would be::
+
+    I x (0.0145 / W) x L / 2 = 5.7 mA x (0.0145 / 12 um) x 970 um / 2 = 3.3 mV,
+
+or 0.31% for W = 12 um, against 0.46% for the first grid's 8 um. The
+current then reaches the tap straps through the partitions' own TopMetal1
+pins, 14 straps a rail of 2.2 um, over up to 580 um, which adds about
+0.15%. Both together leave half of the budget for the straps that share the
+current and for the Metal1 rails. Straps of 12 um every 40 um cover 60% of
+TopMetal2, inside its density window of 25% to 70%.
+
+The first grid had no VSS strap over the north band. The band's port
+buffers then drew their current along the Metal1 rails from the nearest
+channel, and the drop reached 0.95% at the band's east end (run r07).
+
+Wire estimates and the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree and the repairs estimate wires with the layer
+values that ``flow/set_rc.tcl`` derives from the kit's extraction rules and
+the technology LEF at each corner: resistance from the rules, capacitance
+from the rules' tables at the layer's pitch between wires on the layers
+below and above, scaled by 1.12 and 0.88 at the slow and fast corners as
+sign-off scales its extraction, and cut resistance from the LEF (20 ohms on
+Via1 to Via4). The share of neighbouring tracks that hold a wire is a
+fitted number, 0.25 at the top and 0 in the partition, chosen where the
+estimates of a routed level meet sign-off's extraction. The platform's own
+values gave each cut 2 ohms and wrote that into the database, where the
+ECO's extraction then found it (run r08).
+
+At the slow corner a wire on Metal4 has 0.44 ohm and 0.198 fF per um, on
+Metal5 0.44 ohm and 0.179 fF. The kit's load limit of 300 fF binds long
+before the slew limit of 2.507 ns: a ``sg13g2_buf_4`` (about 1.1 kohm) could
+drive 3.3 mm of Metal4 within the slew limit even with the routed wire's
+cuts, but 300 fF less 10% is reached at 1,340 um on Metal4 and 1,480 um on
+Metal5. The ECO therefore buffers every wire longer than 1,400 um.
+
+After routing, three ECO rounds repair slew, load, setup and hold with
+parasitics extracted as sign-off extracts them, the third under the shift
+mode's constraints. They also give back the input buffers that earlier
+repairs had merged into their loads. The repair margins (0.35 ns of setup,
+10% of load and 35% of slew) cover 95% of the difference between the
+estimates and sign-off's extraction on the routed top (run r08).
 
 Clocking and budgets
 --------------------
