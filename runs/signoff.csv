@@ -8,13 +8,13 @@ deskew_partition,core_area_um2,1.55383e+06
 deskew_partition,die_area_um2,1.613e+06
 deskew_partition,excepted_endpoints,18
 deskew_partition,exceptions,12
-deskew_partition,hold_slack_ns,0.082527
+deskew_partition,hold_slack_ns,0.088518
 deskew_partition,period_ns,8.696
 deskew_partition,power_mw,14.7199
-deskew_partition,setup_slack_ns,0.360995
+deskew_partition,setup_slack_ns,0.176128
 deskew_partition,synth_cells,18664
 deskew_partition,timed_endpoints,48599
-deskew_partition,wire_length_um,2.03418e+06
+deskew_partition,wire_length_um,1.96085e+06
 deskew_top,bench_cycles,26978
 deskew_top,bench_drain_words_per_kcycle,969
 deskew_top,bench_stream_end_ns,212905
