@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-``deskew_top`` is placed as one hard block of 5,342 by 1,566.12 um (3.4:1).
+``deskew_top`` is placed as one hard block of 5,822 by 1,464.06 um (3.98:1,
+8.52 mm2).
 The four partitions sit in a row, and a column about 150 um wide at the west
 end holds the AHB-Lite slave, the TAP, test control and the memory BIST
 engine. The aligner and its crossbar run along the south edge, centred over
@@ -105,9 +106,26 @@ the track deskew aligner, Output stream).
 Power
 -----
 
-The block is fed on TopMetal2, which carries only power at the top level. Each
-rail has six taps, three on each long edge, placed from the IR analysis. Their
-positions will be in the LEF.
+The block is fed on TopMetal2, which carries only power at the top level,
+in straps 12 um wide that run east to west, VDD and VSS in pairs every
+40 um. Each rail has six taps, three on each long edge, at a sixth, a half
+and five sixths of the width. The chip grid must reach them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Taps on the south edge (x, y in um)
+     - Taps on the north edge (x, y in um)
+   * - VDD
+     - (970.3, 30.0), (2,911.0, 30.0), (4,851.7, 30.0)
+     - (970.3, 1,390.0), (2,911.0, 1,390.0), (4,851.7, 1,390.0)
+   * - VSS
+     - (970.3, 46.0), (2,911.0, 46.0), (4,851.7, 46.0)
+     - (970.3, 1,406.0), (2,911.0, 1,406.0), (4,851.7, 1,406.0)
+
+Each point lies on the centre line of a 12 um strap, which runs the whole
+width of the core.
 
 The static IR drop limit is split between the levels, because their drops add.
 

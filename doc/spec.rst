@@ -16,6 +16,57 @@ Levels
 ``u_partition_0`` to ``u_partition_3``. Partition p takes tracks 8p to 8p+7.
 ``deskew_top`` holds the partitions, the shared aligner and the test logic.
 
+The plan estimated about 77,000 placed cells, 16,000 a partition and 13,000
+at the top. The routed block has 117,783 (run r08), counted by the step
+that added them with ``make cell-classes``. Synthesis alone gives 88,773,
+and the first synthesis (run r01) already gave 90,351, so the plan's count
+was low from the start. Fanout, timing and hold repair, the clock trees and
+the port buffers add 29,000 more. The sizes below use the measured figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Partition (each of 4)
+     - Top
+     - Block
+   * - synthesis
+     - 18,210
+     - 15,933
+     - 88,773
+   * - fanout and timing repair
+     - 3,364
+     - 5,074
+     - 18,530
+   * - clock tree
+     - 924
+     - 623
+     - 4,319
+   * - hold repair
+     - 311
+     - 607
+     - 1,851
+   * - port buffers
+     - 223
+     - 311
+     - 1,203
+   * - antenna diodes
+     - 99
+     - 506
+     - 902
+   * - tie cells
+     - 534
+     - 20
+     - 2,156
+   * - scan lockup latches and chain end flops
+     - 6
+     - 25
+     - 49
+   * - placed
+     - 23,671
+     - 23,099
+     - 117,783
+
 Clocks and resets
 -----------------
 
