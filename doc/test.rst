@@ -262,6 +262,52 @@ no cycle.
      - 0
      - 426
 
+A file for each chain, written for building patterns, comes with the
+hand-off views (``make chain-files``, into ``build/handoff/chains/``). It
+gives the chain's ports, its shift length and every cell in shift order by
+its full instance name, with each lockup latch and the clock phase in which
+it is open. The script traces the chains through the routed netlists of
+both levels, from ``scan_out`` back through each scan input, and fails where
+that disagrees with the stitch reports or where a scan flop is on no chain
+or on two. Its summary for the routed block (run r08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains c
+     - Ports
+     - Shift length
+     - Lockup latches
+     - Domain crossings
+   * - 6p + 0, 1, 2, 4 and 5
+     - ``scan_in[c]`` to ``scan_out[c]``
+     - 756
+     - 1, ``u_partition_p/scan_lockup_k_end``, open while ``clk_track`` is low
+     - 0
+   * - 6p + 3
+     - ``scan_in[c]`` to ``scan_out[c]``
+     - 755
+     - 1, as above
+     - 0
+   * - 24
+     - ``scan_in[24]`` to ``scan_out[24]``
+     - 426
+     - 1, ``scan_lockup_24_0``, open while ``clk_fabric`` is low
+     - 1, ``clk_fabric`` to ``clk_track``
+   * - 25, 27 and 30
+     - ``scan_in[c]`` to ``scan_out[c]``
+     - 427
+     - 0
+     - 0
+   * - 26, 28, 29 and 31
+     - ``scan_in[c]`` to ``scan_out[c]``
+     - 426
+     - 0
+     - 0
+
+A pattern takes 756 shift cycles, 37.8 us at the 20 MHz shift clock, plus
+its capture pulses.
+
 Lockup latches
 ~~~~~~~~~~~~~~
 
@@ -410,36 +456,41 @@ Results
 ~~~~~~~
 
 The checks ran through ``scripts/gate_sim.sh`` (``make scan-shift
-reset-check bist-gate gate-sim-test``) on the routed netlists of both levels,
-with the lengths from the stitch reports of the same builds.
+reset-check bist-gate bist-fault gate-sim-test``) on the routed netlists of
+both levels in run r08, with the lengths from the stitch reports of the
+same build.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-     - Run time
    * - Scan shift
      - 32 of 32 chains at their reported lengths, no unknown or wrong bit.
        IDCODE read ``32'h1DE5_A001``.
-     - 5 s
    * - Reset
      - no output unknown after reset, and the control outputs at their reset
-       values during it. Only ``scan_out`` was unknown before the first clock
-       edge.
-     - 2 s
+       values during it
    * - BIST from the TAP
-     - pass on all 16 macros, DONE seen 5,308 cycles after Update-IR. The
-       status is read every 26 TCK cycles, about 150 ``clk_track`` cycles.
-     - 3 s with the AHB run
+     - pass on all 16 macros, MBIST_STATUS ``21'h000006``, DONE seen 5,308
+       cycles after Update-IR. The status is read every 26 TCK cycles, about
+       150 ``clk_track`` cycles.
    * - BIST from AHB
-     - pass on all 16 macros, DONE seen 5,153 cycles after the BIST_CTRL
-       write
-     -
+     - pass on all 16 macros, BIST_STATUS ``32'h0000_0006``, DONE seen 5,153
+       cycles after the BIST_CTRL write
+   * - BIST with a faulty macro (``make bist-fault``)
+     - bit 0 of the read data of macro 2 of partition 1 held at 0 in the
+       testbench's SRAM model: both runs end with DONE and without PASS, and
+       fail bit 6 alone is set. MBIST_STATUS reads ``21'h000802`` and
+       BIST_STATUS ``32'h0040_0002``, which name ``u_partition_1`` /
+       ``g_macro[2]``. The cycle counts are those of the passing runs.
    * - Bad inputs
      - each check failed as it should. Chains 1, 7, 13 and 19 were broken
        where one partition flop's scan input was tied low. Chains 4, 10, 16
        and 22 measured 756 against a report of 757. ``ahb_rdata`` stayed
        unknown after reset when one of its flops lost its reset. With bit 0
-       of macro 1 of partition 2 held at 0, fail bit 9 alone was set.
-     - 13 s
+       of macro 1 of partition 2 held at 0, the passing BIST check failed on
+       fail bit 9. The faulty-macro check failed with no fault injected and
+       with the fault in another macro than the one expected.
+
+These simulations run at zero delay.
