@@ -19,16 +19,16 @@ deskew_top,bench_cycles,26978
 deskew_top,bench_drain_words_per_kcycle,969
 deskew_top,bench_stream_end_ns,212905
 deskew_top,bench_stream_start_ns,1204
-deskew_top,cell_area_um2,402282
-deskew_top,core_area_um2,8.20743e+06
-deskew_top,die_area_um2,8.36621e+06
-deskew_top,excepted_endpoints,1186
+deskew_top,cell_area_um2,404762
+deskew_top,core_area_um2,8.35558e+06
+deskew_top,die_area_um2,8.52376e+06
+deskew_top,excepted_endpoints,1192
 deskew_top,exceptions,24
-deskew_top,hold_slack_ns,0.097762
+deskew_top,hold_slack_ns,0.070493
 deskew_top,max_delays_ns,8
 deskew_top,period_ns,8.696
-deskew_top,power_mw,80.9415
-deskew_top,setup_slack_ns,0.380609
+deskew_top,power_mw,80.1791
+deskew_top,setup_slack_ns,0.513086
 deskew_top,synth_cells,16610
-deskew_top,timed_endpoints,36756
-deskew_top,wire_length_um,3.43705e+06
+deskew_top,timed_endpoints,36759
+deskew_top,wire_length_um,3.43958e+06
