@@ -34,31 +34,24 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "deskew_tb",
+    "top": "partition_tb",
     "files": [
-      "rtl/cdc_sync.sv",
-      "rtl/handshake_req.sv",
-      "rtl/handshake_ack.sv",
-      "rtl/ahb_regs.sv",
-      "rtl/cfg_shadow.sv",
-      "rtl/jtag_tap.sv",
-      "rtl/mbist_engine.sv",
-      "rtl/hub_slot_copy.sv",
-      "rtl/hub_aligner.sv",
-      "rtl/hub_scheduler.sv",
-      "rtl/hub_lane.sv",
-      "rtl/hub_stream.sv",
-      "rtl/hub.sv",
-      "rtl/deskew_top.sv",
-      "tb/model/tape_pkg.sv",
-      "tb/model/receiver_pkg.sv",
-      "tb/model/scoreboard_pkg.sv",
-      "tb/deskew_tb.sv"
+      "tests/unit/partition/partition_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=sets +seed=1",
+      "+test=sets +seed=3 +valid=100",
+      "+test=slip +seed=1",
+      "+test=control +seed=1",
+      "+test=slots +seed=1",
+      "+test=slots +seed=2",
+      "+test=frees +seed=1",
+      "+test=thresholds +seed=1",
+      "+test=order +seed=1",
+      "+test=bist +seed=1",
+      "+test=testmode +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

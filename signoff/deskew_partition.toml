@@ -97,13 +97,3 @@ reason = "the scan swap and stitch run on the placed database"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch that holds its last bit for half a cycle"
-
-# The partition's own bench drives it at its ports, with the hub's side
-# modelled from the interface rules
-[[extra_bench]]
-top = "partition_tb"
-files = ["tests/unit/partition/partition_tb.sv"]
-plusargs = ["+test=sets +seed=1", "+test=sets +seed=3 +valid=100", "+test=slip +seed=1",
-            "+test=control +seed=1", "+test=slots +seed=1", "+test=slots +seed=2",
-            "+test=thresholds +seed=1", "+test=order +seed=1", "+test=bist +seed=1",
-            "+test=testmode +seed=1"]

@@ -1,6 +1,6 @@
-// Unit bench of deskew_partition at its ports: +test=sets, slip, control,
-// slots, thresholds, order, bist or testmode, with +valid=N the share of
-// cycles that carry a track bit
+// Unit bench of deskew_partition at its ports: +test=workload, sets, slip,
+// control, slots, frees, thresholds, order, bist or testmode, with +valid=N
+// the share of cycles that carry a track bit
 `timescale 1ns / 1ps
 
 module partition_tb;
@@ -191,12 +191,15 @@ module partition_tb;
   // One set on the tape. A slip of n bits (negative: -n bits inserted) in
   // data codeword slip_at damages the codewords up to the next resync that
   // is found. Data codeword invalid_at is sent with its zero-run flag wrong
-  // but decodes to the right word. The errors on RESYNC go to the first one.
-  // Words queued in given_words replace the random data.
+  // but decodes to the right word, and so is the CRC codeword with
+  // check_invalid. The errors on RESYNC go to the first one. Without
+  // with_bsync the set ends at its CRC codeword. Words queued in given_words
+  // replace the random data.
   task automatic write_set(input int track, input int count, input int length, input bit expect_read,
                            input int slip_at = -1, input int slip = 0, input int invalid_at = -1,
                            input int fsync_errors = 0, input int bsync_errors = 0,
-                           input int resync_errors = 0, input int error_offset = 0);
+                           input int resync_errors = 0, input int error_offset = 0,
+                           input bit check_invalid = 1'b0, input bit with_bsync = 1'b1);
     bit [7:0] bytes[512];
     bit [31:0] data[128];
     bit [15:0] crc_even = 16'hFFFF;
@@ -245,7 +248,7 @@ module partition_tb;
       set.words[k] = {data[2 * k], data[2 * k + 1]};
       set.checked[k] = !(slip_at >= 0 && 2 * k + 1 >= slip_at && 2 * k <= damaged_end);
     end
-    if (slip_at >= 0 || invalid_at >= 0) begin
+    if (slip_at >= 0 || invalid_at >= 0 || check_invalid) begin
       set.flags = 2'b11;
     end
 
@@ -282,8 +285,14 @@ module partition_tb;
         set.word_end[i / 2] = pushed_bits[track] - 1;
       end
     end
-    push_bits(track, {11'd0, encode({crc_even, crc_odd})}, 33);
-    push_bits(track, damaged(BSYNC_PATTERN, bsync_errors, error_offset), WINDOW);
+    codeword = encode({crc_even, crc_odd});
+    if (check_invalid) begin
+      codeword = {!codeword[32], codeword[31:0] ^ RLL_MASK};
+    end
+    push_bits(track, {11'd0, codeword}, 33);
+    if (with_bsync) begin
+      push_bits(track, damaged(BSYNC_PATTERN, bsync_errors, error_offset), WINDOW);
+    end
 
     // Erase trigger: floor(3L/8) words written, or the header alone under eight words
     set.trigger_end = (length < 8) ? set.header_end : set.word_end[3 * length / 8 - 1];
@@ -590,6 +599,12 @@ module partition_tb;
     value = int'(cnt_data);
   endtask
 
+  task automatic read_counters(input int track, output int value[4]);
+    for (int c = 0; c < 4; c++) begin
+      read_counter(track, c, value[c]);
+    end
+  endtask
+
   task automatic expect_counters(input int track, input int sync_losses, input int resyncs, input int bad, input int dropped);
     int value;
     int want[4];
@@ -673,6 +688,28 @@ module partition_tb;
   endtask
 
   // Tests
+
+  // The partition's share of the functional workload: every track streams
+  // five sets of 64 words at full rate, with up to 1,500 bits of skew
+  task automatic test_workload();
+    cfg_run = 1'b1;
+    valid_percent = 100;
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 40 + int'($urandom % 1461));
+      for (int n = 0; n < 5; n++) begin
+        write_set(t, 256 + n, 64, 1'b1);
+        push_noise(t, 24 + int'($urandom % 9));
+      end
+    end
+    wait_streams(60000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 0);
+    end
+    if (sets_read != 5 * TRACKS) begin
+      fail($sformatf("%0d sets read, expected %0d", sets_read, 5 * TRACKS));
+    end
+  endtask
+
   task automatic test_sets();
     int base[TRACKS];
     int lengths[6] = '{1, 8, 9, 17, 33, 64};
@@ -728,7 +765,7 @@ module partition_tb;
   endtask
 
   task automatic test_control();
-    int value;
+    int earlier[TRACKS][4];
     cfg_run = 1'b1;
     // Five sets with no reads: the fifth finds no free slot. The fourth is
     // under eight words, so the trigger rises as soon as it is allocated.
@@ -801,16 +838,31 @@ module partition_tb;
     wait_streams(20000);
     expect_counters(2, 0, 0, 2, 0);
 
-    // A header that fails its check counts a sync loss
-    push_fsync(3);
-    push_bits(3, {11'd0, encode(32'h1234_5601)}, 33);
-    push_noise(3, 80);
-    write_set(3, 40, 2, 1'b1);
-    wait_streams(20000);
-    read_counter(3, 0, value);
-    if (value != 1) begin
-      fail($sformatf("track 3 sync losses %0d after a bad header, expected 1", value));
+    // On every track: a header that fails its check counts a sync loss, and
+    // an invalid CRC codeword marks both halves bad. With no search window a
+    // missing BSYNC counts a sync loss at once, so an FSYNC that ends one
+    // bit after the BSYNC's place is still found.
+    for (int t = 0; t < TRACKS; t++) begin
+      read_counters(t, earlier[t]);
     end
+    cfg_search = 4'd0;
+    repeat (4) @(negedge clk_track);
+    for (int t = 0; t < TRACKS; t++) begin
+      push_fsync(t);
+      push_bits(t, {11'd0, encode(32'h1234_5601)}, 33);
+      push_noise(t, 80);
+      write_set(t, 40 + t, 2, 1'b1, -1, 0, -1, 0, 0, 0, 0, 1'b1);
+      push_noise(t, 20);
+      write_set(t, 50 + t, 3, 1'b1, -1, 0, -1, 0, 0, 0, 0, 1'b0, 1'b0);
+      push_noise(t, 1);
+      write_set(t, 60 + t, 2, 1'b1);
+      push_noise(t, 20);
+    end
+    wait_streams(20000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, earlier[t][0] + 2, earlier[t][1], earlier[t][2] + 2, earlier[t][3]);
+    end
+    cfg_search = 4'd4;
   endtask
 
   // Every slot of every track held, then freed one at a time and taken by
@@ -830,8 +882,8 @@ module partition_tb;
         count[t]++;
         push_noise(t, 20);
       end
-      // no free slot: dropped
-      write_set(t, count[t], 2, 1'b0);
+      // no free slot: dropped, and bad, which must leave the held flags alone
+      write_set(t, count[t], 2, 1'b0, -1, 0, 1);
       count[t]++;
       push_noise(t, 20);
     end
@@ -859,7 +911,160 @@ module partition_tb;
     hub_reads = 1'b1;
     wait_streams(20000);
     for (int t = 0; t < TRACKS; t++) begin
-      expect_counters(t, 0, 0, (t == 7) ? 2 : 0, 1);
+      expect_counters(t, 0, 0, (t == 7) ? 4 : 2, 1);
+    end
+  endtask
+
+  // A held set freed by a command instead of its reads
+  task automatic free_slot(input int track, input int slot);
+    int found = -1;
+    int cycles = 0;
+    while (found < 0 && cycles < 2000) begin
+      for (int i = 0; i < jobs.size(); i++) begin
+        if (jobs[i].track == track && jobs[i].slot == slot) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        @(negedge clk_track);
+        cycles++;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("track %0d slot %0d never complete", track, slot));
+      return;
+    end
+    jobs.delete(found);
+    job_open[track][slot] = 1'b0;
+    done_valid[track][slot] = 1'b1;
+    @(negedge clk_track);
+    cmd_valid <= 1'b1;
+    cmd_track <= 3'(track);
+    cmd_slot <= 2'(slot);
+    cmd_drop <= 1'b0;
+    @(negedge clk_track);
+    cmd_valid <= 1'b0;
+  endtask
+
+  task automatic expect_cleared(input string when);
+    if ({slot_state, slot_count, slot_length, slot_flags, slot_epoch, slot_trigger, slot_newest, slot_sync} != '0) begin
+      fail($sformatf("record of track %0d slot %0d %s: state %0d count %0d length %0d flags %b epoch %b", slot_track,
+                     slot_index, when, slot_state, slot_count, slot_length, slot_flags, slot_epoch));
+    end
+    if (rd_data !== 64'd0 || bist_fail !== 4'd0) begin
+      fail($sformatf("rd_data %h and fail bits %b %s", rd_data, bist_fail, when));
+    end
+  endtask
+
+  // Reset in the middle of a run, with the bench's view of the tape and of
+  // the slots cleared. Every record, counter and fail bit must read zero
+  // from before the first edge in reset.
+  task automatic reset_midway();
+    @(negedge clk_track);
+    rst_track_n = 1'b0;
+    #1;
+    expect_cleared("in reset");
+    for (int t = 0; t < TRACKS; t++) begin
+      clear_stream(t);
+      expected[t].delete();
+      sent_sets[t].delete();
+      trigger_next[t] = 0;
+      sync_from[t] = NEVER;
+      sync_seen[t] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        job_open[t][s] = 1'b0;
+        done_valid[t][s] = 1'b0;
+        done_epoch[t][s] = 1'b0;
+      end
+    end
+    jobs.delete();
+    repeat (3) @(negedge clk_track);
+    rst_track_n = 1'b1;
+    repeat (40) begin
+      @(negedge clk_track);
+      expect_cleared("after reset");
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 0);
+    end
+  endtask
+
+  // Held slots freed by a read or a command while another slot of the same
+  // track is being written, with the written slot in each place in turn. The
+  // set being written must go on to complete. Two resets then come with
+  // every slot held and a set arriving on each track.
+  task automatic test_frees();
+    int count[TRACKS];
+    cfg_run = 1'b1;
+    hub_reads = 1'b0;
+    for (int t = 0; t < TRACKS; t++) begin
+      count[t] = 1000 * t + 500;
+      push_noise(t, 20 + 5 * t);
+      for (int n = 0; n < 4; n++) begin
+        write_set(t, count[t], 2, 1'b1);
+        count[t]++;
+        push_noise(t, 20);
+      end
+    end
+    wait_held(4 * TRACKS, 20000);
+
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int t = 0; t < TRACKS; t++) begin
+        read_slot(t, slot);
+        push_noise(t, 20 + 3 * t);
+        write_set(t, count[t], 24, 1'b1);
+        count[t]++;
+      end
+      for (int t = 0; t < TRACKS; t++) begin
+        wait_state(t, slot, SLOT_WRITING, 2000);
+      end
+
+      // The reads take about 100 cycles, the long sets over 2,000
+      repeat (200) @(negedge clk_track);
+      for (int t = 0; t < TRACKS; t++) begin
+        for (int other = 0; other < 4; other++) begin
+          if (other != slot && (other + t) % 2 == 0) begin
+            free_slot(t, other);
+          end else if (other != slot) begin
+            read_slot(t, other);
+          end
+        end
+      end
+
+      // Refill the freed slots behind the long set
+      for (int t = 0; t < TRACKS; t++) begin
+        for (int n = 0; n < 3; n++) begin
+          push_noise(t, 20);
+          write_set(t, count[t], 2, 1'b1);
+          count[t]++;
+        end
+        push_noise(t, 20);
+      end
+      wait_held(4 * TRACKS, 20000);
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 0);
+      push_noise(t, 20);
+      write_set(t, count[t], 24, 1'b0);
+      count[t]++;
+    end
+    repeat (600) @(negedge clk_track);
+    reset_midway();
+
+    // The clock gates open in reset, so a register that the reset leaves
+    // out may toggle on its three edges. A second reset shows it either way.
+    reset_midway();
+
+    hub_reads = 1'b1;
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 20 + 3 * t);
+      write_set(t, count[t], 3, 1'b1);
+      count[t]++;
+      push_noise(t, 20);
+    end
+    wait_streams(20000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 0);
     end
   endtask
 
@@ -1091,10 +1296,12 @@ module partition_tb;
     end
     reset_partition();
     case (test)
+      "workload": test_workload();
       "sets": test_sets();
       "slip": test_slip();
       "control": test_control();
       "slots": test_slots();
+      "frees": test_frees();
       "thresholds": test_thresholds();
       "order": test_order();
       "bist": test_bist();
@@ -1106,6 +1313,7 @@ module partition_tb;
         fail($sformatf("track %0d: %0d sets never completed", t, expected[t].size()));
       end
     end
+    $display("FIGURE cycles %0d", cycle);
     $display("summary: test %s, %0d cycles, %0d sets read, %0d errors", test, cycle, sets_read, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
