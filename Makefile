@@ -41,7 +41,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	pictures cts-partition route-partition gds-partition views-partition \
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
-	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test correlation
+	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test correlation ir-map ir-map-test
 
 all: place-partition place-top
 
@@ -374,9 +374,9 @@ signoff-top: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing-signoff scan-shift reset-check bist-gate bist-fault check-layout shift-ir cell-classes
+	$(MAKE) flat-timing-signoff scan-shift reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
-	  handoff-test cell-classes-test
+	  handoff-test cell-classes-test ir-map-test
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -483,6 +483,20 @@ correlation: $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 	  > $(CORRELATION)/signoff.log 2>&1 || (tail -20 $(CORRELATION)/signoff.log; exit 1)
 	$(call correlate,slow,slow_1p08V_125C)
 	$(call correlate,fast,fast_1p32V_m40C)
+
+# Drop map of the top's VDD under the shift workload, the worse of the two
+# workloads in run r08, for the documents
+ir-map: $(SHIFT_IR_OUT)/deskew_top.VDD.voltage.csv
+	mkdir -p $(IMPL)/pictures
+	python3 scripts/ir_map.py $< VDD 1.08 $$(sed -n 's/^export DIE_AREA = 0 0 //p' flow/deskew_top/config.mk) \
+	  $(IMPL)/pictures/ir_shift_vdd.ppm
+	convert $(IMPL)/pictures/ir_shift_vdd.ppm -scale 200% runs/deskew_top_ir_shift_vdd.png
+
+ir-map-test:
+	sh tests/cases/ir_map/run.sh $(IMPL)/ir_map_test
+
+$(SHIFT_IR_OUT)/deskew_top.VDD.voltage.csv:
+	$(MAKE) shift-ir
 
 # Layout pictures for the documents, of each level placed and routed
 pictures: $(P_DEF) $(T_DEF) $(P_ROUTED_DEF) $(T_ROUTED_DEF)
