@@ -80,6 +80,34 @@ domain when it ends. A fabric reset returns the registers to their reset
 values, which stops the datapath until software sets ENABLE again. A JTAG reset
 puts the TAP in Test-Logic-Reset and turns test mode off.
 
+The clock trees start at the clock ports. The mean arrival at the
+registers that face the ports, which the port budgets count from, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk_track``
+     - 2.68 ns
+     - 1.71 ns
+     - 1.15 ns
+   * - ``clk_fabric``
+     - 0.67 ns
+     - 0.42 ns
+     - 0.28 ns
+   * - ``clk_jtag``
+     - 0.45 ns
+     - 0.29 ns
+     - 0.20 ns
+
+Inside each partition the registers see ``clk_track`` 1.80 ns (slow), 1.13 ns
+(typical) and 0.75 ns (fast) after the partition's clock pin, and the top's
+tree feeds the partitions' pins that much earlier than its own registers.
+The figures are sign-off's, from run r08.
+
 For scan shift, ``clk_track`` and ``clk_fabric`` must run at 20 MHz with the
 same waveform, with ``clk_jtag`` also at 20 MHz. Capture runs every clock at
 its functional period.
@@ -226,28 +254,48 @@ wait state and returns the value after the write.
 Hand-off views
 --------------
 
+``make views`` builds both levels to GDS and writes their views into
+``build/handoff/LEVEL/``. Each comes from the routed database of the same
+run.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Checked with
    * - GDS
-     - layout of the block with its four partitions
-   * - LEF
-     - abstract with pins, blockages and power taps
+     - ``deskew_top.gds`` with the four partitions merged,
+       ``deskew_partition.gds``
+     - sign-off's DRC and LVS at each level
+   * - LEF abstract
+     - ``LEVEL.lef``, pins, blockages and supply pins
+     - the top's layout and sign-off read the partition's
    * - Liberty
-     - timing at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
-       written in a session of its own
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``, each
+       written in a session with that corner alone, from constraints
+       without driving cells
+     - the top's sign-off times the partitions by them (corners check)
    * - Netlist
-     - routed Verilog netlist
+     - ``LEVEL.v``, routed
+     - sign-off's equivalence and gate-level simulation
    * - SPEF
-     - extracted parasitics
+     - ``LEVEL.spef``, the flow's extraction with the kit's rules
+     - flat timing of the block
    * - SDC
-     - one file for every mode (``func``, ``shift``, ``capture``,
-       ``mbist``), which the variable ``SIGNOFF_MODE`` selects
-   * - Chain description
-     - chain lengths, lockup latches and TAP instruction codes, in the test
-       description
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``,
+       ``LEVEL_mbist.sdc``: the constraints of each mode as the timer
+       resolved them, with port budgets as numbers and the case analysis
+       set, so that each stands alone
+     - each is read in a fresh timer session with the handed-off Liberty,
+       netlist and SPEF alone, must read without a warning and must give the
+       same worst setup and hold slack as the source constraints
+       (``make views-sdc``)
+   * - Scan chains
+     - ``chains/chain_NN.txt`` for the 32 chains, ``chains/summary.rst``
+     - traced through both routed netlists and compared with the stitch
+       reports (``make chain-files``)
 
-``make views`` builds the views of both levels into ``build/handoff/``, from
-the routed databases of the last flow run.
+The port budgets of each SDC count from a register's clock pin inside the
+block, so they need the netlist beside them. The views of a release come
+from the run and commit that the README names for it.

@@ -109,3 +109,21 @@ produce the figure.
      - 0
      - 0
      - 402,282
+   * - `r08 outline and estimates <r08_outline_and_estimates.rst>`_
+     - partition
+     - routed, GDS, whole sign-off (PASS), sign-off's slack
+     - +0.176
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 470,947
+   * - `r08 outline and estimates <r08_outline_and_estimates.rst>`_
+     - top
+     - routed, ECO, GDS, whole sign-off (PASS), sign-off's slack
+     - +0.513
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 404,762
