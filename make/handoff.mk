@@ -62,7 +62,7 @@ bist-fault: $(P_GDS) $(T_GDS)
 	  bash scripts/gate_sim.sh bist_fault +fault=$(BIST_FAULT) +expect_fault=$(BIST_FAULT)
 
 # Each must fail on its bad inputs
-handoff-test: views-sdc-test chain-files-test bist-fault-test
+handoff-test: views-sdc-test chain-files-test bist-fault-test scan-shift-sdf-test
 
 views-sdc-test: $(P_VIEWS)/views.done
 	NETLIST=$(P_ROUTED)/6_final.v SPEF=$(P_ROUTED)/6_final.spef LIBS="$(SLOW_LIBS)" MODE_SDC_STA="$(MODE_SDC_STA)" \
@@ -73,3 +73,41 @@ chain-files-test: $(P_GDS) $(T_GDS)
 
 bist-fault-test: $(P_GDS) $(T_GDS)
 	$(GATE_SIM_INPUTS) sh tests/cases/bist_fault/run.sh $(IMPL)/gate_sim_test/bist_fault
+
+# Scan shift with delays. Each level's SDF is written at the fast corner in
+# shift mode, from the sign-off parasitics where a sign-off run left them.
+# The top reads the partition's view only to time its own side of the
+# pins, and the partition's SDF goes into each of its four copies.
+SDF_DIR := $(IMPL)/sdf
+P_SDF := $(SDF_DIR)/deskew_partition_shift_fast.sdf
+T_SDF := $(SDF_DIR)/deskew_top_shift_fast.sdf
+SDF_STA ?= sta -no_init -no_splash -exit -threads $(TOOL_THREADS)
+fast_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef) $(2)/6_final.spef)
+
+# $(call write_sdf,LEVEL,ROUTED_DIR,MORE_LIBERTY,MORE_VARIABLES)
+define write_sdf
+	mkdir -p $(SDF_DIR)
+	SIGNOFF_MODE=shift LEVEL=$(1) LIBS="$(CORNER_LIBS_fast) $(3)" NETLIST=$(2)/6_final.v \
+	  SPEF=$(call fast_spef,$(1),$(2)) SDC=constraints/$(1).sdc SDF=$@ $(4) \
+	  $(SDF_STA) flow/write_sdf.tcl > $(SDF_DIR)/$(1).log 2>&1 || (tail -20 $(SDF_DIR)/$(1).log; exit 1)
+	grep '^sdf ' $(SDF_DIR)/$(1).log
+endef
+
+$(P_SDF): $(P_GDS) $(call fast_spef,deskew_partition,$(P_ROUTED)) flow/write_sdf.tcl constraints/deskew_partition.sdc
+	$(call write_sdf,deskew_partition,$(P_ROUTED),,SDF_PLAIN_CHECKS=$(SRAM))
+
+$(T_SDF): $(T_GDS) $(P_VIEWS)/deskew_partition_fast.lib $(call fast_spef,deskew_top,$(T_ROUTED)) flow/write_sdf.tcl \
+		constraints/deskew_top.sdc
+	$(call write_sdf,deskew_top,$(T_ROUTED),$(P_VIEWS)/deskew_partition_fast.lib,SDF_BLOCKS=deskew_partition)
+
+SDF_INPUTS = $(GATE_SIM_INPUTS) TOP_SDF=$(T_SDF) PARTITION_SDF=$(P_SDF)
+
+.PHONY: shift-sdf scan-shift-sdf scan-shift-sdf-test
+
+shift-sdf: $(P_SDF) $(T_SDF)
+
+scan-shift-sdf: $(P_SDF) $(T_SDF)
+	$(SDF_INPUTS) GATE_SIM_OUT=$(IMPL)/gate_sim/scan_shift_sdf bash scripts/gate_sim.sh scan_shift_sdf
+
+scan-shift-sdf-test: $(P_SDF) $(T_SDF)
+	$(SDF_INPUTS) sh tests/cases/scan_shift_sdf/run.sh $(IMPL)/gate_sim_test/scan_shift_sdf
