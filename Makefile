@@ -374,7 +374,7 @@ signoff-top: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing-signoff scan-shift reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes
+	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
 	  handoff-test cell-classes-test ir-map-test
 

@@ -493,4 +493,18 @@ same build.
        fail bit 9. The faulty-macro check failed with no fault injected and
        with the fault in another macro than the one expected.
 
-These simulations run at zero delay.
+These simulations run at zero delay. The chain flush also runs with the
+fast corner's delays (``make scan-shift-sdf``), the one at which hold is
+tightest: an SDF of each routed level in shift mode, from the fast Liberty
+and sign-off's fast-corner parasitics, annotated at the min values into the
+top and into each of the four partition copies, with every timing check of
+the cells active and a violated check turning its flop or latch unknown.
+In run r08 all 32 chains flushed at their lengths with no unknown or wrong
+bit and no violated check, so the lockup latches and the chain crossings
+from the partitions into the top hold at 20 MHz. The run fails when a lockup
+latch or a crossing buffer is made 30 ns slow, when a chain end flop's hold
+limit is raised by 30 ns, or when an SDF entry is not applied. The SRAM
+model's timing checks are written without their conditions, since the
+model puts them on the clock only, and the path from ``A_BIST_CLK`` to
+``A_DOUT``, which has no Liberty arc, keeps the model's 1 ns. Neither lies on
+a chain in shift.
