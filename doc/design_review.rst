@@ -236,6 +236,50 @@ Verilator runs and in CI, unless the row says open.
        Interface, Memory BIST).
      - ``+test=bist``
 
+Floorplan change at RTL freeze
+------------------------------
+
+The 4:1 outline (partitions of 1,390.08 by 1,160 um, block of 5,822 by
+1,464.06 um) was read against the budgets on the same terms. Areas, the
+macro column's fit, the block's size, the die-area goals, the hub strip's
+tracks and the pins on each edge held. Two findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's VSS drop was already 0.95% against 0.8% in the first
+       outline, at the east end of the north band of port buffers, 828 um
+       from the nearest tap. With the strip 480 um longer and the same grid
+       (TopMetal2 straps of 8 um every 60 um) the outer taps sit about
+       970 um from the ends, and the drop rises to about 1.0 to 1.1%.
+     - serious
+     - The top grid is designed from the drop budget: TopMetal2 straps of
+       12 um in pairs every 40 um, a pair over a six-row north band, and the
+       taps at a sixth, a half and five sixths of the new width
+       (specification, Power grid).
+     - sign-off ``ir`` in run r08: 0.41% on VDD and 0.39% on VSS; the shift
+       workload at 1.25 times 0.53% and 0.52% (``make shift-ir``)
+   * - F2
+     - The plan counted two spare cycles on the read path for repeaters at
+       the end partitions, but the register beside each macro took one: seven
+       cycles of eight. With the 4:1 outline P0's read-data pins are about
+       2.13 mm from the crossbar column.
+     - minor
+     - The plan says seven cycles and one spare. A repeater can go in one
+       direction only, and flat timing of the end partitions' read path
+       decides whether one is needed (specification, Read path).
+     - flat timing on sign-off's parasitics in run r08: P0's read data
+       reaches the crossbar register with 2.00 ns of setup slack at the
+       slow corner and P3's with 3.39 ns, so no repeater is needed
+       (``make flat-timing-signoff``)
+
 Fourth-slot margin
 ------------------
 

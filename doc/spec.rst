@@ -327,7 +327,9 @@ macro's read data arrives 6.4 ns after the clock at the slow corner, which
 leaves too little of the 8.696 ns period for the four-way macro select and the
 wire to the partition's edge, so the plan's first spare cycle went to the
 register beside each macro. One spare cycle is left against the limit of
-eight. The
+eight. With the 4:1 outline P0's read-data pins are about 2.1 mm from the
+crossbar column, and flat timing gives that leg 2.00 ns of setup slack at
+the slow corner (run r08), so the end partitions need no repeater. The
 output queue holds the words in flight plus two, and ``ecc_ready`` enables the
 output register and the queue pop within the cycle. An RTL assertion in the
 hub holds the request-to-output latency to eight cycles whenever the queue was

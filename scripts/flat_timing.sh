@@ -111,6 +111,10 @@ for mode in $modes; do
       "${hold_wns:--}" "${setup_failing:--}" "${hold_failing:--}" "$result"
     grep -s 'VIOLATED' "$out/$name/violators.rpt" | awk '{ print $(NF - 1), $1 }' | sort -g | head -n 3 | sed 's/^/    /'
 
+    if [ "$mode" = func ]; then
+      sed -n 's/^flat read_path \([^ ]*\) from .* setup \([-0-9.]*\)$/    read data of \1 to the hub, setup \2/p' "$log"
+    fi
+
     if [ "$mode" = shift ]; then
       problems=""
       found=$(grep -c '^flat crossing ' "$log")

@@ -94,6 +94,19 @@ if {[info exists ::env(FLAT_REPORTS)]} {
   report_checks -path_delay min_max -slack_max 0 -group_path_count 10000 -format end -digits 3 > $reports/violators.rpt
 }
 
+# Read data from each partition to the hub's crossbar register, the leg of
+# the read path that grows with the partition's distance from the hub
+foreach partition $partitions {
+  set path [find_timing_paths -through [get_pins $partition/rd_data*] -path_delay max]
+  if {[llength $path] == 0} {
+    puts "flat read_path $partition none"
+    continue
+  }
+  puts [format "flat read_path %s from %s to %s setup %.4f" $partition \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+
 # Chain crossings from each partition's scan_out into the top's end flop.
 # Only shift times them, as every other mode cuts the scan outputs.
 if {$mode eq "shift"} {
