@@ -1,16 +1,13 @@
 name,figure,value
-deskew_partition,bench_cycles,26978
-deskew_partition,bench_drain_words_per_kcycle,969
-deskew_partition,bench_stream_end_ns,212905
-deskew_partition,bench_stream_start_ns,1204
-deskew_partition,cell_area_um2,479067
-deskew_partition,core_area_um2,1.55383e+06
-deskew_partition,die_area_um2,1.613e+06
+deskew_partition,bench_cycles,24524
+deskew_partition,cell_area_um2,470947
+deskew_partition,core_area_um2,1.55349e+06
+deskew_partition,die_area_um2,1.61249e+06
 deskew_partition,excepted_endpoints,18
 deskew_partition,exceptions,12
 deskew_partition,hold_slack_ns,0.088518
 deskew_partition,period_ns,8.696
-deskew_partition,power_mw,14.7199
+deskew_partition,power_mw,14.5659
 deskew_partition,setup_slack_ns,0.176128
 deskew_partition,synth_cells,18664
 deskew_partition,timed_endpoints,48599
