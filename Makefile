@@ -374,9 +374,10 @@ signoff-top: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes
+	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes \
+	  worst-paths
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
-	  handoff-test cell-classes-test ir-map-test
+	  handoff-test cell-classes-test ir-map-test worst-paths-test
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -521,3 +522,4 @@ FORCE:
 
 include make/handoff.mk
 include make/ci.mk
+include make/paths.mk
