@@ -171,7 +171,41 @@ The static IR drop limit is split between the levels, because their drops add.
 
 The functional workload is all 32 tracks streaming, at the slow corner. The
 scan shift workload (half the flops toggling at 20 MHz in all four partitions)
-is held to the same split. These figures are measured from the taps inward, so
+is held to the same split. Measured in run r09, at 1.25 times each workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Partition
+     - Top
+     - Sum (2% at most)
+   * - functional, 80.2 mW (sign-off)
+     - VDD
+     - 0.074%
+     - 0.510%
+     - 0.58%
+   * -
+     - VSS
+     - 0.063%
+     - 0.484%
+     - 0.55%
+   * - scan shift (own analysis)
+     - VDD
+     - 0.041%
+     - 0.528%
+     - 0.57%
+   * -
+     - VSS
+     - 0.028%
+     - 0.522%
+     - 0.55%
+
+The worse case is the top's VDD under the shift workload. Its drop is
+largest in the middle of the west column, the furthest point from a tap,
+and at the partitions' centres (``runs/deskew_top_ir_shift_vdd.png``, black
+where the partitions' own analysis applies). These figures are measured from the taps inward, so
 the chip grid must hold its own drop up to the taps.
 
 Layers

@@ -127,3 +127,21 @@ produce the figure.
      - 0
      - 0
      - 404,762
+   * - `r09 release <r09_release.rst>`_
+     - partition
+     - clean build of the release commit, whole and release sign-off (PASS)
+     - +0.176
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 470,947
+   * - `r09 release <r09_release.rst>`_
+     - top
+     - clean build of the release commit, whole and release sign-off (PASS)
+     - +0.513
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 404,762
