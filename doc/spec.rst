@@ -487,9 +487,10 @@ The top's clock tree reads each partition's clock latency from its timing
 view (0.9 to 1.8 ns at the slow corner) and reaches the partitions' clock
 pins that much earlier than its own registers. In scan shift the tester
 pulses the three clocks together, and the bus and TAP trees reach their
-registers about 2.2 ns before the track tree does. After the tree, a hold
-repair under the shift mode's constraints therefore adds delay on the paths
-from those two domains into track registers (66 endpoints in run r07).
+registers about 2.0 ns before the track tree does (2.68 ns against 0.67 and
+0.45 ns at the slow corner in run r08). After the tree, a hold repair under
+the shift mode's constraints therefore adds delay on the paths from those
+two domains into track registers (66 endpoints in run r08).
 
 Power grid
 ~~~~~~~~~~
@@ -641,6 +642,7 @@ RTL freeze
 The RTL is frozen as of commit a464b59, the last one that changed ``rtl/``.
 The first full pass through clock trees, routing, GDS and sign-off at both
 levels (runs r05 to r07) called for no change to it: every failure it found
-was met in the constraints, the floorplan, the flow or the testbench. From
-here on, an RTL change needs a reason from a report, a review or a failing
+was met in the constraints, the floorplan, the flow or the testbench. The
+4:1 outline, the new grid and the release (runs r08 and r09) did not change
+it either. From here on, an RTL change needs a reason from a report, a review or a failing
 test, and its run record names that reason.
