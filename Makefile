@@ -41,7 +41,8 @@ TOP_RTL ?= $(call design_files,design.json)
 	pictures cts-partition route-partition gds-partition views-partition \
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
-	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test correlation ir-map ir-map-test
+	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test \
+	correlation ir-map ir-map-test
 
 all: place-partition place-top
 
@@ -375,9 +376,9 @@ signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes \
-	  worst-paths
+	  added-cells worst-paths
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
-	  handoff-test cell-classes-test ir-map-test worst-paths-test
+	  handoff-test cell-classes-test added-cells-test ir-map-test worst-paths-test
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -463,6 +464,23 @@ cell-classes: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 
 cell-classes-test:
 	sh tests/cases/cell_classes/run.sh
+
+# Cells that the flow added to each routed level, by class with their area,
+# the nets that the buffer trees hang from, the pins that hold chains end on,
+# the clock tree's leaves and the tie cells' loads
+ADDED_CELLS := $(BUILD)/added_cells
+added-cells: $(P_GDS) $(T_GDS)
+	mkdir -p $(ADDED_CELLS)
+	DB_IN=$(P_ROUTED)/6_final.odb REPORT_OUT=$(ADDED_CELLS)/deskew_partition.txt \
+	  $(LAYOUT_TCL) scripts/added_cells.tcl > $(ADDED_CELLS)/deskew_partition.log 2>&1 \
+	  || (tail -20 $(ADDED_CELLS)/deskew_partition.log; exit 1)
+	DB_IN=$(T_ROUTED)/6_final.odb REPORT_OUT=$(ADDED_CELLS)/deskew_top.txt \
+	  $(LAYOUT_TCL) scripts/added_cells.tcl > $(ADDED_CELLS)/deskew_top.log 2>&1 \
+	  || (tail -20 $(ADDED_CELLS)/deskew_top.log; exit 1)
+	sed -n '4,16p' $(ADDED_CELLS)/deskew_partition.txt $(ADDED_CELLS)/deskew_top.txt
+
+added-cells-test:
+	LAYOUT="$(LAYOUT_TCL)" sh tests/cases/added_cells/run.sh $(BUILD)/added_cells_test
 
 # The flow's wire estimates on the routed top, with the kit's setRC.tcl and
 # with flow/set_rc.tcl, against the parasitics of a sign-off run: setup at

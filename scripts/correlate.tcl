@@ -192,6 +192,22 @@ foreach view {before after} {
     [string totitle $view] $::env(CORNER) [string tolower $check] $mean $worst $slew_mean $slew_worst $load_mean $load_worst]
 }
 
+# Signed margins: how far the flow's figure errs on the optimistic side at the
+# 95th percentile of the rows (never below zero). Slack errs so where the
+# flow reads more than sign-off, slew and load where it reads less.
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  set index [expr {min([llength $sorted] - 1, int(ceil($fraction * [llength $sorted])) - 1)}]
+  lindex $sorted [expr {max(0, $index)}]
+}
+foreach view {before after} {
+  set slack_margin [expr {max(0.0, [percentile [dict get $residual $view] 0.95])}]
+  set slew_margin [expr {max(0.0, -[percentile [dict get $residual $view-max_slew] 0.05])}]
+  set load_margin [expr {max(0.0, -[percentile [dict get $residual $view-max_capacitance] 0.05])}]
+  append text [format "%s at %s, optimistic error at the 95th percentile: %s slack %.3f ns; slew %.1f%%; load %.1f%%\n" \
+    [string totitle $view] $::env(CORNER) [string tolower $check] $slack_margin $slew_margin $load_margin]
+}
+
 set file [open $::env(TABLE_OUT) w]
 puts -nonewline $file $text
 close $file
