@@ -6,13 +6,14 @@ export PROJECT_ROOT := $(CURDIR)
 BUILD ?= build
 IMPL := $(BUILD)/impl
 include tools/tools.mk
+include flow/eco_settings.mk
 
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
 # Flow settings and the hooks of the stages up to placement. The later
 # stages' hooks are stamped by those stages alone.
-FLOW_FILES := flow/common.mk $(addprefix flow/,set_rc.tcl check_macros.tcl check_supplies.tcl check_timing_setup.tcl \
+FLOW_FILES := flow/common.mk $(addprefix flow/,set_rc.tcl check_macros.tcl check_supplies.tcl check_timing_setup.tcl post_global_place.tcl fanout_trees.tcl \
 	fastroute.tcl make_tracks.tcl rows.tcl scan_stitch.tcl scan_swap.tcl report_placed.tcl write_def.tcl \
 	partition_plan.tcl partition_macros.tcl partition_floorplan.tcl partition_pdn.tcl \
 	top_plan.tcl top_macros.tcl top_floorplan.tcl top_pdn.tcl)
@@ -211,7 +212,7 @@ $(P_ROUTED)/4_cts.odb: $(P)/cts.hash
 	$(call no_unmatched,$(P_ROUTED_LOGS)/4_*.log)
 	grep -E -A4 '^corner|^Clock clk_track' $(P_ROUTED_REPORTS)/4_cts_clock.rpt
 
-$(P)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/partition_global_route.tcl FORCE
+$(P)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/partition_global_route.tcl flow/partition_post_grt.tcl flow/share_ties.tcl FORCE
 	$(content_stamp)
 
 $(P_ROUTED)/5_route.odb: $(P_ROUTED)/4_cts.odb $(P)/route.hash
@@ -289,7 +290,7 @@ $(T_ROUTED)/4_cts.odb: $(T)/cts.hash
 	$(call no_unmatched,$(T)/shift_hold.log)
 	grep -E 'worst slack|RSZ-00(32|46)' $(T)/shift_hold.log
 
-$(T)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/top_global_route.tcl FORCE
+$(T)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/top_global_route.tcl flow/eco_settings.mk FORCE
 	$(content_stamp)
 
 # One ECO round on the routed top: an extraction session, then a repair
@@ -301,7 +302,7 @@ define eco_round
 	  $(LAYOUT_TCL) flow/eco_extract.tcl > $(T)/eco/extract_$(1).log 2>&1 || (tail -20 $(T)/eco/extract_$(1).log; exit 1)
 	DB_IN=$(T_ROUTED)/5_route.odb DB_OUT=$(T_ROUTED)/5_route.odb SPEF_IN=$(T)/eco/round_$(1) WORK=$(T)/eco ECO_ROUND=$(1) $(2) \
 	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout $(WIRE_RC) \
-	  ECO_MAX_WIRE=1400 ECO_MARGIN=20 ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.01 \
+	  $(ECO_SETTINGS) \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  SLOW_LIBS="$(SLOW_LIBS) $(P_VIEWS)/deskew_partition_slow.lib" FAST_LIBS="$(CORNER_LIBS_fast) $(P_VIEWS)/deskew_partition_fast.lib" \
 	  $(LAYOUT_TCL) flow/eco.tcl > $(T)/eco/round_$(1).log 2>&1 || (tail -20 $(T)/eco/round_$(1).log; exit 1)

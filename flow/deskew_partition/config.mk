@@ -37,6 +37,14 @@ export SCAN_CHAINS = 6
 export SCAN_FIRST_CHAIN = 0
 export SCAN_PARTITION_ENDS = lockup
 
+# Nets with more loads than this, other than clocks, get a buffer tree of 8
+# loads a buffer after global placement (flow/fanout_trees.tcl): the scan
+# enable, the reset and the BIST data. At placement these take 1,352
+# buffers where the design repair alone put 1,650; once routed, the
+# partition has 266 fewer cells and 3,000 um2 less cell area than without
+# them in the same outline.
+export FANOUT_TREE_MIN = 64
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -59,6 +67,11 @@ export LEVEL_SDC = $(SDC_FILE)
 
 # Global routing: input diodes and the capacity of each layer
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_global_route.tcl
+
+# After global routing and its repairs: one tie cell for each run of up to
+# 8 tied macro pins, within the kit's fanout limit (flow/share_ties.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_post_grt.tcl
+export TIE_SHARE = 8
 
 # Fill: plain fill cells only, since decap cells break Metal1 spacing (M1.b)
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -75,11 +75,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Final figures by corner beside the flow's own report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
-# Margins of the repairs, from the residual of the flow's wire estimates
-# against sign-off's extraction on the routed top (flow/set_rc.tcl, run
-# r08): setup 0.35 ns and load 10% cover 95% of the endpoints and nets, and
-# slew 35% covers 95% of the pins, whose detailed routes carry more cuts
-# than the estimates assume
+# Margins of the repairs before routing, from the residual of the flow's
+# wire estimates against sign-off's extraction on the routed top (flow/
+# set_rc.tcl; make correlation): setup 0.35 ns, load 10% and slew 35% cover
+# the optimistic tail of that residual (at the 95th percentile, 0.263 ns,
+# 13.4% and 29.2% on release 1.0's top, 200 worst of each). Margins set to
+# those figures left the routed top with 855 more repair cells, as the ECO
+# then added 771 buffers for setup (specification, "Wire estimates and the
+# ECO").
 export SETUP_SLACK_MARGIN = 0.35
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 35
