@@ -96,9 +96,9 @@ if {[catch {
   set figure [format "%.1f%% (%.0f um2 of cells over %.0f um2 of rows outside the macros and halos)" \
     $utilization $cell_area $rows]
   if {$level eq "deskew_partition"} {
-    # The partitions are sized for 53% at the routed stage, taken here as
-    # within one point either way
-    ::item utilization [expr {abs($utilization - 53.0) <= 1.0}] "$figure, target 53% within one point"
+    # The partitions are sized for 53% at the routed stage: 52.5% to 53.5%,
+    # the figures that read as 53%
+    ::item utilization [expr {$utilization >= 52.5 && $utilization < 53.5}] "$figure, target 53% (52.5% to 53.5%)"
   } else {
     ::item utilization 1 "$figure, reported only"
   }

@@ -10,8 +10,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/deskew_partition.sdc
 # Outline: the macro column in the middle, slices 0 to 3 west and 4 to 7 east.
 # The core is sized for 53% of the area outside the macros and their halos
 # once the tree and repairs are in; the design notes derive it.
-export DIE_AREA = 0 0 1390.08 1160
-export CORE_AREA = 10.08 11.34 1380.0 1145.34
+export DIE_AREA = 0 0 1375.20 1160
+export CORE_AREA = 10.08 11.34 1365.12 1145.34
 
 # Macro column: M0 and M1 face each other across a pin channel, as do M2
 # and M3; M1 and M2 stand back to back.

@@ -1,6 +1,7 @@
 #!/bin/sh
 # The layout check must fail on a routed partition with a scan chain cut
 # and with thousands of cells renamed as hold repair names its buffers,
+# on one whose cells are too large for its outline,
 # and, given the top, on a top with one partition moved 20 um east.
 # Arguments: the routed partition's DEF, a scratch folder, and optionally
 # the top's DEF and the partition's LEF.
@@ -20,6 +21,14 @@ sed -e '0,/ SCD )/s/( [^ ]* SCD ) //' \
 LEVEL=deskew_partition DEF="$work/bad_partition.def" CONFIG=flow/deskew_partition/config.mk \
   $openroad scripts/check_layout.tcl > "$work/partition.log" 2>&1
 partition_status=$?
+
+# Every scan flop swapped for the larger one with both outputs, which adds
+# about 8% of the cells' area: the routed utilization leaves its window of
+# 52.5% to 53.5%
+sed -e 's/ sg13g2_sdfrbpq_1 / sg13g2_sdfrbp_2 /' "$def" > "$work/large_partition.def"
+LEVEL=deskew_partition DEF="$work/large_partition.def" CONFIG=flow/deskew_partition/config.mk \
+  $openroad scripts/check_layout.tcl > "$work/large.log" 2>&1
+large_status=$?
 
 if [ -n "$top_def" ]; then
   awk '/^ *- u_partition_3 deskew_partition / { $(NF-4) += 20000 } { print }' "$top_def" > "$work/bad_top.def"
@@ -52,6 +61,8 @@ exits partition $partition_status
 expect partition "FAIL scan/chains"
 expect partition "FAIL scan/balance"
 expect partition "FAIL hold/area"
+exits "partition with larger flops" $large_status
+expect large "FAIL utilization"
 if [ -n "$top_def" ]; then
   exits top $top_status
   expect top "FAIL channels"
