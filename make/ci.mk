@@ -49,13 +49,23 @@ CI_PARTITION_VIEWS := BLOCK_LEF=$(abspath $(CI_P_VIEWS)/deskew_partition.lef) \
 	BLOCK_SLOW_LIBS=$(abspath $(CI_P_VIEWS)/deskew_partition_slow.lib) \
 	BLOCK_FAST_LIBS=$(abspath $(CI_P_VIEWS)/deskew_partition_fast.lib)
 
-$(CI_P_VIEWS)/views.done: $(CI_P_DEF)
+# One corner a session, as for the routed views: with several corners
+# loaded, the fast view would take the slow corner's clock-to-output and
+# hide hold misses at the top
+# $(call ci_view,CORNER,MORE_VARIABLES)
+define ci_view
+	DB_IN=$(CI_P_RESULTS)/$(CI_STAGE).odb SDC_IN=$(CI_P_VIEWS)/deskew_partition_view.sdc DESIGN=deskew_partition \
+	  LIBS="$(CORNER_LIBS_$(1))" LIB_OUT=$(CI_P_VIEWS)/deskew_partition_$(1).lib RC_TCL=$(PLATFORM_RC) $(WIRE_RC) \
+	  WIRE_OCCUPANCY=$$(sed -n "s/^export WIRE_OCCUPANCY = //p" flow/deskew_partition/config.mk) $(2) \
+	  $(LAYOUT_TCL) flow/write_views.tcl > $(CI_P_VIEWS)/$(1).log 2>&1 || (tail -20 $(CI_P_VIEWS)/$(1).log; exit 1)
+endef
+
+$(CI_P_VIEWS)/views.done: $(CI_P_DEF) $(PLATFORM_RC) flow/write_views.tcl
 	rm -rf $(CI_P_VIEWS) && mkdir -p $(CI_P_VIEWS)
-	$(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/deskew_partition/config.mk) WORK_HOME=$(abspath $(CI_P)/orfs) \
-	  NETLIST=$(abspath $(P_NETLIST)) VERILOG_FILES=$(abspath $(P_NETLIST)) ABSTRACT_SOURCE=$(CI_STAGE) \
-	  CORNERS="slow typ fast" ADDITIONAL_TYP_LIBS=$(KIT)/lib/$(SRAM)_typ_1p20V_25C.lib \
-	  do-generate_abstract > $(CI_P)/abstract.log 2>&1 || (tail -20 $(CI_P)/abstract.log; exit 1)
-	cp $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(CI_P_RESULTS)/deskew_partition$(view)) $(CI_P_VIEWS)/
+	grep -v '^set_driving_cell' $(CI_P_RESULTS)/2_floorplan.sdc > $(CI_P_VIEWS)/deskew_partition_view.sdc
+	$(call ci_view,slow,LEF_OUT=$(CI_P_VIEWS)/deskew_partition.lef)
+	$(call ci_view,typ)
+	$(call ci_view,fast)
 	touch $@
 
 CI_P_VIEW_FILES := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(CI_P_VIEWS)/deskew_partition$(view))
