@@ -42,7 +42,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	pictures cts-partition route-partition gds-partition views-partition \
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
-	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test \
+	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
 	correlation ir-map ir-map-test
 
 all: place-partition place-top
@@ -379,7 +379,7 @@ signoff: views
 	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes \
 	  added-cells worst-paths
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
-	  handoff-test cell-classes-test added-cells-test ir-map-test worst-paths-test
+	  handoff-test cell-classes-test added-cells-test release-compare-test ir-map-test worst-paths-test
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -482,6 +482,10 @@ added-cells: $(P_GDS) $(T_GDS)
 
 added-cells-test:
 	LAYOUT="$(LAYOUT_TCL)" sh tests/cases/added_cells/run.sh $(BUILD)/added_cells_test
+
+# The comparison of two sign-off runs for the run records, on its bad inputs
+release-compare-test: $(SIGNOFF_OUT)/deskew_partition/report.json
+	sh tests/cases/release_compare/run.sh $< $(BUILD)/release_compare_test
 
 # The flow's wire estimates on the routed top, with the kit's setRC.tcl and
 # with flow/set_rc.tcl, against the parasitics of a sign-off run: setup at
