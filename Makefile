@@ -512,9 +512,12 @@ correlation: $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 # workloads in run r08, for the documents
 ir-map: $(SHIFT_IR_OUT)/deskew_top.VDD.voltage.csv
 	mkdir -p $(IMPL)/pictures
-	python3 scripts/ir_map.py $< VDD 1.08 $$(sed -n 's/^export DIE_AREA = 0 0 //p' flow/deskew_top/config.mk) \
-	  $(IMPL)/pictures/ir_shift_vdd.ppm
-	convert $(IMPL)/pictures/ir_shift_vdd.ppm -scale 200% runs/deskew_top_ir_shift_vdd.png
+	for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  python3 scripts/ir_map.py $(SHIFT_IR_OUT)/deskew_top.$$rail.voltage.csv $$rail 1.08 \
+	    $$(sed -n 's/^export DIE_AREA = 0 0 //p' flow/deskew_top/config.mk) $(IMPL)/pictures/ir_shift_$$lower.ppm || exit 1; \
+	  convert $(IMPL)/pictures/ir_shift_$$lower.ppm -scale 200% runs/deskew_top_ir_shift_$$lower.png || exit 1; \
+	done
 
 ir-map-test:
 	sh tests/cases/ir_map/run.sh $(IMPL)/ir_map_test
