@@ -280,6 +280,19 @@ tracks and the pins on each edge held. Two findings came out of it.
        slow corner and P3's with 3.39 ns, so no repeater is needed
        (``make flat-timing-signoff``)
 
+Outline of release 1.1
+----------------------
+
+The narrower outline of release 1.1 (partitions of 1,375.20 by 1,160 um,
+block of 5,762.48 by 1,464.06 um) was read against the same budgets as the
+4:1 outline above. The aspect ratio (3.94:1), both die-area goals, the
+macro column with its pin channels, the channels between partitions and the
+hub strip's tracks held (specification, Floorplan). The grid keeps its
+straps; the taps moved with the width. No new finding came out of it:
+sign-off's drop at the top is 0.386% on VDD and 0.449% on VSS, 0.56% and
+0.64% for the sum at 1.25 times, and P0's read data has 2.41 ns of setup
+slack in flat timing (run r11).
+
 Fourth-slot margin
 ------------------
 

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``deskew_top`` is placed as one hard block of 5,822 by 1,464.06 um (3.98:1,
-8.52 mm2).
+``deskew_top`` is placed as one hard block of 5,762.48 by 1,464.06 um (3.94:1,
+8.44 mm2) in release 1.1; release 1.0 was 5,822 um wide.
 The four partitions sit in a row, and a column about 150 um wide at the west
 end holds the AHB-Lite slave, the TAP, test control and the memory BIST
 engine. The aligner and its crossbar run along the south edge, centred over
@@ -81,7 +81,8 @@ values, which stops the datapath until software sets ENABLE again. A JTAG reset
 puts the TAP in Test-Logic-Reset and turns test mode off.
 
 The clock trees start at the clock ports. The mean arrival at the
-registers that face the ports, which the port budgets count from, is:
+registers that face the ports, which the port budgets count from, is (run
+r11; release 1.0 had 2.68, 0.67 and 0.45 ns at the slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -91,22 +92,23 @@ registers that face the ports, which the port budgets count from, is:
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_track``
-     - 2.68 ns
-     - 1.71 ns
-     - 1.15 ns
+     - 2.18 ns
+     - 1.40 ns
+     - 0.96 ns
    * - ``clk_fabric``
-     - 0.67 ns
-     - 0.42 ns
-     - 0.28 ns
+     - 1.07 ns
+     - 0.66 ns
+     - 0.43 ns
    * - ``clk_jtag``
-     - 0.45 ns
-     - 0.29 ns
-     - 0.20 ns
+     - 0.47 ns
+     - 0.31 ns
+     - 0.21 ns
 
-Inside each partition the registers see ``clk_track`` 1.80 ns (slow), 1.13 ns
-(typical) and 0.75 ns (fast) after the partition's clock pin, and the top's
-tree feeds the partitions' pins that much earlier than its own registers.
-The figures are sign-off's, from run r08.
+Inside each partition the registers see ``clk_track`` 1.68 ns (slow), 1.09 ns
+(typical) and 0.75 ns (fast) after the partition's clock pin (1.80, 1.13 and
+0.75 ns in release 1.0), and the top's tree feeds the partitions' pins that
+much earlier than its own registers. The figures are sign-off's, from run
+r11.
 
 For scan shift, ``clk_track`` and ``clk_fabric`` must run at 20 MHz with the
 same waveform, with ``clk_jtag`` also at 20 MHz. Capture runs every clock at
@@ -146,11 +148,11 @@ and five sixths of the width. The chip grid must reach them there.
      - Taps on the south edge (x, y in um)
      - Taps on the north edge (x, y in um)
    * - VDD
-     - (970.3, 30.0), (2,911.0, 30.0), (4,851.7, 30.0)
-     - (970.3, 1,390.0), (2,911.0, 1,390.0), (4,851.7, 1,390.0)
+     - (960.4, 30.0), (2,881.2, 30.0), (4,802.1, 30.0)
+     - (960.4, 1,390.0), (2,881.2, 1,390.0), (4,802.1, 1,390.0)
    * - VSS
-     - (970.3, 46.0), (2,911.0, 46.0), (4,851.7, 46.0)
-     - (970.3, 1,406.0), (2,911.0, 1,406.0), (4,851.7, 1,406.0)
+     - (960.4, 46.0), (2,881.2, 46.0), (4,802.1, 46.0)
+     - (960.4, 1,406.0), (2,881.2, 1,406.0), (4,802.1, 1,406.0)
 
 Each point lies on the centre line of a 12 um strap, which runs the whole
 width of the core.
@@ -171,7 +173,8 @@ The static IR drop limit is split between the levels, because their drops add.
 
 The functional workload is all 32 tracks streaming, at the slow corner. The
 scan shift workload (half the flops toggling at 20 MHz in all four partitions)
-is held to the same split. Measured in run r09, at 1.25 times each workload:
+is held to the same split. Measured in run r11, at 1.25 times each workload
+(release 1.0, run r09: 0.58% and 0.55% functional, 0.57% and 0.55% shift):
 
 .. list-table::
    :header-rows: 1
@@ -181,32 +184,34 @@ is held to the same split. Measured in run r09, at 1.25 times each workload:
      - Partition
      - Top
      - Sum (2% at most)
-   * - functional, 80.2 mW (sign-off)
+   * - functional, 80.7 mW (sign-off)
      - VDD
-     - 0.074%
-     - 0.510%
-     - 0.58%
+     - 0.076%
+     - 0.483%
+     - 0.56%
    * -
      - VSS
-     - 0.063%
-     - 0.484%
-     - 0.55%
+     - 0.076%
+     - 0.561%
+     - 0.64%
    * - scan shift (own analysis)
      - VDD
-     - 0.041%
-     - 0.528%
-     - 0.57%
+     - 0.045%
+     - 0.506%
+     - 0.55%
    * -
      - VSS
-     - 0.028%
-     - 0.522%
-     - 0.55%
+     - 0.032%
+     - 0.566%
+     - 0.60%
 
-The worse case is the top's VDD under the shift workload. Its drop is
-largest in the middle of the west column, the furthest point from a tap,
-and at the partitions' centres (``runs/deskew_top_ir_shift_vdd.png``, black
-where the partitions' own analysis applies). These figures are measured from the taps inward, so
-the chip grid must hold its own drop up to the taps.
+The worse case is the top's VSS under the shift workload. Its drop is
+largest where each partition's current enters the top's grid, at the
+partitions' centres, and along the west column, the furthest point from a
+tap (``runs/deskew_top_ir_shift_vss.png``, with the VDD map beside it;
+black where the partitions' own analysis applies). These figures are
+measured from the taps inward, so the chip grid must hold its own drop up
+to the taps.
 
 Layers
 ------

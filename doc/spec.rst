@@ -17,55 +17,108 @@ Levels
 ``deskew_top`` holds the partitions, the shared aligner and the test logic.
 
 The plan estimated about 77,000 placed cells, 16,000 a partition and 13,000
-at the top. The routed block has 117,783 (run r08), counted by the step
-that added them with ``make cell-classes``. Synthesis alone gives 88,773,
-and the first synthesis (run r01) already gave 90,351, so the plan's count
-was low from the start. Fanout, timing and hold repair, the clock trees and
-the port buffers add 29,000 more. The sizes below use the measured figures.
+at the top. The routed block of release 1.1 has 115,099 standard cells
+(run r11), against 117,763 in release 1.0 (run r08), counted by the step
+that added them with ``make added-cells``. Synthesis alone gives about
+88,000, and the first synthesis (run r01) already gave 90,351, so the plan's
+count was low from the start. The sizes below use the measured figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells
+   * - Cells, release 1.0 (r08) and 1.1 (r11)
      - Partition (each of 4)
      - Top
      - Block
    * - synthesis
-     - 18,210
-     - 15,933
-     - 88,773
+     - 18,206 and 17,990
+     - 15,929 and 15,812
+     - 88,753 and 87,772
    * - fanout and timing repair
-     - 3,364
-     - 5,074
-     - 18,530
+     - 3,364 and 3,617
+     - 5,074 and 4,561
+     - 18,530 and 19,029
    * - clock tree
-     - 924
-     - 623
-     - 4,319
+     - 924 and 870
+     - 623 and 693
+     - 4,319 and 4,173
    * - hold repair
-     - 311
-     - 607
-     - 1,851
+     - 311 and 313
+     - 607 and 360
+     - 1,851 and 1,612
    * - port buffers
-     - 223
-     - 311
-     - 1,203
+     - 223 and 223
+     - 311 and 299
+     - 1,203 and 1,191
    * - antenna diodes
-     - 99
-     - 506
-     - 902
+     - 99 and 99
+     - 506 and 503
+     - 902 and 899
    * - tie cells
-     - 534
-     - 20
-     - 2,156
+     - 534 and 88
+     - 20 and 22
+     - 2,156 and 374
    * - scan lockup latches and chain end flops
-     - 6
-     - 25
-     - 49
-   * - placed
-     - 23,671
-     - 23,099
-     - 117,783
+     - 6 and 6
+     - 25 and 25
+     - 49 and 49
+   * - standard cells placed
+     - 23,667 and 23,206
+     - 23,095 and 22,275
+     - 117,763 and 115,099
+
+Cells added by the layout flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class of added cells has a cause in a limit or in the function. The
+record of run r10 gives the figures behind each line.
+
+- Fanout and timing repair. The kit's fanout limit of 8 makes the scan
+  enable (4,640 loads in a partition), the reset (4,546) and the BIST data
+  (257) into buffer trees. A tree of 8 loads a buffer needs 1,284 buffers
+  for them; the flow's design repair built 1,648. Since release 1.1 the
+  partition builds them itself from the placement of the loads
+  (``flow/fanout_trees.tcl``), with 1,352 buffers at placement; the setup
+  repair after placement rebuilds part of them, and once routed the
+  partition has 266 fewer cells than without them. At the top, the same
+  trees along the block's 5.8 mm were rebuilt by the repairs into more
+  buffers than the design repair's own (1,893 against 1,761), so the top
+  leaves them to the design repair. The rest of the class mends slew and
+  load on nets of up to 8 loads, and setup. The layout tool also buffers
+  asynchronous resets and macro inputs against coupled noise; sign-off has
+  no noise check, but a glitch on an asynchronous reset is a functional
+  failure, so these stay (167 buffers at a partition's placement).
+- ECO on the routed top. It extracts as sign-off does, so its margins only
+  cover the nets that it reroutes: 5% of slew and load and 0.1 ns of setup,
+  where release 1.0 kept 20% and 0.5 ns and cut every wire over 1,400 um,
+  whether or not it broke a limit (413 wires, of which 21 did). Its first
+  round added 52 buffers, against 836 in release 1.0.
+- Clock tree. Each of the partition's 110 clock roots (the port and the
+  clock gates) needs a leaf for every 8 sinks under it, 602 leaves; the tree
+  has 716 (r08) and the rest balances the gated branches. Nothing was
+  found to recover.
+- Hold repair. In the partition, 255 of the hold chains end on the SRAMs'
+  data inputs, whose hold time the macro sets, and 46 on scan inputs for
+  shift. At the top, 143 end on register data inputs across the hub and 44
+  on scan inputs.
+- Port buffers. Sign-off's electrical check asks for a buffer at every
+  digital port.
+- Antenna diodes. One beside each input of the partition, whose gate the
+  top's wires reach without the partition's antenna figures, and at the top
+  one beside each partition input and each gate that a partition drives.
+- Tie cells. Synthesis gives each tied pin a tie cell of its own, and the
+  layout tool's design repair gives each macro pin its own again, even two
+  pins 1.4 um apart. 516 of a partition's 534 tied pins are the SRAMs'
+  bit-mask and delay pins. Since release 1.1 these are shared after global
+  routing, eight pins to a tie cell along the macro's edge
+  (``flow/share_ties.tcl``): 86 tie cells a partition.
+- Synthesis. The mapped partition holds about 330 buffers and 1,480
+  inverters. Keeping every register of the RTL by name, which sign-off's
+  register matching needs, costs 1.0% of the cell area; the same-polarity
+  rule costs nothing. A higher mapping effort saves 1.0% of the area at
+  synthesis, but only 0.5% once routed, inside the 0.6% by which two runs
+  differ when only the order of cells changes, with 196 more hold cells;
+  the mapping effort stays as it was.
 
 Clocks and resets
 -----------------
@@ -329,7 +382,9 @@ wire to the partition's edge, so the plan's first spare cycle went to the
 register beside each macro. One spare cycle is left against the limit of
 eight. With the 4:1 outline P0's read-data pins are about 2.1 mm from the
 crossbar column, and flat timing gives that leg 2.00 ns of setup slack at
-the slow corner (run r08), so the end partitions need no repeater. The
+the slow corner (run r08), so the end partitions need no repeater. Release
+1.1's partitions are 14.88 um narrower, which brings P0's pins about 22 um
+closer; flat timing gives the leg 2.41 ns (run r11). The
 output queue holds the words in flight plus two, and ``ecc_ready`` enables the
 output register and the queue pop within the cycle. An RTL assertion in the
 hub holds the request-to-output latency to eight cycles whenever the queue was
@@ -399,14 +454,22 @@ of the column and 4 to 7 east of it. The track pins are on the north edge
 over their slices, in detector order with track 0 at the west end. Every
 other pin is on the south edge, facing the hub.
 
-The outline follows from the cell area and the block's 4:1 shape. After
-routing, the standard cells (clock and repair buffers included, fill
-excluded) took 479,067 um2 in run r07, so 53% utilization needs about
-904,000 um2 of rows outside the macros and their halos. The four macros with
-their halos take 4 x 804.48 x 201.34 = 647,900 um2, so the core is about
-1.55 mm2. The block's height is the partition's plus the 257 um hub strip
-and the north band, and its width four partitions plus the west column and
-three channels. A 4:1 block therefore needs partitions wider than tall:
+The outline follows from the cell area and the block's 4:1 shape. For
+release 1.0 the routed standard cells took 479,067 um2 (run r07), and the
+partition was 1,390.08 by 1,160 um, which routed at 52.4%. For release 1.1
+it was sized again from the recovered flow: with the tie cells shared and
+the fanout trees built, the routed cells took 467,696 um2 in the old
+outline, and 53% of that needs 882,445 um2 of rows outside the macros and
+their halos. The core is 1,134 um tall (300 rows), and the macros with their
+halos take 654,191 um2 of its rows, so the core is 1,355.04 um wide (2,823
+sites), 14.88 um narrower than before. In the narrower outline the denser
+placement needs a little more repair and clock buffering: the routed cells
+take 469,124 um2, or 53.2% (run r11).
+
+The height stays: the macro column and its two pin channels set it, with
+rows above and below the column for the wires that pass it. The width is
+where the cells are, in the slice bands beside the column, which each lose
+about 7.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -414,18 +477,19 @@ three channels. A 4:1 block therefore needs partitions wider than tall:
    * - Item
      - Value
    * - outline
-     - 1,390.08 by 1,160 um, 1.612 mm2 (goal 1.62 mm2)
+     - 1,375.20 by 1,160 um, 1.595 mm2 (goal 1.62 mm2)
    * - core
-     - 1,369.92 by 1,134.0 um (300 rows), margins 10.08 um east and west,
+     - 1,355.04 by 1,134.0 um (300 rows), margins 10.08 um east and west,
        11.34 um south and 14.66 um north
    * - macro column
      - 995.4 um tall, centred on the row grid: 68.04 um of rows below it and
        70.56 um above, or 63 and 66 um after its halos
    * - slice bands
-     - 282.8 um west and 282.6 um east of the column after its halos, 60 um
-       wider than in the square outline
+     - 275.1 um west and 275.4 um east of the column after its halos
    * - rows outside the macros and halos
-     - 899,298 um2
+     - 882,424 um2
+   * - routed utilization
+     - 53.2% (52.4% in release 1.0)
 
 The clock pin sits in the middle of the south edge, under the macro column,
 so that the tree starts from the centre of the partition. Near the west end
@@ -446,7 +510,8 @@ at a 50.16 um pitch) that are the partition's supply pins.
 Top
 ~~~
 
-The block is 5,822 by 1,464.06 um, 3.98 to 1 and 8.52 mm2 (goal 8.6 mm2).
+The block is 5,762.48 by 1,464.06 um, 3.94 to 1 and 8.44 mm2 (goal 8.6 mm2;
+5,822 um wide and 3.98 to 1 in release 1.0).
 From west to east it holds a 150 um column for the AHB registers, the TAP,
 test control and the BIST engine, then P0 to P3 in a row with plain
 30.24 um channels between them. A strip 257 um tall along the south edge,
@@ -463,7 +528,7 @@ cross it (see "Power grid").
    * - Dimension
      - Sum (um)
    * - width
-     - 10.08 + 150.24 + 4 x 1,390.08 + 3 x 30.24 + 10.64 = 5,822
+     - 10.08 + 150.24 + 4 x 1,375.20 + 3 x 30.24 + 10.64 = 5,762.48
    * - height
      - 11.34 + 257.04 + 1,160 + 0.46 + 22.68 + 12.54 = 1,464.06
 
@@ -472,8 +537,15 @@ to Metal5, and TopMetal1 runs north to south, so every wire along the block
 stays in the strip on Metal3 and Metal5, the only horizontal signal layers.
 With a 151 um strip, 715 nets crossed the middle of the hub where the global
 router counted 650 tracks, and it overflowed (run r06). At 257 um (68 rows)
-the strip has about 1,220 horizontal tracks and the hub region grows shorter,
-so fewer of its own nets run along it.
+the strip has 1,224 horizontal tracks (612 each on Metal3 and Metal5 at
+0.42 um), and the hub region grows shorter, so fewer of its own nets run
+along it. In the routed top of release 1.1, 755 to 784 nets cross the
+strip's middle (x = 2,500 to 2,881 um), 64% of its tracks, and 562 at
+x = 3,300 and 3,800 um (run r11). These are the
+hub's wires to the four partitions and to the bus and test column; the
+cells that release 1.1 recovered leave them as many, so the strip keeps
+its height. Its rows hold 22% cells, since the wires and not the cells
+set it.
 
 The hub came to about 15,300 cells and 282,000 um2 after placement, so its
 region is 2.02 mm by 227 um at a density of 0.6, under a 30 um band kept
@@ -501,30 +573,35 @@ strap 12 um wide. Over the partitions they join the partitions' TopMetal1
 supply pins, and over the west column, the channels and the hub strip they
 join the top's own TopMetal1 straps (2.2 um every 50.16 um), which run north
 to south and feed the Metal1 rails. The taps, three a rail on each long
-edge, sit at a sixth, a half and five sixths of the width (970.3, 2,911 and
-4,851.7 um). In the north they are on the outermost pair that crosses the
+edge, sit at a sixth, a half and five sixths of the width (960.4, 2,881.2
+and 4,802.1 um; 970.3, 2,911 and 4,851.7 um in release 1.0). In the north they are on the outermost pair that crosses the
 partitions' supply pins (VDD at y = 1,390 um, VSS at 1,406 um), and in the
 south on the first pair of the hub strip (30 and 46 um). The pair above the
 north taps lies over the six-row band of port buffers, which a single pair
 can only cross because the band is 22.68 um tall.
 
 The width follows from the drop budget of 0.8% of 1.08 V, or 8.6 mV, at
-1.25 times the functional workload. In run r07 each partition drew 14.7 mW
-and the top's own cells 22.1 mW, almost all of it in the hub strip, so at
-1.25 times a partition draws 17.0 mA and the strip 25.5 mA. The north taps
-feed about half of the partitions' current, 11.3 mA each, or 5.7 mA to each
-side over the 970 um to the next tap or the end. If all of it ran along the
-tap's own strap, whose resistance is 0.0145 ohm a square over the strap's
-width W, the drop at its far end would be::
+1.25 times the functional workload. In release 1.1 (run r11) each partition
+draws 14.53 mW and the top's own cells 22.6 mW (80.72 mW in all), almost
+all of it in the hub strip, so at 1.25 times a partition draws 16.8 mA and
+the strip 26.2 mA. The north taps feed about half of the partitions'
+current, 11.2 mA each, or 5.6 mA to each side over the 960 um to the next
+tap or the end. If all of it ran along the tap's own strap, whose
+resistance is 0.0145 ohm a square over the strap's width W, the drop at its
+far end would be::
 
-    I x (0.0145 / W) x L / 2 = 5.7 mA x (0.0145 / 12 um) x 970 um / 2 = 3.3 mV,
+    I x (0.0145 / W) x L / 2 = 5.6 mA x (0.0145 / 12 um) x 960 um / 2 = 3.2 mV,
 
-or 0.31% for W = 12 um, against 0.46% for the first grid's 8 um. The
-current then reaches the tap straps through the partitions' own TopMetal1
-pins, 14 straps a rail of 2.2 um, over up to 580 um, which adds about
-0.15%. Both together leave half of the budget for the straps that share the
-current and for the Metal1 rails. Straps of 12 um every 40 um cover 60% of
-TopMetal2, inside its density window of 25% to 70%.
+or 0.30% for W = 12 um (0.31% over release 1.0's 970 um), against 0.46% for
+the first grid's 8 um. The current then reaches the tap straps through the
+partitions' own TopMetal1 pins, 14 straps a rail of 2.2 um, over up to
+580 um, which adds about 0.15%. Both together leave half of the budget for
+the straps that share the current and for the Metal1 rails. Straps of 12 um
+every 40 um cover 60% of TopMetal2, inside its density window of 25% to
+70%. Sign-off measures 0.386% on VDD and 0.449% on VSS at the top and
+0.061% on each rail in the partition (run r11); the sum at 1.25 times is
+0.56% and 0.64%, against 2% a rail. The scan shift workload is in the
+integration notes.
 
 The first grid had no VSS strap over the north band. The band's port
 buffers then drew their current along the Metal1 rails from the nearest
@@ -550,14 +627,33 @@ Metal5 0.44 ohm and 0.179 fF. The kit's load limit of 300 fF binds long
 before the slew limit of 2.507 ns: a ``sg13g2_buf_4`` (about 1.1 kohm) could
 drive 3.3 mm of Metal4 within the slew limit even with the routed wire's
 cuts, but 300 fF less 10% is reached at 1,340 um on Metal4 and 1,480 um on
-Metal5. The ECO therefore buffers every wire longer than 1,400 um.
+Metal5. Release 1.0's ECO therefore buffered every wire longer than
+1,400 um. On extracted wires the load check finds each such wire itself:
+of the 413 wires over 1,400 um on the routed top, 21 broke the load or slew
+limit less 5%, so since release 1.1 the ECO cuts no wire for its length
+alone.
 
 After routing, three ECO rounds repair slew, load, setup and hold with
 parasitics extracted as sign-off extracts them, the third under the shift
 mode's constraints. They also give back the input buffers that earlier
-repairs had merged into their loads. The repair margins (0.35 ns of setup,
-10% of load and 35% of slew) cover 95% of the difference between the
-estimates and sign-off's extraction on the routed top (run r08).
+repairs had merged into their loads. Their extraction meets sign-off's
+(2.67 against 2.645 ns on the slowest net of run r08), so their margins
+only cover the nets that each round reroutes before the next: 5% of slew
+and load and 0.1 ns of setup (``flow/eco_settings.mk``). Release 1.0 kept
+20% and 0.5 ns there, on top of the margins before routing, and its first
+round added 836 buffers, 372 of them for setup; release
+1.1's added 52 (run r10).
+
+The margins of the repairs before routing (0.35 ns of setup, 10% of load
+and 35% of slew) come from the signed residual of the flow's estimates on
+the routed top against sign-off's extraction (``make correlation``, 200
+worst endpoints, nets and pins of release 1.0's top). On average the
+estimates err on the safe side (setup 0.37 ns pessimistic), but at the
+95th percentile they read 0.263 ns of setup, 29.2% of slew and 13.4% of
+load better than sign-off. Margins set to those figures (0.27 ns, 30%,
+14%) left the routed top with 855 more repair cells, since the ECO then
+added 771 buffers for setup that the repairs before routing had done with
+fewer (run r10), so the earlier margins stay.
 
 Clocking and budgets
 --------------------
@@ -644,5 +740,6 @@ The first full pass through clock trees, routing, GDS and sign-off at both
 levels (runs r05 to r07) called for no change to it: every failure it found
 was met in the constraints, the floorplan, the flow or the testbench. The
 4:1 outline, the new grid and the release (runs r08 and r09) did not change
-it either. From here on, an RTL change needs a reason from a report, a review or a failing
+it either, nor did the area recovery and the outline of release 1.1 (runs
+r10 and r11). From here on, an RTL change needs a reason from a report, a review or a failing
 test, and its run record names that reason.

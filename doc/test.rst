@@ -269,7 +269,8 @@ its full instance name, with each lockup latch and the clock phase in which
 it is open. The script traces the chains through the routed netlists of
 both levels, from ``scan_out`` back through each scan input, and fails where
 that disagrees with the stitch reports or where a scan flop is on no chain
-or on two. Its summary for the routed block (run r08):
+or on two. Its summary for the routed block (run r08; identical in release
+1.1's run r11):
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +459,8 @@ Results
 The checks ran through ``scripts/gate_sim.sh`` (``make scan-shift
 reset-check bist-gate bist-fault gate-sim-test``) on the routed netlists of
 both levels in run r08, with the lengths from the stitch reports of the
-same build.
+same build, and again on release 1.1's netlists in run r11 with the same
+results.
 
 .. list-table::
    :header-rows: 1
@@ -499,8 +501,8 @@ tightest: an SDF of each routed level in shift mode, from the fast Liberty
 and sign-off's fast-corner parasitics, annotated at the min values into the
 top and into each of the four partition copies, with every timing check of
 the cells active and a violated check turning its flop or latch unknown.
-In run r08 all 32 chains flushed at their lengths with no unknown or wrong
-bit and no violated check, so the lockup latches and the chain crossings
+In runs r08 and r11 all 32 chains flushed at their lengths with no unknown or
+wrong bit and no violated check, so the lockup latches and the chain crossings
 from the partitions into the top hold at 20 MHz. The run fails when a lockup
 latch or a crossing buffer is made 30 ns slow, when a chain end flop's hold
 limit is raised by 30 ns, or when an SDF entry is not applied. The SRAM

@@ -145,3 +145,41 @@ produce the figure.
      - 0
      - 0
      - 404,762
+   * - `r10 area recovery <r10_area_recovery.rst>`_
+     - partition
+     - ten trials of the flow to GDS; the last one's whole sign-off (PASS,
+       figures recorded), sign-off's slack
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 469,124
+   * - `r10 area recovery <r10_area_recovery.rst>`_
+     - top
+     - ten trials of the flow to GDS; the last one's whole sign-off (PASS,
+       figures recorded), sign-off's slack
+     - +0.275
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 393,560
+   * - `r11 release 1.1 <r11_release.rst>`_
+     - partition
+     - clean build of the release commit, whole and release sign-off
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 469,124
+   * - `r11 release 1.1 <r11_release.rst>`_
+     - top
+     - clean build of the release commit, whole and release sign-off
+     - +0.275
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 393,560
