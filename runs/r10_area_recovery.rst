@@ -5,8 +5,8 @@ Release 1.0 (run r09) routed 117,763 standard cells, 88,753 of them from
 synthesis, and its partitions at 52.4% utilization. This record takes each
 class of cells that the layout flow added, finds its cause in the routed
 databases of release 1.0, and gives what each change did. Every trial ran
-the whole flow of ``make views`` (both levels to GDS) at four threads, and
-is judged on its routed databases by ``make added-cells`` and the flow's
+the flow to GDS at four threads (``make views``, or ``make views-partition``
+where only the partition changed), and is judged on its routed databases by ``make added-cells`` and the flow's
 final timing report. The trials are numbered in the order in which they
 ran; the last one's settings are release 1.1's, whose clean run is r11.
 
@@ -72,9 +72,10 @@ Causes in release 1.0
 Repair buffers by the net that their tree hangs from. In the partition,
 2,344 sit on nets of more than 8 loads, where a tree of 8 loads a buffer
 needs 2,110: the scan enable (858 buffers for 4,640 loads; 665 at least),
-the reset (723 for 4,066; 581) and the BIST data (67 for 257; 38). The
-design repair built these trees up to 40 buffers deep, most buffers
-driving 4 to 6 loads. The other 952 sit on 864 nets of up to 8 loads, for
+the reset (723 for 4,066; 581) and the BIST data (67 for 257; 38). In
+trial 4, whose partition has no trees of its own, the design repair built
+the scan enable's tree up to 40 buffers deep in the partition and 24 at the
+top, with most buffers driving 4 to 6 loads. The other 952 sit on 864 nets of up to 8 loads, for
 slew, load and setup. At the top, 2,680 sit on trees whose least is
 1,659: the scan enable (929 for 3,419; 489) and the hub's reset (832 for
 2,705; 388); 2,216 sit on 1,228 small nets, most of them the top's long
@@ -187,7 +188,7 @@ Trials
    * - 2
      - 1, with the highest mapping effort
      - partition -0.5% cell area, +196 hold cells; not taken
-   * - 3 (x1)
+   * - 3
      - tie cells shared after global routing, with its incremental routing
      - partition 86 ties, 23,219 cells, 467,696 um2, setup +0.207 ns in
        the flow's final report; routed without violations
