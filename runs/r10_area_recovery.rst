@@ -81,6 +81,12 @@ slew, load and setup. At the top, 2,680 sit on trees whose least is
 2,705; 388); 2,216 sit on 1,228 small nets, most of them the top's long
 wires between the partitions and the hub.
 
+Noise. The layout tool's design repair also buffers asynchronous resets
+and macro inputs against coupled noise. Run alone on the global placement
+of trial 7's partition, it added 995 buffers, and 828 with those cures
+turned off. Sign-off has no noise check, but a glitch on an asynchronous
+reset is a functional failure, so the cures stay.
+
 The ECO on the routed top. Its first round added 464 buffers for slew,
 load and long wires and 372 for setup. It cut every wire over 1,400 um:
 413 of them, of which 21 broke the slew or load limit less 5% on the
