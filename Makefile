@@ -549,3 +549,5 @@ FORCE:
 include make/handoff.mk
 include make/ci.mk
 include make/paths.mk
+include make/eco.mk
+include make/eco_bench.mk

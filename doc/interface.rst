@@ -2,7 +2,9 @@ Interface of the track deskew aligner
 =====================================
 
 This document gives what is seen at the ports and registers of ``deskew_top``.
-A testbench can be written from it alone. The internal organisation is in the
+A testbench can be written from it alone. It describes release 1.2, which is
+release 1.1 with ECO 1; the values that differ between the two are in
+"Releases" at the end. The internal organisation is in the
 design specification, and the derivation of sizes and margins in the plan.
 
 Clocks and resets
@@ -323,7 +325,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4453_4B01
+     - 0x4453_4B02
      - identification
    * - 0x004
      - CTRL
@@ -370,15 +372,30 @@ Register map
      - counter ``c`` of track ``t`` in bits 15:0: 0 sync losses, 1 resyncs,
        2 bad codewords, 3 dropped sets. 16 bits, saturating, cleared only by a
        track reset.
+   * - 0x020
+     - RELEASED
+     - RO
+     - 0
+     - bits 15:0 the number of codeword sets that the output stream has sent
+       since the track domain last left reset, modulo 2^16
 
-Writes to RO registers and to COUNT are ignored with an OKAY response. Unused
-bits read 0. An access whose address is not a multiple of four gets ERROR.
-STATUS bit 0 stays 1 for 32 ``clk_track`` cycles after a track reset ends, so
-that the TAP's slower clock always sees the reset. A COUNT read in that time
-ends with ERROR, and a BIST start is answered with DONE and ABORTED.
-A COUNT read waits (``ahb_readyout`` 0) until the track domain answers, which
-takes a few ``clk_track`` cycles. If the track domain is in reset when the
-read starts or while it waits, the read ends with the ERROR response.
+Writes to RO registers, to COUNT and to RELEASED are ignored with an OKAY
+response. Unused bits read 0. An access whose address is not a multiple of
+four gets ERROR. STATUS bit 0 stays 1 for 32 ``clk_track`` cycles after a
+track reset ends, so that the TAP's slower clock always sees the reset. A
+COUNT or RELEASED read in that time ends with ERROR, and a BIST start is
+answered with DONE and ABORTED. A COUNT or RELEASED read waits
+(``ahb_readyout`` 0) until the track domain answers, which takes a few
+``clk_track`` cycles. If the track domain is in reset when the read starts or
+while it waits, the read ends with the ERROR response.
+
+RELEASED counts a released set once, when the ECC block takes the set's last
+word (the word with ``ecc_last`` of the highest enabled track in the set),
+releases of a flush included. A count that is skipped without output is not
+counted. The value read is the count at a cycle between the start of the read
+and its end. RELEASED reads 0 from the end of a track reset until the first
+set is sent, wraps from 0xFFFF to 0, and is cleared only by a track reset. For
+example, after 70,000 sets it reads 4,464.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -445,7 +462,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
      - Data register
    * - IDCODE
      - ``4'b0001`` (after reset)
-     - 32 bits, ``32'h1DE5_A001``
+     - 32 bits, ``32'h2DE5_A001``
    * - SCAN_MODE
      - ``4'b0100``
      - bypass; test mode is on from Update-IR until another instruction is
@@ -475,3 +492,28 @@ Resets of one domain
   follows stops the datapath through ENABLE, which frees every slot.
 - A JTAG reset puts the TAP in Test-Logic-Reset with IDCODE selected and test
   mode off.
+
+Releases
+--------
+
+Release 1.2 is release 1.1 with ECO 1, which adds RELEASED and changes both
+identification values. Nothing else at the ports or registers differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ID register
+     - 0x4453_4B01
+     - 0x4453_4B02
+   * - IDCODE
+     - ``32'h1DE5_A001`` (version 1)
+     - ``32'h2DE5_A001`` (version 2)
+   * - Offset 0x020
+     - not in the map (ERROR)
+     - RELEASED
+   * - Scan chains 24 to 31
+     - lengths in the test description of release 1.1
+     - lengths in the test description of release 1.2
