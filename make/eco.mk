@@ -1,0 +1,88 @@
+# ECO 1 on release 1.1: the patched RTL and benches, their synthesis, and
+# the change made on release 1.1's routed top database
+
+.PHONY: eco-sources synth-eco
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+
+# Copies of the released RTL and benches with the patches applied. The
+# released files stay as they are, so make still rebuilds release 1.1.
+$(ECO)/sources.hash: $(wildcard rtl/*.sv) tb/deskew_tb.sv $(wildcard tb/model/*.sv) design.json \
+		$(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(content_stamp)
+
+$(ECO_SRC)/design.json: $(ECO)/sources.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
+
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call design_files,design.json))
+$(ECO_TOP_RTL): $(ECO_SRC)/design.json
+
+eco-sources: $(ECO_SRC)/design.json
+
+# Synthesis of the patched top with release 1.1's script and constraints
+ECO_NETLIST := $(ECO)/synth/deskew_top.v
+
+$(ECO)/synth.hash: $(ECO_TOP_RTL) constraints/deskew_top.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(ECO_NETLIST): $(ECO)/synth.hash
+	$(call synthesize,deskew_top,$(ECO_TOP_RTL),constraints/deskew_top.sdc,$(ECO)/synth,deskew_partition,$(SLOW_LIBS))
+
+synth-eco: $(ECO_NETLIST)
+
+# Cones to copy: the registers whose function differs between the two
+# syntheses, and the gates of the new netlist that the routed top lacks
+ET := $(ECO)/top
+ECO_RESULTS := $(ET)/orfs/results/ihp-sg13g2/deskew_top/eco
+ECO_SCAN_MASTERS := sg13g2_dfrbpq_1,sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2,sg13g2_sdfrbpq_2,sg13g2_dfrbp_1,sg13g2_sdfrbp_1,sg13g2_dfrbp_2,sg13g2_sdfrbp_2
+
+$(ET)/cones.hash: $(T_NETLIST) $(ECO_NETLIST) $(T_ROUTED_DEF) $(P_VIEWS)/deskew_partition.lef eco/cones.py FORCE
+	$(content_stamp)
+
+$(ET)/plan.tcl: $(ET)/cones.hash
+	rm -rf $(ET)/miter && mkdir -p $(ET)/miter
+	python3 eco/cones.py --old $(T_NETLIST) --new $(ECO_NETLIST) --liberty $(word 1,$(SLOW_LIBS)) \
+	  --def $(T_ROUTED_DEF) --block-lef $(P_VIEWS)/deskew_partition.lef --scan-masters $(ECO_SCAN_MASTERS) \
+	  --plan $(ET)/plan.json --plan-tcl $(ET)/plan.tcl.new --report $(ET)/cones.txt --work $(ET)/miter \
+	  > $(ET)/cones.log 2>&1 || (tail -20 $(ET)/cones.log; exit 1)
+	mv $(ET)/plan.tcl.new $@
+	head -6 $(ET)/cones.txt
+
+# The ECO on release 1.1's routed database: cells in, dead gates out,
+# placement in the fill, chains and trees, incremental routing and fill.
+# Its result stands as the flow's filled database of a variant of its own.
+$(ET)/layout.hash: $(ET)/plan.tcl $(T_ROUTED)/6_final.odb eco/eco_layout.tcl FORCE
+	$(content_stamp)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ET)/layout.hash
+	rm -rf $(ET)/orfs $(ET)/layout && mkdir -p $(ECO_RESULTS) $(ET)/layout
+	DB_IN=$(T_ROUTED)/6_final.odb PLAN_TCL=$(ET)/plan.tcl WORK=$(ET)/layout REPORT_OUT=$(ET)/eco.rpt \
+	  CHAINS_OUT=$(ET)/scan_chains.rpt RELEASE_CHAINS=$(T)/orfs/reports/ihp-sg13g2/deskew_top/base/scan_chains.rpt \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" DB_OUT=$(ECO_RESULTS)/6_1_fill.odb.new \
+	  $(LAYOUT_TCL) eco/eco_layout.tcl > $(ET)/layout.log 2>&1 || (tail -30 $(ET)/layout.log; exit 1)
+	cp $(T_ROUTED)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	mv $(ECO_RESULTS)/6_1_fill.odb.new $@
+	grep -E '^(cells|flops|diodes|reset|fill removed|nets rerouted|chain [0-9]+ length)' $(ET)/eco.rpt
+
+# The flow's final report and GDS on the ECO's database
+ECO_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/deskew_top/config.mk) WORK_HOME=$(abspath $(ET)/orfs) \
+	FLOW_VARIANT=eco NETLIST=$(abspath $(ECO_NETLIST)) VERILOG_FILES=$(abspath $(ECO_NETLIST)) $(PARTITION_VIEWS)
+ECO_GDS := $(ET)/deskew_top.gds
+ECO_DEF := $(ET)/deskew_top_routed.def
+
+$(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb $(T)/final.hash $(P)/deskew_partition_merge.gds
+	$(call routed_step,$(ET),final,$(ECO_FLOW),do-6_report do-gds)
+	$(call no_unmatched,$(ET)/orfs/logs/ihp-sg13g2/deskew_top/eco/6_*.log)
+	DB_IN=$(ECO_RESULTS)/6_final.odb DEF_OUT=$(ECO_DEF) \
+	  $(LAYOUT_TCL) flow/write_def.tcl > $(ET)/write_def.log 2>&1 || (tail -20 $(ET)/write_def.log; exit 1)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_DEF): $(ECO_GDS)
+
+.PHONY: eco-top
+eco-top: $(ECO_GDS)

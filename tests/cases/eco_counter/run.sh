@@ -1,0 +1,40 @@
+#!/bin/sh
+# The counter bench must fail on a released-set count whose bit 10 is stuck
+# at 0 (stuck_bit.sed on a copy of cfg_shadow.sv), so the count restarts
+# after 1023 and bits 10 to 15 never rise. Environment: ECO_SRC, the
+# patched copy; argument: a scratch folder.
+set -u
+mkdir -p "$1" && work=$(cd "$1" && pwd) || exit 1
+cd "$(dirname "$0")/../../.."
+here=tests/cases/eco_counter
+
+sed -f $here/stuck_bit.sed "$ECO_SRC/rtl/cfg_shadow.sv" > "$work/cfg_shadow.sv"
+if cmp -s "$ECO_SRC/rtl/cfg_shadow.sv" "$work/cfg_shadow.sv"; then
+  echo "FAIL: the counter's increment was not found in cfg_shadow.sv"
+  exit 1
+fi
+
+${MAKE:-make} --no-print-directory eco-counter-bench ECO_COUNTER_SHADOW="$work/cfg_shadow.sv" \
+  ECO_COUNTER_DIR="$work/bench" > "$work/check.log" 2>&1
+status=$?
+
+passed=0
+failed=0
+if [ "$status" -ne 0 ]; then
+  passed=$((passed + 1))
+  echo "caught: exit $status"
+else
+  failed=$((failed + 1))
+  echo "missed: exit 0"
+fi
+for line in "^FAIL 2^10: RELEASED reads 0000 after 1024 sets" "^FAIL bits not seen to rise fc00" "^counter bench failed"; do
+  if grep -q "$line" "$work/check.log"; then
+    passed=$((passed + 1))
+    echo "caught: $line"
+  else
+    failed=$((failed + 1))
+    echo "missed: $line"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

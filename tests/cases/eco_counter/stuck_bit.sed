@@ -1,0 +1,1 @@
+s/released_count <= released_count + 16'd1;/released_count <= (released_count + 16'd1) \& 16'hFBFF;/
