@@ -56,18 +56,47 @@ $(ET)/plan.tcl: $(ET)/cones.hash
 # The ECO on release 1.1's routed database: cells in, dead gates out,
 # placement in the fill, chains and trees, incremental routing and fill.
 # Its result stands as the flow's filled database of a variant of its own.
-$(ET)/layout.hash: $(ET)/plan.tcl $(T_ROUTED)/6_final.odb eco/eco_layout.tcl FORCE
+$(ET)/layout.hash: $(ET)/plan.tcl $(T_ROUTED)/6_final.odb eco/eco_layout.tcl eco/fill_place.tcl FORCE
 	$(content_stamp)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ET)/layout.hash
-	rm -rf $(ET)/orfs $(ET)/layout && mkdir -p $(ECO_RESULTS) $(ET)/layout
+$(ET)/eco_layout.odb: $(ET)/layout.hash
+	rm -rf $(ET)/layout && mkdir -p $(ET)/layout
 	DB_IN=$(T_ROUTED)/6_final.odb PLAN_TCL=$(ET)/plan.tcl WORK=$(ET)/layout REPORT_OUT=$(ET)/eco.rpt \
 	  CHAINS_OUT=$(ET)/scan_chains.rpt RELEASE_CHAINS=$(T)/orfs/reports/ihp-sg13g2/deskew_top/base/scan_chains.rpt \
-	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" DB_OUT=$(ECO_RESULTS)/6_1_fill.odb.new \
+	  FILL_CELLS="$(ECO_FILL_CELLS)" DB_OUT=$@.new \
 	  $(LAYOUT_TCL) eco/eco_layout.tcl > $(ET)/layout.log 2>&1 || (tail -30 $(ET)/layout.log; exit 1)
-	cp $(T_ROUTED)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	mv $(ECO_RESULTS)/6_1_fill.odb.new $@
+	mv $@.new $@
 	grep -E '^(cells|flops|diodes|reset|fill removed|nets rerouted|chain [0-9]+ length)' $(ET)/eco.rpt
+
+# Repair of the ECO's nets on extracted parasitics, release 1.1's cells
+# held as they are: the functional mode, shift, and the functional mode
+# again for what the placement into fill moved
+ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+include eco/repair_settings.mk
+
+$(ET)/repair.hash: eco/eco_repair.tcl eco/fill_place.tcl eco/repair_settings.mk flow/eco_extract.tcl FORCE
+	$(content_stamp)
+
+# $(call eco_repair,ROUND,DB_IN,DB_OUT,MORE_VARIABLES)
+define eco_repair
+	DB_IN=$(2) SPEF_OUT=$(ET)/repair/round_$(1) $(WIRE_RC) \
+	  $(LAYOUT_TCL) flow/eco_extract.tcl > $(ET)/repair/extract_$(1).log 2>&1 || (tail -20 $(ET)/repair/extract_$(1).log; exit 1)
+	DB_IN=$(2) DB_OUT=$(3) SPEF_IN=$(ET)/repair/round_$(1) WORK=$(ET)/repair PLAN_TCL=$(ET)/plan.tcl $(4) \
+	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout $(WIRE_RC) $(ECO1_REPAIR_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  SLOW_LIBS="$(SLOW_LIBS) $(P_VIEWS)/deskew_partition_slow.lib" FAST_LIBS="$(CORNER_LIBS_fast) $(P_VIEWS)/deskew_partition_fast.lib" \
+	  $(LAYOUT_TCL) eco/eco_repair.tcl > $(ET)/repair/round_$(1).log 2>&1 || (tail -20 $(ET)/repair/round_$(1).log; exit 1)
+	$(call no_unmatched,$(ET)/repair/round_$(1).log)
+	grep -E 'worst slack|FLW-0990|Number of violations' $(ET)/repair/round_$(1).log | tail -6
+endef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ET)/eco_layout.odb $(ET)/repair.hash
+	rm -rf $(ET)/orfs $(ET)/repair && mkdir -p $(ECO_RESULTS) $(ET)/repair
+	$(call eco_repair,1,$(ET)/eco_layout.odb,$(ET)/repair/round_1.odb)
+	$(call eco_repair,2,$(ET)/repair/round_1.odb,$(ET)/repair/round_2.odb,SIGNOFF_MODE=shift)
+	$(call eco_repair,3,$(ET)/repair/round_2.odb,$(ET)/repair/round_3.odb)
+	cp $(T_ROUTED)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ET)/repair/round_3.odb $@
 
 # The flow's final report and GDS on the ECO's database
 ECO_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(abspath flow/deskew_top/config.mk) WORK_HOME=$(abspath $(ET)/orfs) \
