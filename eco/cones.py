@@ -634,7 +634,8 @@ def main():
             for gate_pin, gate_net in pins.items():
                 if library[cell]["pins"][gate_pin][0] == "input":
                     connections[gate_pin] = resolve(gate_net, point)
-            copied[instance] = {"name": f"eco_{len(copied)}", "master": cell,
+            module = point[1][:point[1].rfind(".") + 1] if point[0] == "register" and "." in point[1] else ""
+            copied[instance] = {"name": f"eco_{len(copied)}", "master": cell, "module": module,
                                 "pins": {pin: ref for pin, ref in connections.items() if ref is not None}}
             cone_of.setdefault(point, set()).add(instance)
             return reference[net]
@@ -707,7 +708,7 @@ def main():
         plan_tcl.write("set ::eco_cells {\n")
         for entry in plan["copied"]:
             pins = " ".join(f"{pin} {{{tcl_reference(ref)}}}" for pin, ref in sorted(entry["pins"].items()))
-            plan_tcl.write(f"  {{{entry['name']} {entry['master']} {{{pins}}}}}\n")
+            plan_tcl.write(f"  {{{entry['name']} {entry['master']} {{{pins}}} {{{entry['module']}}}}}\n")
         plan_tcl.write("}\n")
         plan_tcl.write("set ::eco_flops {\n")
         for entry in plan["flops"]:
@@ -724,6 +725,27 @@ def main():
                 plan_tcl.write(f"  {{pin {{{spelt(entry['instance'])}}} {{{entry['pin']}}} {{{tcl_reference(entry['net'])}}}}}\n")
         plan_tcl.write("}\n")
 
+    # Gates of release 1.1 that only the changed points read: what the ECO
+    # should find dead, before the layout's repair cells on those cones
+    def fan_in(design, nets):
+        gates = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in design.source_of or net not in design.driver:
+                continue
+            name = design.driver[net][0]
+            if name in gates:
+                continue
+            gates.add(name)
+            cell, pins = design.gates[name]
+            stack.extend(net for pin, net in pins.items() if design.library[cell]["pins"][pin][0] == "input")
+        return gates
+
+    changed_set = set(changed)
+    kept_points = [net for point, net in old.points.items() if point not in changed_set]
+    dead = fan_in(old, [old.points[point] for point in changed if point in old.points]) - fan_in(old, kept_points)
+
     with open(arguments.report, "w") as report:
         report.write(f"samples {SAMPLES}\n")
         report.write(f"registers old {len(old.flops)} new {len(new.flops)} added {len(new_registers)} "
@@ -731,6 +753,7 @@ def main():
         report.write(f"eco points {len(changed)}\n")
         report.write(f"undecided comparisons {len(undecided)}\n")
         report.write(f"gates copied {len(copied)}\n")
+        report.write(f"release 1.1 gates read only by the changed points {len(dead)}\n")
         report.write(f"reconnected pins {len(reconnect)}\n")
         cells = defaultdict(int)
         for entry in copied.values():

@@ -86,9 +86,11 @@ global_route -start_incremental
 
 # Copied cones
 set new_insts {}
+set module_of [dict create]
 foreach cell $::eco_cells {
-  lassign $cell name master pins
+  lassign $cell name master pins module
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  dict set module_of $name $module
   foreach {pin reference} $pins {
     [$inst findITerm $pin] connect [::plan_net $reference]
   }
@@ -204,29 +206,44 @@ proc ::pin_center {iterm} {
 
 # Each net pulls with the mean of its other pins, so that one wide net does
 # not outweigh the rest
-# A new flop sits with the registers of its own module and the logic that
-# feeds it: its Q net does not pull, and its module's registers pull as
-# much as two nets
-set module_pull [dict create]
+# A new cell sits with the registers of the module whose register it
+# feeds, and with the logic it joins: the module's registers pull as much
+# as two nets, and a new flop's Q net does not pull
+set prefix_of [dict create]
 foreach inst $new_insts {
   set name [$inst getName]
-  if {[[$inst getMaster] findMTerm SCE] eq "NULL" || [string first . $name] < 0} {
+  if {[dict exists $module_of $name]} {
+    set prefix [dict get $module_of $name]
+  } elseif {[string first . $name] >= 0} {
+    set prefix [string range $name 0 [string last . $name]]
+  } else {
+    set prefix ""
+  }
+  if {$prefix ne ""} {
+    dict set prefix_of $name $prefix
+  }
+}
+set prefixes [lsort -unique [dict values $prefix_of]]
+set sums [dict create]
+foreach other [$block getInsts] {
+  if {[[$other getMaster] findMTerm SCE] eq "NULL" || [lsearch -exact $new_insts $other] >= 0} {
     continue
   }
-  set prefix [string range $name 0 [string last . $name]]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach other [$block getInsts] {
-    if {[string first $prefix [$other getName]] == 0 && [[$other getMaster] findMTerm SCE] ne "NULL"
-        && [lsearch -exact $new_insts $other] < 0} {
+  foreach prefix $prefixes {
+    if {[string first $prefix [$other getName]] == 0} {
       lassign [::center $other] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      if {![dict exists $sums $prefix]} {
+        dict set sums $prefix {0.0 0.0 0}
+      }
+      lassign [dict get $sums $prefix] sum_x sum_y count
+      dict set sums $prefix [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
     }
   }
-  if {$count > 0} {
+}
+set module_pull [dict create]
+dict for {name prefix} $prefix_of {
+  if {[dict exists $sums $prefix]} {
+    lassign [dict get $sums $prefix] sum_x sum_y count
     dict set module_pull $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 }

@@ -78,8 +78,15 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+# The repair puts a buffer into the group of the register that drives it,
+# whose region is a strip of three rows along a partition. The buffer
+# leaves the group, so that it goes into the fill where the repair wanted
+# it rather than into the strip up to a millimetre away.
 foreach inst $added {
-  lassign [::center $inst] x y
+  set group [$inst getGroup]
+  if {$group ne "NULL" && ![dict exists $before [$inst getName]]} {
+    $group removeInst $inst
+  }
   $inst setPlacementStatus UNPLACED
 }
 ::fill_index

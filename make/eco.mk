@@ -115,3 +115,10 @@ $(ECO_DEF): $(ECO_GDS)
 
 .PHONY: eco-top
 eco-top: $(ECO_GDS)
+
+# The ECO's routed netlist against the patched RTL's synthesis
+include tools/eco.mk
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_GDS)
+	$(call netlist_equivalence,deskew_top,$(ECO_TOP_RTL),$(ECO_NETLIST),$(ECO_RESULTS)/6_final.v,$(ET)/equivalence,clk_track clk_fabric clk_jtag,$(SLOW_LIBS),deskew_partition)
