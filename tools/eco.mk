@@ -2,7 +2,9 @@
 # Both are gate netlists of the same cells; the partition is a black box
 # whose ports come from a reference of the patched RTL. scan_out leaves
 # both, as the chains drive it only in the ECO's netlist, and scan_en is
-# held at 0.
+# held at 0. The chains' end flops and lockup latch have no partner in the
+# synthesis, so registers pair by behaviour in mode replace, as in the
+# placed netlist's check against the RTL.
 # $(call netlist_equivalence,TOP,SOURCES,GOLDEN,CANDIDATE,WORK_DIR,CLOCKS,LIBERTY,BLACKBOXES)
 define netlist_equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
@@ -17,7 +19,7 @@ define netlist_equivalence
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(7),'$(lib)'))]" \
-	  "registers: paired" \
+	  "mode: replace" \
 	  "clock: [$(subst $(space),$(comma) ,$(6))]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
