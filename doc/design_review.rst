@@ -293,6 +293,66 @@ sign-off's drop at the top is 0.386% on VDD and 0.449% on VSS, 0.56% and
 0.64% for the sum at 1.25 times, and P0's read data has 2.41 ns of setup
 slack in flat timing (run r11).
 
+ECO 1 after release 1.1
+-----------------------
+
+The plan's ECO 1 (the released-set count RELEASED and the revision in ID and
+IDCODE, as a change on release 1.1's routed top) was read on the same terms.
+The register's read path, its crossing and the revision values held. Four
+findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - RELEASED wraps only after 65,536 sets. A track sends a full set in
+       4,224 cycles, and even a one-word set takes about 100, so the wrap
+       needs 6.5 million cycles at best, in a bench that the gate-level runs
+       and every mutant repeat.
+     - serious
+     - A bench of the counter alone drives it through the wrap, about 65,600
+       sets, and covers its upper bits. The top bench checks counting,
+       resets and the ID values (test description, ECO 1).
+     - ``make eco-counter-bench``: every bit seen rising and falling, 65,600
+       sets; ``make eco-counter-bench-test`` fails it with bit 10 stuck
+   * - E2
+     - The window of ERROR after a track reset read as a new rule that the
+       added select bit cannot build, with its clock unnamed.
+     - minor
+     - RELEASED ends with ERROR exactly where a COUNT read does, while
+       STATUS bit 0 is 1 (the track domain in reset and the 32 ``clk_track``
+       cycles after), and reads 0 after that until the first set is sent. No
+       new logic (interface, Register map).
+     - ``+test=resets`` on the patched bench: reads in reset, in the first
+       cycle after it and 14 cycles later end with ERROR, then 0, then 3
+   * - E3
+     - The top's rows outside the partitions are about 22% cells and the
+       rest fill, so no site is free for a new cell until fill comes out,
+       and each fill cell taken out would count as a removed cell of the
+       start.
+     - minor
+     - Each new cell goes into the run of fill nearest its place and only
+       the fill under it comes out. Fill goes back into every gap after
+       routing, and sign-off's frozen check counts no fill (specification,
+       ECO 1).
+     - sign-off ``frozen`` and ``goals`` on the ECO top
+   * - E4
+     - The ECO restitches the eight top chains, the one change since release
+       1.1 that moves chain lengths, but chain balance and the chain files
+       were not run again on the ECO top.
+     - minor
+     - The chain report and chain files are written again from the ECO's
+       database, balance is checked within 5%, and the test description
+       takes its lengths from them.
+     - ``make eco-checks``: chain balance and the flush through all 32
+       chains on the ECO top
+
 Fourth-slot margin
 ------------------
 

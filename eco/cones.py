@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
-"""Cones of ECO 1: compares the patched RTL's synthesis with release 1.1's,
-register by register, and writes the cells to copy into the routed top.
+"""Cones of ECO 1: compares the patched RTL's synthesis with release 1.1's
+routed netlist, register by register, and writes the cells to copy into the
+routed top. The routed netlist, not release 1.1's synthesis, is the
+reference: the layout's repairs rewrote some gates, with inverters moved to
+other cells, so a gate can keep its name and compute the complement.
 
 Both netlists are simulated on the same random values at every register
 output, port and partition output. A register, partition input or port
@@ -410,7 +413,7 @@ FUNCTIONS = {}
 def main():
     global OUTPUTS_OF_BLOCK
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="release 1.1's synthesized netlist")
+    parser.add_argument("--old", required=True, help="release 1.1's routed netlist")
     parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="release 1.1's routed top")
@@ -419,6 +422,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--plan-tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--inserted-ports", nargs="*", default=[],
+                        help="outputs that the layout drives and synthesis ties, such as the chains' scan_out")
     parser.add_argument("--work", required=True, help="folder for the miter's files")
     arguments = parser.parse_args()
 
@@ -538,6 +543,8 @@ def main():
     for point, net in sorted(new.points.items()):
         if point[0] == "register" and point[1] in new.flops and base_name(new.flops[point[1]]) in new_set:
             continue
+        if point[0] == "port" and point[1].startswith(tuple(arguments.inserted_ports)):
+            continue
         if point not in old.points:
             changed.append(point)
             continue
@@ -549,6 +556,8 @@ def main():
     changed = [point for point in changed
                if point not in old.points or not proven.get((new.points[point], old.points[point]), False)]
     new_registers = sorted(set(new.flops) - set(old.flops))
+    # Registers of the routed top that synthesis never had: the chains'
+    # lockup latches and end flops
     removed_registers = sorted(set(old.flops) - set(new.flops))
     for register in new_registers:
         for point in [point for point in new.points if point[0] == "register" and point[1] == register]:
@@ -765,7 +774,7 @@ def main():
             size = len(cone_of.get(point, ()))
             report.write(f"  {' '.join(point)} cone {size}\n")
         for register in removed_registers:
-            report.write(f"removed register {register}\n")
+            report.write(f"register only in the routed top {register}\n")
 
 
 if __name__ == "__main__":

@@ -35,20 +35,21 @@ $(ECO_NETLIST): $(ECO)/synth.hash
 
 synth-eco: $(ECO_NETLIST)
 
-# Cones to copy: the registers whose function differs between the two
-# syntheses, and the gates of the new netlist that the routed top lacks
+# Cones to copy: the registers whose function differs between release
+# 1.1's routed netlist and the patched RTL's synthesis, and the gates of the
+# new netlist that the routed top lacks
 ET := $(ECO)/top
 ECO_RESULTS := $(ET)/orfs/results/ihp-sg13g2/deskew_top/eco
 ECO_SCAN_MASTERS := sg13g2_dfrbpq_1,sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2,sg13g2_sdfrbpq_2,sg13g2_dfrbp_1,sg13g2_sdfrbp_1,sg13g2_dfrbp_2,sg13g2_sdfrbp_2
 
-$(ET)/cones.hash: $(T_NETLIST) $(ECO_NETLIST) $(T_ROUTED_DEF) $(P_VIEWS)/deskew_partition.lef eco/cones.py FORCE
+$(ET)/cones.hash: $(T_ROUTED)/6_final.v $(ECO_NETLIST) $(T_ROUTED_DEF) $(P_VIEWS)/deskew_partition.lef eco/cones.py FORCE
 	$(content_stamp)
 
 $(ET)/plan.tcl: $(ET)/cones.hash
 	rm -rf $(ET)/miter && mkdir -p $(ET)/miter
-	python3 eco/cones.py --old $(T_NETLIST) --new $(ECO_NETLIST) --liberty $(word 1,$(SLOW_LIBS)) \
+	python3 eco/cones.py --old $(T_ROUTED)/6_final.v --new $(ECO_NETLIST) --liberty $(word 1,$(SLOW_LIBS)) \
 	  --def $(T_ROUTED_DEF) --block-lef $(P_VIEWS)/deskew_partition.lef --scan-masters $(ECO_SCAN_MASTERS) \
-	  --plan $(ET)/plan.json --plan-tcl $(ET)/plan.tcl.new --report $(ET)/cones.txt --work $(ET)/miter \
+	  --plan $(ET)/plan.json --plan-tcl $(ET)/plan.tcl.new --report $(ET)/cones.txt --work $(ET)/miter --inserted-ports scan_out \
 	  > $(ET)/cones.log 2>&1 || (tail -20 $(ET)/cones.log; exit 1)
 	mv $(ET)/plan.tcl.new $@
 	head -6 $(ET)/cones.txt
