@@ -40,10 +40,10 @@ TOP_RTL ?= $(call design_files,design.json)
 .PHONY: all FORCE synth-partition place-partition synth-top place-top ci \
 	early early-partition early-top equivalence-partition check-floorplan check-floorplan-test \
 	pictures cts-partition route-partition gds-partition views-partition \
-	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
+	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff-eco-top signoff signoff-release-1.1 clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
-	correlation ir-map ir-map-test
+	correlation ir-map ir-map-test identification-test
 
 all: place-partition place-top
 
@@ -237,19 +237,25 @@ $(P)/deskew_partition_merge.gds: $(P_GDS) flow/unique_cells.py
 
 # Views of a routed level, one corner a session, with the parasitics that
 # the final report extracted, from constraints without driving cells
-# $(call routed_view,WORK_DIR,LEVEL,CORNER,MORE_LIBERTY,MORE_VARIABLES)
-define routed_view
-	DB_IN=$(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.odb SPEF_IN=$(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.spef \
-	  SDC_IN=$(1)/routed_views/$(2)_view.sdc DESIGN=$(2) LIBS="$(CORNER_LIBS_$(3)) $(4)" \
-	  LIB_OUT=$(1)/routed_views/$(2)_$(3).lib $(5) \
-	  $(LAYOUT_TCL) flow/write_views.tcl > $(1)/routed_views/$(3).log 2>&1 || (tail -20 $(1)/routed_views/$(3).log; exit 1)
+# $(call level_view,RESULTS_DIR,VIEWS_DIR,LEVEL,CORNER,MORE_LIBERTY,MORE_VARIABLES)
+define level_view
+	DB_IN=$(1)/6_final.odb SPEF_IN=$(1)/6_final.spef \
+	  SDC_IN=$(2)/$(3)_view.sdc DESIGN=$(3) LIBS="$(CORNER_LIBS_$(4)) $(5)" \
+	  LIB_OUT=$(2)/$(3)_$(4).lib $(6) \
+	  $(LAYOUT_TCL) flow/write_views.tcl > $(2)/$(4).log 2>&1 || (tail -20 $(2)/$(4).log; exit 1)
 endef
 
-# $(call view_constraints,WORK_DIR,LEVEL)
-define view_constraints
-	rm -rf $(1)/routed_views && mkdir -p $(1)/routed_views
-	grep -v '^set_driving_cell' $(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.sdc > $(1)/routed_views/$(2)_view.sdc
+# $(call level_view_constraints,SDC,VIEWS_DIR,LEVEL)
+define level_view_constraints
+	rm -rf $(2) && mkdir -p $(2)
+	grep -v '^set_driving_cell' $(1) > $(2)/$(3)_view.sdc
 endef
+
+# The same for a level routed by the flow's routed variant:
+# $(call routed_view,WORK_DIR,LEVEL,CORNER,MORE_LIBERTY,MORE_VARIABLES)
+# $(call view_constraints,WORK_DIR,LEVEL)
+routed_view = $(call level_view,$(1)/orfs/results/ihp-sg13g2/$(2)/routed,$(1)/routed_views,$(2),$(3),$(4),$(5))
+view_constraints = $(call level_view_constraints,$(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.sdc,$(1)/routed_views,$(2))
 
 $(P_VIEWS)/views.done: $(P_GDS) flow/write_views.tcl
 	$(call view_constraints,$(P),deskew_partition)
@@ -341,23 +347,49 @@ route-top: $(T_ROUTED)/5_route.odb
 gds-top: $(T_GDS)
 views-top: $(T_VIEWS)/views.done
 
+# The routed top that the project's own checks read, and the folder they
+# write to. Release 1.1's top unless the command line names another, as
+# make/eco_checks.mk does for the ECO top. The partition is always the
+# routed one.
+CHECKED_TOP_NETLIST ?= $(T_ROUTED)/6_final.v
+CHECKED_TOP_DATABASE ?= $(T_ROUTED)/6_final.odb
+CHECKED_TOP_DEF ?= $(T_ROUTED_DEF)
+CHECKED_TOP_SPEF ?= $(T_ROUTED)/6_final.spef
+CHECKED_TOP_GDS ?= $(T_GDS)
+CHECKED_TOP_VIEWS ?= $(T_VIEWS)
+CHECKED_TOP_CHAINS ?= $(T)/orfs/reports/ihp-sg13g2/deskew_top/base/scan_chains.rpt
+CHECKED_TOP_LOGS ?= $(T)/orfs/logs/ihp-sg13g2/deskew_top/base $(T_ROUTED_LOGS) $(T)/shift_hold.log $(T)/eco
+CHECKED_TOP_CONFIG ?= signoff/deskew_top.toml
+CHECKED_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/deskew_top
+CHECKED_TOP_HANDOFF ?= $(HANDOFF)/deskew_top
+CHECKS_OUT ?= $(IMPL)
+
+# What the TAP's IDCODE and the ID register must read. The BIST bench reads
+# ID only where CHECKED_TOP_ID is given.
+CHECKED_TOP_IDCODE ?= 1DE5A001
+CHECKED_TOP_ID ?=
+
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
 # SPEF and the constraints
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff,WORK_DIR,LEVEL)
-define handoff
-	rm -rf $(HANDOFF)/$(2) && mkdir -p $(HANDOFF)/$(2)
-	cp $(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.gds $(HANDOFF)/$(2)/$(2).gds
-	cp $(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.v $(HANDOFF)/$(2)/$(2).v
-	cp $(1)/orfs/results/ihp-sg13g2/$(2)/routed/6_final.spef $(HANDOFF)/$(2)/$(2).spef
-	cp $(1)/routed_views/$(2).lef $(1)/routed_views/$(2)_slow.lib $(1)/routed_views/$(2)_typ.lib \
-	  $(1)/routed_views/$(2)_fast.lib $(HANDOFF)/$(2)/
+# $(call handoff_level,GDS,NETLIST,SPEF,VIEWS_DIR,LEVEL,OUT_DIR)
+define handoff_level
+	rm -rf $(6) && mkdir -p $(6)
+	cp $(1) $(6)/$(5).gds
+	cp $(2) $(6)/$(5).v
+	cp $(3) $(6)/$(5).spef
+	cp $(4)/$(5).lef $(4)/$(5)_slow.lib $(4)/$(5)_typ.lib \
+	  $(4)/$(5)_fast.lib $(6)/
 endef
 
-views: $(P_VIEWS)/views.done $(T_VIEWS)/views.done
+# $(call handoff,WORK_DIR,LEVEL)
+routed_results = $(1)/orfs/results/ihp-sg13g2/$(2)/routed
+handoff = $(call handoff_level,$(routed_results)/6_final.gds,$(routed_results)/6_final.v,$(routed_results)/6_final.spef,$(1)/routed_views,$(2),$(HANDOFF)/$(2))
+
+views: $(P_VIEWS)/views.done $(CHECKED_TOP_VIEWS)/views.done
 	$(call handoff,$(P),deskew_partition)
-	$(call handoff,$(T),deskew_top)
+	$(call handoff_level,$(CHECKED_TOP_GDS),$(CHECKED_TOP_NETLIST),$(CHECKED_TOP_SPEF),$(CHECKED_TOP_VIEWS),deskew_top,$(CHECKED_TOP_HANDOFF))
 	$(MAKE) views-sdc chain-files
 	ls -l $(HANDOFF)/*
 
@@ -371,9 +403,24 @@ signoff-partition: $(P_GDS) $(P_ROUTED_DEF)
 signoff-top: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 	$(SIGNOFF) run signoff/deskew_top.toml -D impl=$(IMPL) --out $(SIGNOFF_OUT)/deskew_top
 
+# signoff-eco-top stands in make/eco.mk beside the ECO's stages
+
 # Everything from a clean checkout: both levels to GDS and views, sign-off
 # of each, then the project's own checks
-signoff: views
+# Release 1.2: both levels of release 1.1, ECO 1 on its routed top, sign-off
+# of the partition and of the ECO top, the ECO's own checks, and then the
+# project's checks on the ECO top and their bad-input cases
+signoff: views eco-top
+	$(MAKE) signoff-partition
+	$(MAKE) signoff-eco-top
+	$(MAKE) eco-equivalence eco-except-check eco-counter-bench eco-counter-bench-test
+	$(MAKE) eco-checks
+	$(MAKE) eco-checks-test
+	$(MAKE) check-floorplan check-floorplan-test shift-ir-test flat-timing-test views-sdc-test cell-classes-test \
+	  added-cells-test release-compare-test ir-map-test worst-paths-test identification-test
+
+# Release 1.1 as it was signed off: its top and the project's checks on it
+signoff-release-1.1: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes \
@@ -383,57 +430,61 @@ signoff: views
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
-GATE_SIM_INPUTS = PARTITION_NETLIST=$(P_ROUTED)/6_final.v TOP_NETLIST=$(T_ROUTED)/6_final.v \
+GATE_SIM_INPUTS = PARTITION_NETLIST=$(P_ROUTED)/6_final.v TOP_NETLIST=$(CHECKED_TOP_NETLIST) \
 	PARTITION_CHAINS=$(P)/orfs/reports/ihp-sg13g2/deskew_partition/base/scan_chains.rpt \
-	TOP_CHAINS=$(T)/orfs/reports/ihp-sg13g2/deskew_top/base/scan_chains.rpt
+	TOP_CHAINS=$(CHECKED_TOP_CHAINS) TOP_IDCODE=$(CHECKED_TOP_IDCODE) TOP_ID=$(CHECKED_TOP_ID)
 
-scan-shift: $(P_GDS) $(T_GDS)
-	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(IMPL)/gate_sim/scan_shift bash scripts/gate_sim.sh scan_shift
+scan-shift: $(P_GDS) $(CHECKED_TOP_GDS)
+	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(CHECKS_OUT)/gate_sim/scan_shift bash scripts/gate_sim.sh scan_shift
 
-reset-check: $(P_GDS) $(T_GDS)
-	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(IMPL)/gate_sim/reset bash scripts/gate_sim.sh reset
+reset-check: $(P_GDS) $(CHECKED_TOP_GDS)
+	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(CHECKS_OUT)/gate_sim/reset bash scripts/gate_sim.sh reset
 
-bist-gate: $(P_GDS) $(T_GDS)
-	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(IMPL)/gate_sim/bist bash scripts/gate_sim.sh bist
+bist-gate: $(P_GDS) $(CHECKED_TOP_GDS)
+	$(GATE_SIM_INPUTS) GATE_SIM_OUT=$(CHECKS_OUT)/gate_sim/bist bash scripts/gate_sim.sh bist
 
-# Each gate-level check must fail on its bad input
-gate-sim-test: $(P_GDS) $(T_GDS)
-	$(GATE_SIM_INPUTS) sh tests/cases/scan_shift/run.sh $(IMPL)/gate_sim_test/scan_shift
-	$(GATE_SIM_INPUTS) sh tests/cases/reset/run.sh $(IMPL)/gate_sim_test/reset
-	$(GATE_SIM_INPUTS) sh tests/cases/bist/run.sh $(IMPL)/gate_sim_test/bist
+# Each gate-level check must fail on its bad input, and the identification
+# checks on a value that the top does not hold
+gate-sim-test: $(P_GDS) $(CHECKED_TOP_GDS)
+	$(GATE_SIM_INPUTS) sh tests/cases/scan_shift/run.sh $(CHECKS_OUT)/gate_sim_test/scan_shift
+	$(GATE_SIM_INPUTS) sh tests/cases/reset/run.sh $(CHECKS_OUT)/gate_sim_test/reset
+	$(GATE_SIM_INPUTS) sh tests/cases/bist/run.sh $(CHECKS_OUT)/gate_sim_test/bist
+
+identification-test: $(P_GDS) $(CHECKED_TOP_GDS)
+	$(GATE_SIM_INPUTS) sh tests/cases/identification/run.sh $(CHECKS_OUT)/gate_sim_test/identification
 
 # The project's own layout checks of the routed levels: utilization,
 # channels, chain balance and hold-buffer area, then the static IR drop of
 # scan shift. Each must also fail on its bad inputs.
 CHECK_LAYOUT = $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/check_layout.tcl
 
-check-layout: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
+check-layout: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
 	@status=0; \
 	LEVEL=deskew_partition DEF=$(P_ROUTED_DEF) CONFIG=flow/deskew_partition/config.mk \
 	  SCAN_REPORT=$(P)/orfs/reports/ihp-sg13g2/deskew_partition/base/scan_chains.rpt \
 	  LOGS="$(P)/orfs/logs/ihp-sg13g2/deskew_partition/base $(P_ROUTED_LOGS)" $(CHECK_LAYOUT) || status=1; \
-	LEVEL=deskew_top DEF=$(T_ROUTED_DEF) CONFIG=flow/deskew_top/config.mk BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef \
-	  SCAN_REPORT=$(T)/orfs/reports/ihp-sg13g2/deskew_top/base/scan_chains.rpt \
-	  LOGS="$(T)/orfs/logs/ihp-sg13g2/deskew_top/base $(T_ROUTED_LOGS) $(T)/shift_hold.log $(T)/eco" \
+	LEVEL=deskew_top DEF=$(CHECKED_TOP_DEF) CONFIG=flow/deskew_top/config.mk BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef \
+	  SCAN_REPORT=$(CHECKED_TOP_CHAINS) \
+	  LOGS="$(CHECKED_TOP_LOGS)" \
 	  $(CHECK_LAYOUT) || status=1; \
 	exit $$status
 
-check-layout-test: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
-	sh tests/cases/check_layout/run.sh $(P_ROUTED_DEF) $(IMPL)/check_layout_test $(T_ROUTED_DEF) $(P_VIEWS)/deskew_partition.lef
+check-layout-test: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
+	sh tests/cases/check_layout/run.sh $(P_ROUTED_DEF) $(CHECKS_OUT)/check_layout_test $(CHECKED_TOP_DEF) $(P_VIEWS)/deskew_partition.lef
 
 # Shift IR: the top carries each partition's shift power, so the partition
 # runs first
 SHIFT_IR = $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/shift_ir.tcl
-SHIFT_IR_OUT := $(IMPL)/shift_ir
+SHIFT_IR_OUT := $(CHECKS_OUT)/shift_ir
 
-shift-ir: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
+shift-ir: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
 	mkdir -p $(SHIFT_IR_OUT)
 	LEVEL=deskew_partition DEF=$(P_ROUTED_DEF) SPEF=$(P_ROUTED)/6_final.spef SDC=constraints/deskew_partition.sdc \
 	  SIGNOFF_CONFIG=signoff/deskew_partition.toml WORK=$(SHIFT_IR_OUT) \
 	  $(SHIFT_IR) > $(SHIFT_IR_OUT)/deskew_partition.log 2>&1; \
 	  status=$$?; grep -E '^(parasitics|workload|power|PASS|FAIL)' $(SHIFT_IR_OUT)/deskew_partition.log; exit $$status
-	LEVEL=deskew_top DEF=$(T_ROUTED_DEF) SPEF=$(T_ROUTED)/6_final.spef SDC=constraints/deskew_top.sdc \
-	  SIGNOFF_CONFIG=signoff/deskew_top.toml WORK=$(SHIFT_IR_OUT) \
+	LEVEL=deskew_top DEF=$(CHECKED_TOP_DEF) SPEF=$(CHECKED_TOP_SPEF) SDC=constraints/deskew_top.sdc \
+	  SIGNOFF_CONFIG=$(CHECKED_TOP_CONFIG) WORK=$(SHIFT_IR_OUT) \
 	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef BLOCK_LIB=$(P_VIEWS)/deskew_partition_slow.lib \
 	  BLOCK_MW=$$(sed -n 's/^power: \([0-9.]*\) mW.*/\1/p' $(SHIFT_IR_OUT)/deskew_partition.log) \
 	  $(SHIFT_IR) > $(SHIFT_IR_OUT)/deskew_top.log 2>&1; \
@@ -444,24 +495,31 @@ shift-ir-test: $(P_ROUTED_DEF)
 
 # Flat timing of the routed block, each partition by its own netlist and
 # parasitics: with the flow's parasitics, and with those of the sign-off
-# runs one corner at a time, which is what the figures in the documents use
-flat-timing: $(P_GDS) $(T_GDS)
-	FLAT_OUT=$(BUILD)/flat_timing/flow IMPL=$(IMPL) bash scripts/flat_timing.sh
+# runs one corner at a time, which is what the figures in the documents use.
+# Both corners run even where the first fails.
+FLAT_TIMING_OUT ?= $(BUILD)/flat_timing
+
+flat-timing: $(P_GDS) $(CHECKED_TOP_GDS)
+	FLAT_OUT=$(FLAT_TIMING_OUT)/flow IMPL=$(IMPL) TOP_NETLIST=$(CHECKED_TOP_NETLIST) TOP_SPEF=$(CHECKED_TOP_SPEF) \
+	  bash scripts/flat_timing.sh
 
 flat-timing-signoff:
+	status=0; \
 	for corner in slow_1p08V_125C:slow fast_1p32V_m40C:fast; do \
-	  FLAT_CORNERS=$${corner#*:} FLAT_OUT=$(BUILD)/flat_timing/signoff_$${corner#*:} IMPL=$(IMPL) \
-	  TOP_SPEF=$(SIGNOFF_OUT)/deskew_top/parasitics/$${corner%:*}.spef \
+	  FLAT_CORNERS=$${corner#*:} FLAT_OUT=$(FLAT_TIMING_OUT)/signoff_$${corner#*:} IMPL=$(IMPL) \
+	  TOP_NETLIST=$(CHECKED_TOP_NETLIST) TOP_SPEF=$(CHECKED_TOP_SIGNOFF)/parasitics/$${corner%:*}.spef \
 	  PARTITION_SPEF=$(SIGNOFF_OUT)/deskew_partition/parasitics/$${corner%:*}.spef \
-	  bash scripts/flat_timing.sh || exit 1; \
-	done
+	  bash scripts/flat_timing.sh || status=1; \
+	done; \
+	exit $$status
 
-flat-timing-test: $(P_GDS) $(T_GDS)
-	IMPL=$(IMPL) sh tests/cases/flat_timing/run.sh $(BUILD)/flat_timing_test
+flat-timing-test: $(P_GDS) $(CHECKED_TOP_GDS)
+	IMPL=$(IMPL) TOP_NETLIST=$(CHECKED_TOP_NETLIST) TOP_SPEF=$(CHECKED_TOP_SPEF) \
+	  sh tests/cases/flat_timing/run.sh $(FLAT_TIMING_OUT)_test
 
 # Placed cells by the step that added them, the partition counted four times
-cell-classes: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
-	python3 scripts/cell_classes.py deskew_partition:4=$(P_ROUTED_DEF) deskew_top=$(T_ROUTED_DEF)
+cell-classes: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
+	python3 scripts/cell_classes.py deskew_partition:4=$(P_ROUTED_DEF) deskew_top=$(CHECKED_TOP_DEF)
 
 cell-classes-test:
 	sh tests/cases/cell_classes/run.sh
@@ -470,12 +528,12 @@ cell-classes-test:
 # the nets that the buffer trees hang from, the pins that hold chains end on,
 # the clock tree's leaves and the tie cells' loads
 ADDED_CELLS := $(BUILD)/added_cells
-added-cells: $(P_GDS) $(T_GDS)
+added-cells: $(P_GDS) $(CHECKED_TOP_GDS)
 	mkdir -p $(ADDED_CELLS)
 	DB_IN=$(P_ROUTED)/6_final.odb REPORT_OUT=$(ADDED_CELLS)/deskew_partition.txt \
 	  $(LAYOUT_TCL) scripts/added_cells.tcl > $(ADDED_CELLS)/deskew_partition.log 2>&1 \
 	  || (tail -20 $(ADDED_CELLS)/deskew_partition.log; exit 1)
-	DB_IN=$(T_ROUTED)/6_final.odb REPORT_OUT=$(ADDED_CELLS)/deskew_top.txt \
+	DB_IN=$(CHECKED_TOP_DATABASE) REPORT_OUT=$(ADDED_CELLS)/deskew_top.txt \
 	  $(LAYOUT_TCL) scripts/added_cells.tcl > $(ADDED_CELLS)/deskew_top.log 2>&1 \
 	  || (tail -20 $(ADDED_CELLS)/deskew_top.log; exit 1)
 	sed -n '4,16p' $(ADDED_CELLS)/deskew_partition.txt $(ADDED_CELLS)/deskew_top.txt
@@ -510,13 +568,15 @@ correlation: $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 
 # Drop map of the top's VDD under the shift workload, the worse of the two
 # workloads in run r08, for the documents
+IR_MAP_PICTURES ?= runs
+
 ir-map: $(SHIFT_IR_OUT)/deskew_top.VDD.voltage.csv
-	mkdir -p $(IMPL)/pictures
+	mkdir -p $(CHECKS_OUT)/pictures $(IR_MAP_PICTURES)
 	for rail in VDD VSS; do \
 	  lower=$$(echo $$rail | tr A-Z a-z); \
 	  python3 scripts/ir_map.py $(SHIFT_IR_OUT)/deskew_top.$$rail.voltage.csv $$rail 1.08 \
-	    $$(sed -n 's/^export DIE_AREA = 0 0 //p' flow/deskew_top/config.mk) $(IMPL)/pictures/ir_shift_$$lower.ppm || exit 1; \
-	  convert $(IMPL)/pictures/ir_shift_$$lower.ppm -scale 200% runs/deskew_top_ir_shift_$$lower.png || exit 1; \
+	    $$(sed -n 's/^export DIE_AREA = 0 0 //p' flow/deskew_top/config.mk) $(CHECKS_OUT)/pictures/ir_shift_$$lower.ppm || exit 1; \
+	  convert $(CHECKS_OUT)/pictures/ir_shift_$$lower.ppm -scale 200% $(IR_MAP_PICTURES)/deskew_top_ir_shift_$$lower.png || exit 1; \
 	done
 
 ir-map-test:
@@ -551,3 +611,4 @@ include make/ci.mk
 include make/paths.mk
 include make/eco.mk
 include make/eco_bench.mk
+include make/eco_checks.mk

@@ -110,6 +110,7 @@ $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb $(T)/final.hash $(P)/deskew_partition_me
 	$(call no_unmatched,$(ET)/orfs/logs/ihp-sg13g2/deskew_top/eco/6_*.log)
 	DB_IN=$(ECO_RESULTS)/6_final.odb DEF_OUT=$(ECO_DEF) \
 	  $(LAYOUT_TCL) flow/write_def.tcl > $(ET)/write_def.log 2>&1 || (tail -20 $(ET)/write_def.log; exit 1)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 $(ECO_DEF): $(ECO_GDS)
@@ -123,3 +124,26 @@ include tools/eco.mk
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_GDS)
 	$(call netlist_equivalence,deskew_top,$(ECO_TOP_RTL),$(ECO_NETLIST),$(ECO_RESULTS)/6_final.v,$(ET)/equivalence,clk_track clk_fabric clk_jtag,$(SLOW_LIBS),deskew_partition)
+
+# The frozen exceptions that the ECO configuration includes, written again
+# from the ECO's report; make fails where they differ from the committed
+# file, which a reviewer then reads
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_GDS)
+	python3 eco/except_list.py $(ET)/eco.rpt signoff/deskew_top_eco.except.toml
+
+eco-except-check: $(ECO_GDS)
+	python3 eco/except_list.py $(ET)/eco.rpt $(ET)/except.toml
+	diff -u signoff/deskew_top_eco.except.toml $(ET)/except.toml
+
+# Early sign-off of the patched top on its synthesized netlist, with the
+# placed partition's views that CI writes
+.PHONY: ci-early-eco
+ci-early-eco: $(ECO_NETLIST)
+	$(SIGNOFF) run signoff/deskew_top_eco.toml --early $(ECO_NETLIST) -j $(TOOL_THREADS) -D partition=$(CI_P_VIEWS) \
+	  --out $(CI_IMPL)/signoff/deskew_top_eco.early
+
+# Sign-off of the ECO top, after the partition's
+.PHONY: signoff-eco-top
+signoff-eco-top: $(ECO_GDS) $(ECO_DEF) $(ECO_SRC)/design.json $(ECO_NETLIST) $(P_VIEWS)/views.done
+	$(SIGNOFF) run signoff/deskew_top_eco.toml -D impl=$(IMPL) -D eco=$(ECO) --out $(SIGNOFF_OUT)/deskew_top_eco

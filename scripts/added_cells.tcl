@@ -1,8 +1,9 @@
 # Cells that the layout flow added to a level, by class, with their area and
 # the net each buffer tree hangs from. Reads one database (DB_IN) and writes
 # a text report (REPORT_OUT). Classes follow the names that the flow gives
-# its cells, as scripts/cell_classes.py does. Fails on a missing input or a
-# database with no placed cells.
+# its cells, as scripts/cell_classes.py does, and an ECO's cells (eco_*)
+# are a class of their own, listed only where there are some. Fails on a
+# missing input or a database with no placed cells.
 
 foreach name {DB_IN REPORT_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -26,11 +27,12 @@ proc cell_class {name master} {
   if {[regexp {^(scan_lockup_|scan_end_)} $name]} { return scan }
   if {[regexp {^read_data_buffer} $name]} { return read_data }
   if {[regexp {^(load_slew|rebuffer|fanout|remap|max_cap|max_length|split|wire|gate_clone)} $name]} { return repair }
+  if {[regexp {^eco_} $name]} { return eco }
   return synthesis
 }
 
 # Class, area and kind of every placed cell
-set classes {block synthesis repair clock hold port tie diode scan read_data}
+set classes {block synthesis repair clock hold port tie diode scan read_data eco}
 foreach c $classes {
   set count($c) 0
   set area($c) 0.0
@@ -152,6 +154,9 @@ puts $out ""
 puts $out [format "%-10s %8s %12s" class cells area_um2]
 set total_area 0.0
 foreach c $classes {
+  if {$c eq "eco" && $count(eco) == 0} {
+    continue
+  }
   puts $out [format "%-10s %8d %12.1f" $c $count($c) $area($c)]
   if {$c ne "block"} {
     set total_area [expr {$total_area + $area($c)}]

@@ -4,8 +4,9 @@
 Usage: cell_classes.py LEVEL[:COPIES]=DEF ...
 Reads the COMPONENTS section of each DEF. Fill cells are left out. A cell is
 classed by its master first (diodes, ties), then by the name prefix the
-flow gives it; the rest came from synthesis. Exits 1 on an unreadable DEF
-or one with no placed cells.
+flow gives it; the rest came from synthesis. An ECO names the cells that it
+places eco_*, and their class is listed only where some level has them.
+Exits 1 on an unreadable DEF or one with no placed cells.
 """
 import re
 import sys
@@ -19,7 +20,9 @@ CLASSES = [
     ("scan (lockups, chain ends)", lambda name, master: name.startswith(("scan_lockup_", "scan_end_"))),
     ("fanout and timing repair", lambda name, master: name.startswith(
         ("load_slew", "rebuffer", "fanout", "remap", "max_cap", "max_length", "split", "wire", "gate_clone"))),
+    ("ECO", lambda name, master: name.startswith("eco_")),
 ]
+OPTIONAL = {"ECO"}
 
 
 def read_def(path):
@@ -75,6 +78,8 @@ def main(arguments):
     totals = dict.fromkeys(levels, 0)
     grand = 0
     for label in ["synthesis"] + [name for name, _ in CLASSES]:
+        if label in OPTIONAL and not any(table[level][0][label] for level in levels):
+            continue
         row = [label]
         block = 0
         for level in levels:

@@ -2,6 +2,9 @@
 # Gate-level checks of the netlists: gate_sim.sh scan_shift|scan_shift_sdf|reset|bist|bist_fault [PLUSARGS...]
 # Inputs come from the environment: PARTITION_NETLIST, TOP_NETLIST and, for
 # scan_shift, PARTITION_CHAINS and TOP_CHAINS (the stitch reports).
+# TOP_IDCODE and TOP_ID (8 hex digits each) are what the TAP's IDCODE and
+# the ID register must read. Without them the scan bench expects release
+# 1.1's IDCODE and the BIST bench leaves ID unread.
 # scan_shift_sdf runs the same bench with the cells' delays, from TOP_SDF
 # and PARTITION_SDF, and also fails on a violated timing check.
 # bist_fault runs the BIST bench with +expect_fault=N, so that it passes
@@ -104,6 +107,18 @@ if [ "$bench" = scan_shift ]; then
     }
   ' "$PARTITION_CHAINS" "$TOP_CHAINS" > "$out/chains.txt" || fail "stitch reports not understood"
   set -- "+chains=$out/chains.txt" "$@"
+fi
+
+# Identification of the top: the scan bench reads IDCODE through the TAP,
+# the BIST bench the ID register where TOP_ID is given
+for value in ${TOP_IDCODE:-} ${TOP_ID:-}; do
+  echo "$value" | grep -q -E '^[0-9A-Fa-f]{8}$' || fail "'$value' is not an identification of 8 hex digits"
+done
+if [ "$bench" = scan_shift ] && [ -n "${TOP_IDCODE:-}" ]; then
+  set -- "+idcode=$TOP_IDCODE" "$@"
+fi
+if [ "$bench" = bist ] && [ -n "${TOP_ID:-}" ]; then
+  set -- "+id=$TOP_ID" "$@"
 fi
 
 # Delays: the top's SDF at the top and the partition's in each copy

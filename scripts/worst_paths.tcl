@@ -223,9 +223,12 @@ foreach {side check} {max setup min hold} {
   if {$found < $count} {
     fail "$session $check: $found endpoints, $count expected"
   }
+  # The report gives slack to four significant digits, so from 10 ns on
+  # the worst path can differ from the worst slack by the rounding alone
   set worst [expr {$check eq "setup" ? $worst_setup : $worst_hold}]
   set first_slack [expr {[lindex [lsort -real -index 0 $ranked] 0 0] * 1e9}]
-  if {abs($first_slack - $worst) > 0.001} {
+  set rounding [expr {$worst == 0 ? 0 : 0.5 * 10 ** (floor(log10(abs($worst))) - 3)}]
+  if {abs($first_slack - $worst) > max(0.001, $rounding)} {
     fail [format "%s %s: worst path %.4f, worst slack %.4f" $session $check $first_slack $worst]
   }
 }

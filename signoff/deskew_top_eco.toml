@@ -136,11 +136,11 @@ reason = "ECO 1 removes the gates that the new cones leave driving nothing, take
 # cone sizes; fill is not a cell here
 [[goal]]
 figure = "cells_added"
-max = 440
+max = 450
 
 [[goal]]
 figure = "cells_removed"
-max = 290
+max = 255
 
 [[goal]]
 figure = "cells_resized"

@@ -9,6 +9,7 @@ module bist_tb;
   localparam int WAIT_LIMIT = 8000;
   localparam logic [3:0] IR_MBIST_RUN = 4'b0101;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0110;
+  localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_BIST_CTRL = 12'h014;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h018;
   localparam logic [11:0] ADDR_STATUS = 12'h01C;
@@ -194,6 +195,8 @@ module bist_tb;
   endfunction
 
   logic [31:0] status;
+  logic [31:0] id;
+  logic [31:0] expected_id;
   logic [31:0] tap_status;
   logic [3:0] captured;
   realtime started;
@@ -221,6 +224,13 @@ module bist_tb;
       polls++;
     end while (status[1:0] !== 2'b00 && polls < 200);
     if (status[1:0] !== 2'b00) fail($sformatf("STATUS reads %h after reset", status));
+
+    // The ID register, only where +id=HEX gives its value
+    if ($value$plusargs("id=%h", expected_id)) begin
+      reg_read(ADDR_ID, id);
+      $display("BIST: ID reads %h, expected %h", id, expected_id);
+      if (id !== expected_id) fail($sformatf("ID reads %h, expected %h", id, expected_id));
+    end
     u_jtag.idle(8);
 
     // From the TAP: MBIST_RUN, then MBIST_STATUS until DONE

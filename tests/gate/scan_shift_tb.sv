@@ -5,7 +5,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 32;
   localparam realtime SHIFT_HALF = 25ns;
-  localparam logic [31:0] IDCODE = 32'h1DE5_A001;
+  localparam logic [31:0] RELEASE_IDCODE = 32'h1DE5_A001;
   localparam logic [3:0] IR_SCAN_MODE = 4'b0100;
 
   logic clk_track = 1'b0;
@@ -129,10 +129,14 @@ module scan_shift_tb;
 
   logic [31:0] data_out;
   logic [31:0] id;
+  logic [31:0] idcode;
   logic [3:0] captured;
 
   initial begin
     read_expected();
+
+    // Expected IDCODE, release 1.1's unless +idcode=HEX names another
+    if (!$value$plusargs("idcode=%h", idcode)) idcode = RELEASE_IDCODE;
 
     // Resets, then test mode through the TAP
     fork
@@ -144,7 +148,7 @@ module scan_shift_tb;
     pulses(8);
 
     u_jtag.read_dr(32, id);
-    if (id !== IDCODE) fail($sformatf("IDCODE reads %h, expected %h", id, IDCODE));
+    if (id !== idcode) fail($sformatf("IDCODE reads %h, expected %h", id, idcode));
     u_jtag.write_ir(IR_SCAN_MODE, captured);
     if (captured !== 4'b0001) fail($sformatf("IR captures %b, expected 0001", captured));
     u_jtag.idle(2);
