@@ -2,12 +2,43 @@ Integration notes
 =================
 
 ``deskew_top`` is placed as one hard block of 5,762.48 by 1,464.06 um (3.94:1,
-8.44 mm2) in release 1.1; release 1.0 was 5,822 um wide.
+8.44 mm2) in releases 1.1 and 1.2; release 1.0 was 5,822 um wide.
 The four partitions sit in a row, and a column about 150 um wide at the west
 end holds the AHB-Lite slave, the TAP, test control and the memory BIST
 engine. The aligner and its crossbar run along the south edge, centred over
 the output stream pins. The LEF of the routed block gives the exact outline
 and pin positions.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, made on the routed block. Nothing
+changes at the pins: the outline, pin shapes, pin order, power grid and feed
+points are release 1.1's, and so are the port budgets. What software sees
+changes in three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ID register (0x000)
+     - 0x4453_4B01
+     - 0x4453_4B02
+   * - IDCODE
+     - ``32'h1DE5_A001``
+     - ``32'h2DE5_A001``
+   * - Offset 0x020
+     - not in the map, ERROR
+     - RELEASED, the count of codeword sets sent since the last track reset
+       (interface, Register map)
+
+Software can tell the two releases apart by either ID. The hand-off views of
+release 1.2 (``make eco-views``, into ``build/handoff/deskew_top_eco/``)
+replace those of the block; the partition's views are release 1.1's. The
+top's own scan chains are up to eight flops longer (test description, Scan
+chains).
 
 Outline and neighbours
 ----------------------
@@ -236,7 +267,7 @@ and is driven 0 outside Shift-IR and Shift-DR.
      - Data register
    * - IDCODE
      - ``4'b0001``, selected after reset
-     - 32 bits, ``32'h1DE5_A001``
+     - 32 bits, ``32'h2DE5_A001`` in release 1.2 (``32'h1DE5_A001`` in 1.1)
    * - SCAN_MODE
      - ``4'b0100``
      - bypass. Test mode is on from Update-IR until another instruction is

@@ -732,6 +732,147 @@ ports except through timing.
   still high, so an answer to a requester that was reset in the meantime is
   dropped.
 
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 is release 1.1 with one functional change, made on release
+1.1's routed top as an ECO. The partition, the outline, the pins, the
+TopMetal2 grid and the place of every cell that stays are release 1.1's.
+The RTL, benches, constraints and flow scripts of release 1.1 stay as they
+are, so make still rebuilds release 1.1. The change is a patch in ``eco/``
+that make applies to copies under ``build/eco/src``.
+
+The change
+~~~~~~~~~~
+
+RELEASED (interface, Register map) is a 16-bit counter in ``cfg_shadow``,
+cleared by the track reset. ``hub_stream`` marks the end of a set: once the
+scheduler has sent the whole release (``release_done``), the word of its
+parity that leaves with no other word of that parity outstanding is the
+set's last, and ``set_sent`` pulses one cycle after the ECC block takes it.
+A release that sends nothing never sets that flag, so a skipped count is
+not counted. A read of 0x020 runs exactly like a COUNT read. The bus side
+holds one more select bit, ``count_released``, beside the counter address,
+and the track side takes the counter into the holding register in place of
+a partition's counter when the answer is due. The crossing is the counter
+address's (qualified, held while the handshake runs). ID and IDCODE carry
+version 2.
+
+Cones
+~~~~~
+
+The patched RTL is synthesized with release 1.1's script, and
+``eco/cones.py`` compares that netlist with release 1.1's routed netlist,
+register by register. Both are simulated on the same random values at every
+register output, port and partition output, and a point whose values agree
+is proved equal on decision diagrams, or by a SAT sweep of the two cones in
+one miter where a diagram grows too large. The routed netlist is the
+reference, not release 1.1's synthesis: the layout's repairs moved
+inverters between cells, so that one gate kept its name and computed the
+complement. A first build against the synthesis broke bit 1 of ID that way,
+and the equivalence check found it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers whose function changed
+     - Cause
+   * - ``u_ahb_regs``: ``ahb_rdata[1:0]``
+     - ID value
+   * - ``u_ahb_regs``: ``write_phase``, ``error_wait``, ``ahb_readyout``,
+       ``ahb_resp``, ``count_wait``, ``count_start_pending``,
+       ``count_address[6:0]``
+     - 0x020 is now in the map and starts a counter read
+   * - ``u_cfg_shadow``: ``count_value[15:0]``
+     - the holding register takes RELEASED
+   * - ``u_jtag_tap``: ``dr_shift[29:28]``
+     - IDCODE value
+   * - new: ``u_ahb_regs.count_released``, ``u_cfg_shadow.released_count[15:0]``,
+       ``u_hub.u_stream.issue_done[1:0]``, ``u_hub.u_stream.set_sent``
+     - the counter, its select bit and the end of a set
+
+The cone of each of the 33 changed registers and 20 new ones is taken from
+the new netlist back to signals that the routed top already carries: a
+register, a port behind its buffer, a partition output, or a gate whose
+output is proved equal to the new gate's. That leaves 207 gates to copy,
+reading 155 existing signals. Synthesis buffers are left out.
+
+Placement, chains and trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's rows outside the partitions are about 22% cells and the rest
+fill. Each new cell goes to the mean of the nets it joins, and of the
+registers of the module it feeds, which pull as much as two nets. It then
+takes the nearest run of fill that is wide enough, and only the fill under
+it comes out (359 fill cells). Every other cell keeps its place. Fill goes
+back into every gap after routing.
+
+The new flops are scan flops. Each takes the clock leaf, the reset net and
+the scan enable of the nearest existing register of the same net that has
+room under the fanout limit of 8. The clock leaves are at most 150 um away.
+Where the nearest reset net with room was further than 60 um, the nearest
+register of that reset moved onto a new leaf buffer beside the new flops,
+which happened twice. Each flop goes into the chain link of its own clock
+domain that it lengthens least, at most eight a chain, so no lockup latch
+is needed. The eight top chains are 426 to 434 flops (release 1.1: 426 and
+427), 1.9% apart against the limit of 5%.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Routing runs in the router's incremental mode: the wires of every net that
+the ECO touched (482) are removed and routed again on Metal2 to TopMetal1.
+The repair then works on extracted parasitics with release 1.1's cells and
+port nets held, so only new cells change size and only buffers go in,
+each into the fill nearest to where the repair wanted it. The repair's
+buffers leave the group of the register that drives them: that group's
+region is a strip of three rows along a partition, and a buffer placed in it
+once sat 1.4 mm from its load and broke the slew limit. It runs three times
+at the released stage's margins (5% of slew and load, 0.1 ns of setup,
+0.01 ns of hold): in the functional mode, in shift for the hold of the new
+chain links, and again for what the placement into fill moved. The copied
+multiplexer of ``count_value`` reads the four partitions' counters along the
+5.5 mm strip, which is where most of the 194 buffers went. Release 1.1's
+cones carried 133 repair cells for the same wires, and they went with the
+dead gates.
+
+The ECO's own targets
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's frozen check compares the ECO top with release 1.1's routed top
+and counts no fill. The bounds come from the cone sizes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - 450
+     - 207 copied gates, 20 flops, up to 20 leaf buffers (one a flop), and
+       up to 200 repair buffers, one and a half times the 133 that release
+       1.1 carried on the cones that the ECO replaces
+   * - cells removed
+     - 255
+     - the gates of release 1.1's routed netlist that only the changed
+       registers read (``cones.txt``); no other may go
+   * - cells resized
+     - 0
+     - release 1.1's cells are held
+   * - cells moved
+     - 0
+     - as above
+   * - nets rerouted
+     - 2,000
+     - the nets of the ECO's pins (482 in the ECO, and those of the repair's
+       194 buffers) and about as many neighbours that the router moves
+
+Release 1.1's partition views serve the ECO top unchanged. The except list
+of the frozen check (``signoff/deskew_top_eco.except.toml``) is written by
+``make eco-except`` from the ECO's report, and ``make signoff`` fails where
+it differs from the committed file.
+
 RTL freeze
 ----------
 
@@ -743,3 +884,6 @@ was met in the constraints, the floorplan, the flow or the testbench. The
 it either, nor did the area recovery and the outline of release 1.1 (runs
 r10 and r11). From here on, an RTL change needs a reason from a report, a review or a failing
 test, and its run record names that reason.
+
+ECO 1 changed no file under ``rtl/``: its RTL is ``eco/rtl.patch`` on a
+copy, and ``rtl/`` stays as release 1.1 released it.
