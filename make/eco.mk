@@ -147,3 +147,10 @@ ci-early-eco: $(ECO_NETLIST)
 .PHONY: signoff-eco-top
 signoff-eco-top: $(ECO_GDS) $(ECO_DEF) $(ECO_SRC)/design.json $(ECO_NETLIST) $(P_VIEWS)/views.done
 	$(SIGNOFF) run signoff/deskew_top_eco.toml -D impl=$(IMPL) -D eco=$(ECO) --out $(SIGNOFF_OUT)/deskew_top_eco
+
+# Picture of the routed ECO top with the ECO's cells marked, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_GDS)
+	mkdir -p $(ET)/pictures
+	python3 eco/picture.py $(T_ROUTED_DEF) $(ECO_DEF) $(ET)/eco.rpt $(ET)/pictures/eco.ppm
+	convert $(ET)/pictures/eco.ppm -resize 1200x runs/deskew_top_eco_routed.png
