@@ -758,6 +758,15 @@ a partition's counter when the answer is due. The crossing is the counter
 address's (qualified, held while the handshake runs). ID and IDCODE carry
 version 2.
 
+The top bench, patched like the RTL, checks RELEASED against its model in
+every run: in the workload and under back-pressure, around each reset alone
+and in the first cycle after it, with ERROR in reset and in its window, and
+both ID values at AHB and through the TAP. The wrap from 0xFFFF to 0 takes
+65,536 sets, millions of cycles, so a bench of ``cfg_shadow`` alone
+(``eco/tb/released_count_tb.sv``, ``make eco-counter-bench``) drives the
+counter through it and covers its upper bits: every bit is seen to rise and
+fall, and a read during counting falls inside its bracket.
+
 Cones
 ~~~~~
 

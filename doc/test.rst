@@ -63,7 +63,7 @@ shifted least significant first on TDI and TDO.
      - Effect
    * - IDCODE
      - ``0001``
-     - 32 bits, ``32'h1DE5_A001``
+     - 32 bits, ``32'h2DE5_A001`` in release 1.2 (``32'h1DE5_A001`` in 1.1)
      - selected after a TAP reset
    * - SCAN_MODE
      - ``0100``
@@ -213,7 +213,7 @@ no cycle.
      - 755
      - 756
 
-.. list-table:: Chains of the top's own flops
+.. list-table:: Chains of the top's own flops, release 1.2 (release 1.1 in brackets)
    :header-rows: 1
 
    * - Chain
@@ -222,10 +222,10 @@ no cycle.
      - Lockup latches
      - Shift length
    * - 24
-     - ``clk_fabric`` (213 flops), then ``clk_track`` (213)
-     - 426
+     - ``clk_fabric`` (214 flops), then ``clk_track`` (213)
+     - 427 (426)
      - 1
-     - 426
+     - 427 (426)
    * - 25
      - ``clk_track``
      - 427
@@ -238,14 +238,14 @@ no cycle.
      - 426
    * - 27
      - ``clk_track``
-     - 427
+     - 430 (427)
      - 0
-     - 427
+     - 430 (427)
    * - 28
      - ``clk_track``
-     - 426
+     - 434 (426)
      - 0
-     - 426
+     - 434 (426)
    * - 29
      - ``clk_track``
      - 426
@@ -253,17 +253,25 @@ no cycle.
      - 426
    * - 30
      - ``clk_track``
-     - 427
+     - 433 (427)
      - 0
-     - 427
+     - 433 (427)
    * - 31
      - ``clk_track``
-     - 426
+     - 428 (426)
      - 0
-     - 426
+     - 428 (426)
+
+ECO 1 put its 20 new flops into the top's chains, each between two flops of
+its own clock domain, so no lockup latch was added. The lengths above are
+from the chain report that the ECO writes from its database
+(``build/eco/top/scan_chains.rpt``), and the partitions' chains are
+unchanged.
 
 A file for each chain, written for building patterns, comes with the
-hand-off views (``make chain-files``, into ``build/handoff/chains/``). It
+hand-off views (``make chain-files``, into ``build/handoff/chains/``, and
+for release 1.2 ``make eco-views``, into
+``build/handoff/deskew_top_eco/chains/``). It
 gives the chain's ports, its shift length and every cell in shift order by
 its full instance name, with each lockup latch and the clock phase in which
 it is open. The script traces the chains through the routed netlists of
