@@ -42,6 +42,9 @@ ET := $(ECO)/top
 ECO_RESULTS := $(ET)/orfs/results/ihp-sg13g2/deskew_top/eco
 ECO_SCAN_MASTERS := sg13g2_dfrbpq_1,sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2,sg13g2_sdfrbpq_2,sg13g2_dfrbp_1,sg13g2_sdfrbp_1,sg13g2_dfrbp_2,sg13g2_sdfrbp_2
 
+# The routed top's netlist and database come with its GDS
+$(T_ROUTED)/6_final.v $(T_ROUTED)/6_final.odb: $(T_GDS)
+
 $(ET)/cones.hash: $(T_ROUTED)/6_final.v $(ECO_NETLIST) $(T_ROUTED_DEF) $(P_VIEWS)/deskew_partition.lef eco/cones.py FORCE
 	$(content_stamp)
 
