@@ -183,3 +183,13 @@ produce the figure.
      - 0
      - 0
      - 393,560
+   * - `r12 ECO 1 <r12_eco1.rst>`_
+     - top
+     - ECO 1 on release 1.1's routed top, four builds; the last one's whole
+       sign-off (PASS, figures recorded), sign-off's slack
+     - +0.272
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 397,087
