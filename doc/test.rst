@@ -468,7 +468,12 @@ The checks ran through ``scripts/gate_sim.sh`` (``make scan-shift
 reset-check bist-gate bist-fault gate-sim-test``) on the routed netlists of
 both levels in run r08, with the lengths from the stitch reports of the
 same build, and again on release 1.1's netlists in run r11 with the same
-results.
+results. On release 1.2's top (``make eco-checks``, run r12) they
+gave the same results with the chain lengths of the ECO's chain report,
+IDCODE ``32'h2DE5_A001``, and ID read as 0x4453_4B02 over AHB before the
+BIST runs. The BIST bench reads ID only when it is given the value to
+expect, and the scan bench takes the IDCODE to expect the same way; each
+fails on a wrong value (``make identification-test``).
 
 .. list-table::
    :header-rows: 1
