@@ -833,7 +833,10 @@ Routing runs in the router's incremental mode: the wires of every net that
 the ECO touched (482) are removed and routed again on Metal2 to TopMetal1.
 The repair then works on extracted parasitics with release 1.1's cells and
 port nets held, so only new cells change size and only buffers go in,
-each into the fill nearest to where the repair wanted it. The repair's
+each into the fill nearest to where the repair wanted it. It is a script of
+its own (``eco/eco_repair.tcl``) with the released stage's commands and
+margins, since the released stage takes out all fill and legalizes with
+every cell free to move, which the frozen placement forbids. The repair's
 buffers leave the group of the register that drives them: that group's
 region is a strip of three rows along a partition, and a buffer placed in it
 once sat 1.4 mm from its load and broke the slew limit. It runs three times
