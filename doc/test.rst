@@ -277,8 +277,10 @@ its full instance name, with each lockup latch and the clock phase in which
 it is open. The script traces the chains through the routed netlists of
 both levels, from ``scan_out`` back through each scan input, and fails where
 that disagrees with the stitch reports or where a scan flop is on no chain
-or on two. Its summary for the routed block (run r08; identical in release
-1.1's run r11):
+or on two. Its summary for the routed block of release 1.1 (run r08;
+identical in run r11) follows. In release 1.2 the top's chains have the
+lengths of the table above, and the chain files of run r12 trace them so
+(32 chains, 21,547 scan flops).
 
 .. list-table::
    :header-rows: 1
