@@ -262,5 +262,9 @@ The worst flat setup path is the one of release 1.1, from
 the functional mode, with 90 ps less (+0.134 ns against +0.224 ns). Why it
 lost 90 ps was not traced.
 
+The kit's antenna deck, made stricter so that a driver that only a higher
+metal joins counts for nothing, found 0 markers in the ECO top's GDS (run by
+hand with KLayout, 18 minutes), as in release 1.1.
+
 What was not run here: the ``--release`` runs and a clean checkout's
 ``make signoff``, which are in run r13.
