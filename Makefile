@@ -417,7 +417,7 @@ signoff: views eco-top
 	$(MAKE) eco-checks
 	$(MAKE) eco-checks-test
 	$(MAKE) check-floorplan check-floorplan-test shift-ir-test flat-timing-test views-sdc-test cell-classes-test \
-	  added-cells-test release-compare-test ir-map-test worst-paths-test identification-test
+	  added-cells-test release-compare-test ir-map-test identification-test
 
 # Release 1.1 as it was signed off: its top and the project's checks on it
 signoff-release-1.1: views

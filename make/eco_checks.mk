@@ -46,7 +46,7 @@ eco-views: $(ECO_VIEWS)/views.done
 ECO_CHECK_TARGETS := eco-views flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault \
 	check-layout shift-ir ir-map cell-classes added-cells worst-paths
 ECO_TEST_TARGETS := gate-sim-test identification-test bist-fault-test scan-shift-sdf-test chain-files-test \
-	check-layout-test
+	check-layout-test worst-paths-test
 
 # $(call eco_run,TARGETS,NAME)
 define eco_run
