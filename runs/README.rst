@@ -193,3 +193,21 @@ produce the figure.
      - 0
      - 0
      - 397,087
+   * - `r13 release 1.2 candidate <r13_release_candidate.rst>`_
+     - partition
+     - clean build of fbc7229, whole and release sign-off
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 469,124
+   * - `r13 release 1.2 candidate <r13_release_candidate.rst>`_
+     - top (ECO 1)
+     - clean build of fbc7229, whole and release sign-off
+     - +0.272
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 397,087
