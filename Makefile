@@ -43,7 +43,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff-eco-top signoff signoff-release-1.1 clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
-	correlation ir-map ir-map-test identification-test
+	correlation ir-map ir-map-test identification-test spef-coupling-test
 
 all: place-partition place-top
 
@@ -523,6 +523,11 @@ cell-classes: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
 
 cell-classes-test:
 	sh tests/cases/cell_classes/run.sh
+
+# Grounded and coupling capacitance of named nets in one SPEF or two, for
+# tracing a path that changed between layouts (run r14); its own cases
+spef-coupling-test:
+	sh tests/cases/spef_coupling/run.sh $(BUILD)/spef_coupling_test
 
 # Cells that the flow added to each routed level, by class with their area,
 # the nets that the buffer trees hang from, the pins that hold chains end on,
