@@ -211,3 +211,22 @@ produce the figure.
      - 0
      - 0
      - 397,087
+   * - `r14 release 1.2 <r14_release_1_2.rst>`_
+     - partition
+     - clean build of c1b7066, whole and release sign-off
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 469,124
+   * - `r14 release 1.2 <r14_release_1_2.rst>`_
+     - top (ECO 1)
+     - clean build of c1b7066, whole and release sign-off; the cause of the
+       90 ps of flat setup slack
+     - +0.272
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 397,087

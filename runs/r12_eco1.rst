@@ -260,7 +260,8 @@ The project's own checks on the ECO top (``make eco-checks``):
 The worst flat setup path is the one of release 1.1, from
 ``u_partition_2``'s chain-end lockup latch to the top's ``scan_end_15`` in
 the functional mode, with 90 ps less (+0.134 ns against +0.224 ns). Why it
-lost 90 ps was not traced.
+lost 90 ps was not traced here; run r14 traces it to the coupling of the
+ECO's new wires to the path's long nets.
 
 The kit's antenna deck, made stricter so that a driver that only a higher
 metal joins counts for nothing, found 0 markers in the ECO top's GDS (run by

@@ -63,4 +63,4 @@ a file of its own) with an empty ``HOME`` passed 14 steps in 18 minutes
 
 What is open: ``make signoff`` has not yet run whole from a clean checkout
 of 21ec6d6 or a later commit, so release 1.2 is not yet tagged. Every sign-off and every check
-that it runs passed on this build.
+that it runs passed on this build. Run r14 is that run, of commit c1b7066.
