@@ -12,10 +12,10 @@ and pin positions.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with ECO 1, made on the routed block. Nothing
-changes at the pins: the outline, pin shapes, pin order, power grid and feed
-points are release 1.1's, and so are the port budgets. What software sees
-changes in three places.
+Release 1.2 (commit c1b7066, run r14) is release 1.1 (commit e495e85) with
+ECO 1, made on the routed block. Nothing changes at the pins: the outline,
+pin shapes, pin order, power grid and feed points are release 1.1's, and so
+are the port budgets. What software sees changes in three places.
 
 .. list-table::
    :header-rows: 1

@@ -505,6 +505,9 @@ identification values. Nothing else at the ports or registers differs.
    * - Item
      - Release 1.1
      - Release 1.2
+   * - Commit of the repository
+     - e495e85
+     - c1b7066
    * - ID register
      - 0x4453_4B01
      - 0x4453_4B02
