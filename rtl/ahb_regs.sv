@@ -2,7 +2,7 @@
 // The address phase is decoded straight into the registered HREADYOUT, HRESP
 // and HRDATA, so register accesses take no wait state. A read in the data
 // phase of a write waits one cycle to return the value after the write, and a
-// COUNT read waits for the track domain. We also hold the fabric halves of the
+// COUNT or RELEASED read waits for the track domain. We also hold the fabric halves of the
 // configuration copy, counter read and memory BIST handshakes.
 module ahb_regs
   import deskew_pkg::*;
@@ -41,6 +41,7 @@ module ahb_regs
   output logic        count_req,
   input  logic        count_ack_async,
   output logic [6:0]  count_address,
+  output logic        count_released,
   input  logic [15:0] count_value_async,
 
   // Memory BIST
@@ -77,6 +78,7 @@ module ahb_regs
   logic address_phase;
   logic register_hit;
   logic count_hit;
+  logic released_hit;
   logic legal;
   logic write_phase;
   logic write_register;
@@ -114,7 +116,8 @@ module ahb_regs
   assign address_phase = ahb_sel && ahb_trans[1] && ahb_ready;
   assign register_hit = ahb_addr[11:5] == 7'd0;
   assign count_hit = ahb_addr[11:9] == 3'b010;
-  assign legal = ahb_size == 3'b010 && ahb_addr[1:0] == 2'b00 && (register_hit || count_hit);
+  assign released_hit = ahb_addr[11:2] == 10'h008;
+  assign legal = ahb_size == 3'b010 && ahb_addr[1:0] == 2'b00 && (register_hit || count_hit || released_hit);
 
   // Read data
   assign read_select = read_wait ? read_index : ahb_addr[4:2];
@@ -148,6 +151,7 @@ module ahb_regs
       count_wait <= 1'b0;
       count_start_pending <= 1'b0;
       count_address <= 7'd0;
+      count_released <= 1'b0;
       error_wait <= 1'b0;
     end else begin
       write_phase <= address_phase && legal && ahb_write;
@@ -185,10 +189,11 @@ module ahb_regs
       end else if (ahb_write) begin
         ahb_readyout <= 1'b1;
         ahb_resp <= 1'b0;
-      end else if (count_hit) begin
+      end else if (count_hit || released_hit) begin
         count_wait <= 1'b1;
         count_start_pending <= 1'b1;
         count_address <= ahb_addr[8:2];
+        count_released <= released_hit;
         ahb_readyout <= 1'b0;
         ahb_resp <= 1'b0;
       end else if (write_phase) begin

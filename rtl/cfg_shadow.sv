@@ -3,7 +3,8 @@
 // so the datapath never runs on a mixture of two copies, and a copy that
 // carries FLUSH becomes a one-cycle flush pulse. A counter read drives the
 // select to every partition, waits for the counter to arrive, holds it and
-// acknowledges. The ready flag tells the other domains that we are out of reset.
+// acknowledges. A RELEASED read takes the released-set count in place of a
+// partition's counter. The ready flag tells the other domains that we are out of reset.
 module cfg_shadow (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,6 +25,7 @@ module cfg_shadow (
   input  logic             count_req_async,
   output logic             count_ack,
   input  logic [6:0]       count_address,
+  input  logic             count_released,
   output logic [15:0]      count_value,
 
   // Configuration to the hub and the partition pipelines
@@ -40,6 +42,9 @@ module cfg_shadow (
   output logic [1:0]       cnt_sel,
   input  logic [3:0][15:0] cnt_data,
 
+  // Last word of a released set taken by the output stream
+  input  logic             set_sent,
+
   output logic             track_ready
 );
 
@@ -54,6 +59,7 @@ module cfg_shadow (
   logic [2:0] count_delay;
   logic count_answer;
   logic [4:0] ready_count;
+  logic [15:0] released_count;
 
   // Configuration copy
   handshake_ack u_copy_ack (
@@ -127,9 +133,24 @@ module cfg_shadow (
       end else if (count_delay != 3'd0) begin
         count_delay <= count_delay - 3'd1;
       end
+      // The bus side holds count_released, like count_address, until it has
+      // taken the acknowledge, so it is read here without a register.
       if (count_answer) begin
-        count_value <= cnt_data[count_partition];
+        if (count_released) begin
+          count_value <= released_count;
+        end else begin
+          count_value <= cnt_data[count_partition];
+        end
       end
+    end
+  end
+
+  // Released sets, modulo 2^16
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_count <= 16'd0;
+    end else if (set_sent) begin
+      released_count <= released_count + 16'd1;
     end
   end
 

@@ -24,8 +24,8 @@ package deskew_pkg;
   localparam logic [1:0] SLOT_COMPLETE = 2'd2;
 
   // Register block
-  localparam logic [31:0] ID_VALUE = 32'h4453_4B01;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_A001;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4B02;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2DE5_A001;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;

@@ -83,7 +83,9 @@ module deskew_top (
   logic count_req;
   logic count_ack;
   logic [6:0] count_address;
+  logic count_released;
   logic [15:0] count_value;
+  logic set_sent;
   logic fabric_bist_req;
   logic fabric_bist_ack;
   logic [17:0] fabric_bist_answer;
@@ -202,6 +204,7 @@ module deskew_top (
     .count_req(count_req),
     .count_ack_async(count_ack),
     .count_address(count_address),
+    .count_released(count_released),
     .count_value_async(count_value),
     .bist_req(fabric_bist_req),
     .bist_ack_async(fabric_bist_ack),
@@ -225,6 +228,7 @@ module deskew_top (
     .count_req_async(count_req),
     .count_ack(count_ack),
     .count_address(count_address),
+    .count_released(count_released),
     .count_value(count_value),
     .cfg_enable(cfg_enable),
     .cfg_flush(cfg_flush),
@@ -236,6 +240,7 @@ module deskew_top (
     .cnt_track(cnt_track),
     .cnt_sel(cnt_sel),
     .cnt_data(part_cnt_data),
+    .set_sent(set_sent),
     .track_ready(track_ready)
   );
 
@@ -413,7 +418,8 @@ module deskew_top (
     .ecc_count(ecc_count),
     .ecc_first(ecc_first),
     .ecc_last(ecc_last),
-    .ecc_flags(ecc_flags)
+    .ecc_flags(ecc_flags),
+    .set_sent(set_sent)
   );
 
   // Partitions

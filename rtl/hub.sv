@@ -49,7 +49,8 @@ module hub #(
   output logic ecc_first,
   output logic ecc_last,
   output logic [2:0] ecc_flags,
-  input  logic ecc_ready
+  input  logic ecc_ready,
+  output logic set_sent
 );
 
   // Words in flight are the request register, the read latency and the
@@ -285,6 +286,8 @@ module hub #(
     .next_count(next_count),
     .release_parity(release_parity),
     .start_ready(start_ready),
+    .release_done(release_done),
+    .set_sent(set_sent),
     .tag_valid(tag_valid),
     .tag_erased(tag_erased),
     .tag_track(tag_track),

@@ -8,7 +8,9 @@
 // queue otherwise. ecc_ready loads the output register and pops the queue in
 // the same cycle. Tags carry a release parity in place of the count, and the
 // counts of the last two releases are held here, so a release may only start
-// when no word of the release before the last one is still on its way.
+// when no word of the release before the last one is still on its way. A
+// release's last word is the one that leaves its parity with no word
+// outstanding once the scheduler has sent the whole release.
 module hub_stream #(
   parameter int READ_LATENCY = 4,
   parameter int QUEUE_DEPTH = 8
@@ -20,6 +22,8 @@ module hub_stream #(
   input  logic [15:0] next_count,
   output logic release_parity,
   output logic start_ready,
+  input  logic release_done,
+  output logic set_sent,
 
   input  logic tag_valid,
   input  logic tag_erased,
@@ -73,6 +77,8 @@ module hub_stream #(
   logic [1:0][15:0] release_count;
   logic [1:0][OUTSTANDING_BITS-1:0] outstanding;
   logic [WORD_BITS-1:0] next_word;
+  logic [1:0] issue_done;
+  logic set_end;
 
   // Tag pipeline
   assign tag_in = {tag_erased, tag_track, tag_first, tag_last, tag_flags, tag_parity};
@@ -194,6 +200,27 @@ module hub_stream #(
         outstanding[q] <= outstanding[q]
                           + OUTSTANDING_BITS'(tag_valid && (tag_parity == 1'(q)))
                           - OUTSTANDING_BITS'(credit_return && (output_word[64] == 1'(q)));
+      end
+    end
+  end
+
+  // Last word of each release
+  assign set_end = credit_return && issue_done[output_word[64]] && (outstanding[output_word[64]] == OUTSTANDING_BITS'(1));
+
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_done <= '0;
+      set_sent <= 1'b0;
+    end else begin
+      set_sent <= set_end;
+      for (int q = 0; q < 2; q++) begin
+        if (release_start && (release_parity != 1'(q))) begin
+          issue_done[q] <= 1'b0;
+        end else if (release_done && (release_parity == 1'(q))) begin
+          issue_done[q] <= 1'b1;
+        end else if (set_end && (output_word[64] == 1'(q))) begin
+          issue_done[q] <= 1'b0;
+        end
       end
     end
   end

@@ -103,6 +103,10 @@ package scoreboard_pkg;
     int latency_checks;
     longint stalls;
 
+    // Sets sent since the track domain left reset, as RELEASED counts them.
+    // A word is counted in the cycle before the edge that takes it.
+    longint sent_sets;
+
     function new();
       enabled = '1;
       strict_sequence = 1'b1;
@@ -130,6 +134,7 @@ package scoreboard_pkg;
       latency_last = -1;
       latency_checks = 0;
       stalls = 0;
+      sent_sets = 0;
       part_set = null;
     endfunction
 
@@ -223,6 +228,11 @@ package scoreboard_pkg;
       drop_keys.delete();
     endfunction
 
+    // The track domain is in reset
+    function void clear_sent();
+      sent_sets = 0;
+    endfunction
+
     // Output stream, one call per clk_track cycle
 
     function void observe(longint cycle, bit valid, bit ready, logic [4:0] track, logic [15:0] count,
@@ -232,6 +242,7 @@ package scoreboard_pkg;
       if (valid && (!previous_valid || previous_transfer)) word_offer = cycle;
       previous_valid = valid;
       previous_transfer = valid && ready;
+      if (valid && ready && last && int'(track) == highest_enabled()) sent_sets++;
       if (valid && ready) take_word(cycle, int'(track), count, first, last, flags, data);
     endfunction
 
