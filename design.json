@@ -21,6 +21,7 @@
     "rtl/cdc_sync.sv",
     "rtl/handshake_req.sv",
     "rtl/handshake_ack.sv",
+    "rtl/revision_bit.sv",
     "rtl/ahb_regs.sv",
     "rtl/cfg_shadow.sv",
     "rtl/jtag_tap.sv",

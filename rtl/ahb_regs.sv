@@ -10,6 +10,7 @@ module ahb_regs
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [3:0]  version,
 
   // AHB-Lite
   input  logic        ahb_sel,
@@ -124,7 +125,7 @@ module ahb_regs
 
   always_comb begin
     case (read_select)
-      INDEX_ID: read_value = ID_VALUE;
+      INDEX_ID: read_value = {ID_VALUE[31:4], version};
       INDEX_CTRL: read_value = {30'd0, flush_pending || flush_sent, ctrl_enable};
       INDEX_THRESH: read_value = {10'd0, thr_resync, 2'd0, thr_bsync, 2'd0, thr_fsync};
       INDEX_SEARCH: read_value = {28'd0, search};

@@ -49,7 +49,9 @@ module deskew_partition (
   input  logic bist_check,
   input  logic bist_expect,
   input  logic bist_clear,
-  output logic [3:0] bist_fail
+  output logic [3:0] bist_fail,
+  input  logic [3:0] spare_in,
+  output logic [3:0] spare_out
 );
 
   logic [7:0] track_run;
@@ -112,6 +114,9 @@ module deskew_partition (
 
   // Chains are stitched after placement
   assign scan_out = '0;
+
+  // Spare ports for a later metal fix: inputs unread, outputs low
+  assign spare_out = '0;
 
   // Boundary registers
   always_ff @(posedge clk_track or negedge rst_track_n) begin

@@ -23,9 +23,11 @@ package deskew_pkg;
   localparam logic [1:0] SLOT_WRITING = 2'd1;
   localparam logic [1:0] SLOT_COMPLETE = 2'd2;
 
-  // Register block
-  localparam logic [31:0] ID_VALUE = 32'h4453_4B02;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2DE5_A001;
+  // Register block. The version field (ID[3:0], IDCODE[31:28]) comes from
+  // the revision tie cells, so these values give only its reset-free default.
+  localparam logic [3:0] VERSION = 4'd3;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4B03;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3DE5_A001;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;

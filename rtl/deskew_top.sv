@@ -176,11 +176,24 @@ module deskew_top (
   assign track_rst_n = test_mode ? rst_track_n : control_reset;
   assign hub_rst_n = test_mode ? rst_track_n : hub_reset;
 
+  // Revision. Each version bit has a tie-high and a tie-low cell of its own,
+  // so a metal fix can change the version without new cells.
+  logic [3:0] version;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    revision_bit #(
+      .VALUE(deskew_pkg::VERSION[bit_index])
+    ) u_bit (
+      .value(version[bit_index])
+    );
+  end
+
   // Register block
   ahb_regs u_ahb_regs (
     .clk(clk_fabric),
     .rst_n(rst_fabric_n),
     .scan_en(scan_en),
+    .version(version),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),
     .ahb_trans(ahb_trans),
@@ -273,6 +286,7 @@ module deskew_top (
   jtag_tap u_jtag_tap (
     .clk(clk_jtag),
     .rst_n(rst_jtag_n),
+    .version(version),
     .tms(jtag_tms),
     .tdi(jtag_tdi),
     .tdo(jtag_tdo),
@@ -471,7 +485,9 @@ module deskew_top (
     .bist_check(part_bist_ren[0]),
     .bist_expect(part_bist_expect[0]),
     .bist_clear(part_bist_clear[0]),
-    .bist_fail(bist_fail[0])
+    .bist_fail(bist_fail[0]),
+    .spare_in('0),
+    .spare_out()
   );
 
   deskew_partition u_partition_1 (
@@ -521,7 +537,9 @@ module deskew_top (
     .bist_check(part_bist_ren[1]),
     .bist_expect(part_bist_expect[1]),
     .bist_clear(part_bist_clear[1]),
-    .bist_fail(bist_fail[1])
+    .bist_fail(bist_fail[1]),
+    .spare_in('0),
+    .spare_out()
   );
 
   deskew_partition u_partition_2 (
@@ -571,7 +589,9 @@ module deskew_top (
     .bist_check(part_bist_ren[2]),
     .bist_expect(part_bist_expect[2]),
     .bist_clear(part_bist_clear[2]),
-    .bist_fail(bist_fail[2])
+    .bist_fail(bist_fail[2]),
+    .spare_in('0),
+    .spare_out()
   );
 
   deskew_partition u_partition_3 (
@@ -621,7 +641,9 @@ module deskew_top (
     .bist_check(part_bist_ren[3]),
     .bist_expect(part_bist_expect[3]),
     .bist_clear(part_bist_clear[3]),
-    .bist_fail(bist_fail[3])
+    .bist_fail(bist_fail[3]),
+    .spare_in('0),
+    .spare_out()
   );
 
   // Chains are stitched after placement

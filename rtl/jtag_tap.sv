@@ -8,6 +8,7 @@ module jtag_tap
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [3:0]  version,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -123,7 +124,7 @@ module jtag_tap
       dr_shift <= 32'd0;
     end else if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE: dr_shift <= IDCODE_VALUE;
+        IR_IDCODE: dr_shift <= {version, IDCODE_VALUE[27:0]};
         IR_MBIST_STATUS: dr_shift <= {11'd0, bist_status};
         default: dr_shift <= 32'd0;
       endcase
