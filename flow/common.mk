@@ -34,9 +34,27 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 # on this kit needs.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Spare cells (flow/spare_cells.tcl). Every register must end within
+# SPARE_REACH of an island; islands are chosen on a grid of SPARE_GRID for a
+# shorter reach on the first global placement, since the second one and
+# legalization move registers again. An island is one abutted row of the
+# mix below, its inputs on its own tie cells, and islands that reach TAP
+# registers also hold two plain flops on the TAP clock.
+export SPARE_REACH = 150
+export SPARE_PLACE_REACH = 135
+export SPARE_GRID = 20
+export SPARE_SEARCH = 40
+export SPARE_ISLAND = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 tie_0 sg13g2_tielo \
+  mux2 sg13g2_mux2_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 tie_1 sg13g2_tielo xor2 sg13g2_xor2_1 buffer sg13g2_buf_4 \
+  delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp tie_2 sg13g2_tielo flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1
+export SPARE_TAP_FLOPS = jtag_flop_0 sg13g2_dfrbpq_1 jtag_flop_1 sg13g2_dfrbpq_1
+
+# Revision cells keep their nets from the first layout step on
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_revision.tcl
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 0.1

@@ -28,7 +28,8 @@ foreach {first band_x0 band_x1} [list 0 0 $macro_x0 4 $macro_x1 $die_x1] {
 }
 
 # Every other pin on the south edge: test pins to the west, then the reset,
-# the hub's inputs and the outputs, spread over the edge.
+# the hub's inputs and the outputs, spread over the edge. The spare ports
+# close the input and output groups.
 proc ::bus_bits {pattern} {
   set names [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
   set found [lsearch -all -inline -glob $names $pattern]
@@ -40,9 +41,9 @@ set groups {
   cmd_valid cmd_track* cmd_slot* cmd_drop
   rd_valid rd_track* rd_slot* rd_word* rd_last
   cnt_track* cnt_sel*
-  bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_check bist_expect bist_clear
+  bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_check bist_expect bist_clear spare_in*
   slot_track* slot_index* slot_state* slot_count* slot_length* slot_flags* slot_epoch slot_trigger slot_newest slot_sync
-  rd_data* cnt_data* bist_fail*
+  rd_data* cnt_data* bist_fail* spare_out*
 }
 set south {}
 foreach pattern $groups {

@@ -20,7 +20,11 @@ foreach bterm [$block getBTerms] {
   set diode [odb::dbInst_create $block $master "port_diode_$count"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  # Spare port nets are dont_touch, which also bars new pins
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   incr count
 }
 global_connect

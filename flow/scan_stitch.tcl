@@ -9,12 +9,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-if {![all_pins_placed] || [llength [lsearch -all -inline -not [lmap inst [$block getInsts] { $inst isPlaced }] 1]] > 0} {
-  global_placement -skip_io -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
 # Nets of pins and ports
 proc ::net_of {iterm name} {
   set net [$iterm getNet]
@@ -44,38 +38,7 @@ proc ::center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Clock root and edge of a clock pin, through buffers, inverters and gates
-proc ::clock_domain {iterm} {
-  set edge rise
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return "[$bterm getName] $edge"
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match "sg13g2_inv_*" $master]} {
-      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match "sg13g2_*lgcp_*" $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      return "[$inst getName] $edge"
-    }
-  }
-  return "unknown $edge"
-}
+source $::env(FLOW_DIR)/clock_domain.tcl
 
 # Scan flops, joined where one flop's only reader is the next one's D pin,
 # so that a synchronizer's first stage is always followed by its second.

@@ -26,7 +26,11 @@ foreach partition [$block getInsts] {
       set diode [odb::dbInst_create $block $master "partition_diode_$count"]
       $diode setLocation {*}[$inst getLocation]
       $diode setPlacementStatus PLACED
+      # Spare port nets are dont_touch, which also bars new pins
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$diode findITerm A] connect $net
+      $net setDoNotTouch $kept
       incr count
     }
   }

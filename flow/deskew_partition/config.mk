@@ -10,8 +10,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/deskew_partition.sdc
 # Outline: the macro column in the middle, slices 0 to 3 west and 4 to 7 east.
 # The core is sized for 53% of the area outside the macros and their halos
 # once the tree and repairs are in; the design notes derive it.
-export DIE_AREA = 0 0 1375.20 1160
-export CORE_AREA = 10.08 11.34 1365.12 1145.34
+export DIE_AREA = 0 0 1394.40 1160
+export CORE_AREA = 10.08 11.34 1384.32 1145.34
 
 # Macro column: M0 and M1 face each other across a pin channel, as do M2
 # and M3; M1 and M2 stand back to back.
@@ -44,6 +44,17 @@ export SCAN_PARTITION_ENDS = lockup
 # partition has 266 fewer cells and 3,000 um2 less cell area than without
 # them in the same outline.
 export FANOUT_TREE_MIN = 64
+
+# Spare cells: the floorplan's island seeds, then islands where registers
+# remain out of reach. Five rows of two columns over each slice band and
+# three islands along each pin channel leave no point of any row more than
+# 148 um from an island, wherever placement moves a register, so the
+# islands added for registers left out may use nearly the whole reach.
+export SPARE_SEEDS_TCL = $(FLOW_DIR)/partition_spares.tcl
+export SPARE_BAND_ROWS = 5
+export SPARE_CHANNEL_ISLANDS = 3
+export SPARE_PLACE_REACH = 148
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -10,8 +10,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/deskew_top.sdc
 
 # Outline about 4:1: west column, P0 to P3 with plain channels between them,
 # and the hub strip along the south edge under the partitions
-export DIE_AREA = 0 0 5762.48 1464.06
-export CORE_AREA = 10.08 11.34 5752.32 1452.36
+export DIE_AREA = 0 0 5839.28 1464.06
+export CORE_AREA = 10.08 11.34 5829.12 1452.36
 export WEST_COLUMN = 150.24
 export WEST_PORT_BAND = 10.08
 export SOUTH_STRIP = 257.04

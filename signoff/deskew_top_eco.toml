@@ -1,155 +1,0 @@
-# deskew_top after ECO 1 (release 1.2): release 1.1's routed top with the
-# released-set count and the new revision, on patched copies of the RTL and
-# benches
-
-include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_eco.except.toml"]
-design = "$eco/src/design.json"
-
-# Views of the routed partition, which the ECO leaves as it is
-[vars]
-impl = "build/impl"
-eco = "build/eco"
-partition = "$impl/deskew_partition/routed_views"
-
-# The patched RTL's synthesis, and the ECO's routed top
-[files]
-synth = "$eco/synth/deskew_top.v"
-def = "$eco/top/deskew_top_routed.def"
-gds = "$eco/top/deskew_top.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "deskew_partition"
-lef = "$partition/deskew_partition.lef"
-gds = "$impl/deskew_partition/orfs/results/ihp-sg13g2/deskew_partition/routed/6_final.gds"
-lib = { slow = "$partition/deskew_partition_slow.lib", typical = "$partition/deskew_partition_typ.lib", fast = "$partition/deskew_partition_fast.lib" }
-
-# One constraint file serves every mode through SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc = ["constraints/deskew_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/deskew_top.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/deskew_top.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/deskew_top.sdc"]
-
-# Scan enable outside shift, where the scan flops still time it
-[[timing.port]]
-name = ["scan_en"]
-modes = ["func", "capture", "mbist"]
-input_ns = [0.2, 4.5]
-
-# Scan flops, chains, lockup latches and chain end flops come in during layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan swap and stitch run on the placed database"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch holds the last bit of a clock domain wherever a chain changes domain"
-
-# Six taps a rail on TopMetal2, three on each long edge at a sixth, half
-# and five sixths of the width. In the north they sit on the outermost
-# pair that crosses the partitions' supply pins, since the pair above it
-# over the port-buffer band reaches the grid only through the channels.
-[power]
-sources.VDD = [["TopMetal2", 960.4, 30.0], ["TopMetal2", 2881.2, 30.0], ["TopMetal2", 4802.1, 30.0],
-               ["TopMetal2", 960.4, 1390.0], ["TopMetal2", 2881.2, 1390.0], ["TopMetal2", 4802.1, 1390.0]]
-sources.VSS = [["TopMetal2", 960.4, 46.0], ["TopMetal2", 2881.2, 46.0], ["TopMetal2", 4802.1, 46.0],
-               ["TopMetal2", 960.4, 1406.0], ["TopMetal2", 2881.2, 1406.0], ["TopMetal2", 4802.1, 1406.0]]
-
-# AHB-Lite's HTRANS[0] only tells a sequential beat from a non-sequential
-# one, and every beat here is a single register access
-[[allow]]
-what = "unread_input"
-names = ["ahb_trans[0]"]
-reason = "the slave treats sequential and non-sequential transfers alike, so only HTRANS[1] is read"
-
-# Clock domain crossings, as doc/spec.rst "Crossings" describes them
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.u_bist_req.req", "u_ahb_regs.u_copy_req.req", "u_ahb_regs.u_count_req.req",
-        "u_cfg_shadow.u_copy_ack.ack", "u_cfg_shadow.u_count_ack.ack", "u_cfg_shadow.track_ready",
-        "u_jtag_tap.u_bist_req.req", "u_mbist_engine.u_fabric_ack.ack", "u_mbist_engine.u_jtag_ack.ack"]
-reason = "request and acknowledge levels of the four-phase handshakes, and the track domain's ready flag, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func", "capture", "mbist"]
-reason = "outside shift scan_en holds every scan flop on its functional input, so the chain inputs carry no data; they have the crossings' bound there, and shift times them against the test clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_track_n"]
-to = ["u_cfg_shadow.u_shadow_gate.u_cell.GATE", "u_mbist_engine.u_sequence_gate.u_cell.GATE"]
-reason = "a reset opens the clock gate so that the registers behind it are clocked through reset; the gate's latch takes its enable only while the clock is low, so an asynchronous assertion cannot cut a clock pulse, and release is synchronous"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_track_n"]
-reason = "the track reset is asserted asynchronously and released through the reset synchronizer and its pipeline registers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.copy_enable", "u_ahb_regs.copy_flush", "u_ahb_regs.copy_search", "u_ahb_regs.copy_thr_bsync",
-        "u_ahb_regs.copy_thr_fsync", "u_ahb_regs.copy_thr_resync", "u_ahb_regs.copy_track_en"]
-reason = "configuration held in the bus domain while the copy handshake runs; the shadow registers load it on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.count_address", "u_ahb_regs.count_released"]
-reason = "counter address and the RELEASED select held while the count handshake runs; the track side loads the address on the synchronized request and reads the select when its answer is due, both before it acknowledges"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_shadow.count_value"]
-reason = "counter value held until the bus side has taken the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist_engine.fabric_answer", "u_mbist_engine.jtag_answer"]
-reason = "BIST result held until the requester has taken the synchronized acknowledge"
-
-# The ECO starts from release 1.1's routed top and keeps its ports, pins,
-# outline, placement and clock tree; what it removed and the new sinks are
-# listed in the generated file that the include names
-[frozen]
-start = "$impl/deskew_top/deskew_top_routed.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 removes the gates that the new cones leave driving nothing, takes out fill only under the new cells and fills the rest of each split fill cell again, and hangs its new flops on existing clock leaves"
-
-# The ECO's own bounds, derived in the specification ("ECO 1") from the
-# cone sizes; fill is not a cell here
-[[goal]]
-figure = "cells_added"
-max = 450
-
-[[goal]]
-figure = "cells_removed"
-max = 255
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2000
