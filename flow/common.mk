@@ -39,13 +39,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Spare cells (flow/spare_cells.tcl). Every register must end within
-# SPARE_REACH of an island; islands are chosen on a grid of SPARE_GRID for a
-# shorter reach on the first global placement, since the second one and
-# legalization move registers again. An island is one abutted row of the
+# SPARE_REACH of an island. Islands are chosen on a grid of SPARE_GRID for
+# SPARE_PLACE_REACH on the first global placement, and again for
+# SPARE_LATE_REACH on the second one, which moves registers; legalization
+# and repair move them a few um more. An island is one abutted row of the
 # mix below, its inputs on its own tie cells, and islands that reach TAP
 # registers also hold two plain flops on the TAP clock.
 export SPARE_REACH = 150
-export SPARE_PLACE_REACH = 135
+export SPARE_PLACE_REACH = 145
+export SPARE_LATE_REACH = 140
 export SPARE_GRID = 20
 export SPARE_SEARCH = 40
 export SPARE_ISLAND = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 tie_0 sg13g2_tielo \

@@ -7,6 +7,47 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clock pins move MACRO_CLOCK_LIFT levels up the tree, so the macros
+# launch their read data early. The read data leaves a macro 6.8 ns after
+# its clock at the slow corner, and the tree builder otherwise balances the
+# macros with the registers that capture it. A level is taken only while
+# its buffer drives fewer than 8 pins, the kit's fanout limit.
+if {[info exists ::env(MACRO_CLOCK_LIFT)]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      continue
+    }
+    set pin [$inst findITerm A_CLK]
+    set lifted 0
+    while {$lifted < $::env(MACRO_CLOCK_LIFT)} {
+      set net [$pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      if {[llength [$upper getBTerms]] > 0 || [llength [$upper getITerms]] >= 9} {
+        break
+      }
+      $pin disconnect
+      $pin connect $upper
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr lifted
+    }
+    utl::info FLW 973 "[$inst getName] clock pin lifted $lifted levels"
+  }
+  estimate_parasitics -placement
+}
+
 # The SRAM's read data is characterized up to 64 fF. Its Liberty limit is
 # one that no wire meets, so repair leaves these nets alone. A read-data net
 # that spans more than MACRO_PIN_SPAN (um, about 35 fF of wire) gets a buffer

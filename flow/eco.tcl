@@ -57,7 +57,7 @@ proc ::buffer_inputs {} {
 # Repairs, with the routes of the touched nets redone
 remove_fillers
 global_route -start_incremental
-if {$::env(ECO_ROUND) == 1} {
+if {$::env(ECO_ROUND) == 1 && $::env(ECO_PORT_BUFFERS)} {
   ::buffer_inputs
 }
 repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN) \

@@ -235,6 +235,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [$flop findITerm CLK] connect $track_clock
     ::tie_high [$flop findITerm RESET_B] $near
     ::drive_port "scan_out\[$index\]" [::net_of [$flop findITerm Q] "scan_end_${index}_q"]
+
+    # Fixed beside the pin, where the spare islands of the west column
+    # reach it; placement would draw it towards the partition
+    set tie [$block findInst "scan_end_${index}_tie"]
+    ::place_run [list $tie $flop] [::find_run {*}$near [expr {[[$tie getMaster] getWidth] + [[$flop getMaster] getWidth]}] $::search]
     puts $report "chain $index partition [$inst getName] scan_out\[$k\] end scan_end_$index"
   }
 }

@@ -1,7 +1,10 @@
 # Spare cells for metal-only fixes: islands of gates and flops within reach
 # of every register, the cells behind the partitions' spare ports, and the
-# revision tie pairs side by side. Runs on the first global placement, ahead
-# of the scan stitch, so that the spare scan flops join the chains.
+# revision tie pairs side by side. The first pass runs on the first global
+# placement, ahead of the scan stitch, so that the spare scan flops join
+# the chains. The late pass (::spare_pass late) runs on the second global
+# placement and adds islands only for registers that it moved out of reach;
+# their flops are spliced into the nearest chain of their domain.
 
 source $::env(FLOW_DIR)/clock_domain.tcl
 
@@ -169,7 +172,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # registers they bring within the placement reach, which is shorter than
 # the required reach because placement moves the registers once more
 set grid [::um_to_dbu $::env(SPARE_GRID)]
-set reach [::um_to_dbu $::env(SPARE_PLACE_REACH)]
+set reach [::um_to_dbu [expr {$::spare_pass eq "late" ? $::env(SPARE_LATE_REACH) : $::env(SPARE_PLACE_REACH)}]]
 set ::search [::um_to_dbu $::env(SPARE_SEARCH)]
 set width 0
 foreach {kind master} $::env(SPARE_ISLAND) {
@@ -213,12 +216,8 @@ set uncovered [llength $::registers]
 array unset covered
 set islands {}
 
-# Seeds that the level's floorplan gives come first
-proc ::take_island {place run members near_tap} {
-  upvar 1 islands islands covered covered uncovered uncovered count count keys keys
-  lappend islands [list $place $members $near_tap]
-  lassign $place px py
-  lappend ::taken [list $px $py [expr {$px + $run}] [expr {$py + [::um_to_dbu 3.78]}]]
+proc ::mark_covered {members} {
+  upvar 1 covered covered uncovered uncovered count count keys keys
   foreach member $members {
     if {[info exists covered($member)]} {
       continue
@@ -231,6 +230,14 @@ proc ::take_island {place run members near_tap} {
       }
     }
   }
+}
+
+proc ::take_island {place run members near_tap} {
+  upvar 1 islands islands covered covered uncovered uncovered count count keys keys
+  lappend islands [list $place $members $near_tap]
+  lassign $place px py
+  lappend ::taken [list $px $py [expr {$px + $run}] [expr {$py + [::um_to_dbu 3.78]}]]
+  ::mark_covered $members
 }
 
 proc ::reached {place run reach} {
@@ -247,7 +254,31 @@ proc ::reached {place run reach} {
   return $members
 }
 
-if {[info exists ::env(SPARE_SEEDS_TCL)]} {
+# The late pass counts the islands in place, and numbers its own after them
+set number 0
+if {$::spare_pass eq "late"} {
+  array unset boxes
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[info exists boxes($island)]} {
+      lassign $boxes($island) x0 y0 x1 y1
+      set boxes($island) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      set boxes($island) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set number [expr {max($number, $island + 1)}]
+  }
+  foreach island [array names boxes] {
+    lassign $boxes($island) x0 y0 x1 y1
+    ::mark_covered [::reached [list $x0 [expr {($y0 + $y1) / 2}]] [expr {$x1 - $x0}] $reach]
+  }
+}
+
+if {$::spare_pass eq "first" && [info exists ::env(SPARE_SEEDS_TCL)]} {
   source $::env(SPARE_SEEDS_TCL)
   foreach seed [::spare_seeds] {
     set place [::find_run {*}$seed $width $::search]
@@ -300,7 +331,7 @@ foreach register $::registers {
   set run [expr {$domain eq "clk_jtag" ? $width + $tap_width : $width}]
   set place [::find_run $x $y $run $reach]
   if {$place eq ""} {
-    utl::error FLW 931 "register [$inst getName] has no island place within reach"
+    utl::error FLW 931 "register [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) has no island place within reach"
   }
   lassign $place px py
   set members {}
@@ -327,11 +358,52 @@ foreach register $::registers {
   incr index
 }
 
+# A late island's scan flop joins a chain between the nearest two flops of
+# its clock domain that follow each other on it
+proc ::splice {flop} {
+  set domain [::clock_domain [$flop findITerm CLK]]
+  set box [$flop getBBox]
+  set best ""
+  set best_distance {}
+  foreach register $::registers {
+    set next [lindex $register 3]
+    set link [$next findITerm SCD]
+    if {$link eq "NULL" || [$link getNet] eq "NULL" || [::clock_domain [$next findITerm CLK]] ne $domain} {
+      continue
+    }
+    set previous ""
+    foreach iterm [[$link getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set previous [$iterm getInst]
+      }
+    }
+    if {$previous eq "" || [[$previous getMaster] findMTerm SCD] eq "NULL"
+        || [::clock_domain [$previous findITerm CLK]] ne $domain} {
+      continue
+    }
+    set other [$next getBBox]
+    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $link
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 940 "no chain link of clock domain $domain for [$flop getName]"
+  }
+  set net [$best getNet]
+  $best disconnect
+  [$flop findITerm SCD] connect $net
+  set out [odb::dbNet_create [ord::get_db_block] "[$flop getName]_q"]
+  [$flop findITerm Q] connect $out
+  $best connect $out
+}
+
 # Islands: gates and diode with their inputs on the island's tie cells,
 # scan flops on the local clock domain's nets, and plain TAP flops where
 # the island reaches TAP registers
 set jtag_root clk_jtag
-set number 0
+set first_island $number
 set spare_area 0
 foreach island $islands {
   lassign $island place members near_tap
@@ -400,7 +472,19 @@ foreach island $islands {
     utl::error FLW 932 "island $number has [llength $inputs] tied inputs for [llength $ties] ties"
   }
   ::place_run $insts $place
+  if {$::spare_pass eq "late"} {
+    foreach inst $insts {
+      if {[$inst findITerm SCD] ne "NULL"} {
+        ::splice $inst
+      }
+    }
+  }
   incr number
+}
+set islands_added [expr {$number - $first_island}]
+if {$::spare_pass eq "late"} {
+  utl::info FLW 939 "spare cells, late pass: $islands_added islands, [format %.0f [expr {$spare_area / double($dbu * $dbu)}]] um2"
+  return
 }
 
 # Port cells: a diode and a buffer on each spare input of the partition, a
@@ -467,10 +551,13 @@ for {set k 0} {[$block findBTerm "spare_in\[$k\]"] ne "NULL"} {incr k} {
 
 # At the top: a tie and a buffer drive each partition's spare inputs, and a
 # buffer takes each spare output
-foreach partition [$block getInsts] {
-  if {![[$partition getMaster] isBlock] || [$partition findITerm "spare_in\[0\]"] eq "NULL"} {
-    continue
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm "spare_in\[0\]"] ne "NULL"} {
+    lappend partitions $inst
   }
+}
+foreach partition $partitions {
   set name [$partition getName]
   for {set k 0} {[$partition findITerm "spare_in\[$k\]"] ne "NULL"} {incr k} {
     set iterm [$partition findITerm "spare_in\[$k\]"]
@@ -536,4 +623,4 @@ for {set bit 0} {[$block findInst "g_revision\[$bit\].u_bit.u_tie_high"] ne "NUL
   incr pairs
 }
 
-utl::info FLW 933 "spare cells: $number islands, [format %.0f [expr {$spare_area / double($dbu * $dbu)}]] um2, $ports spare ports, $pairs revision pairs"
+utl::info FLW 933 "spare cells: $islands_added islands, [format %.0f [expr {$spare_area / double($dbu * $dbu)}]] um2, $ports spare ports, $pairs revision pairs"

@@ -54,6 +54,7 @@ export SPARE_SEEDS_TCL = $(FLOW_DIR)/partition_spares.tcl
 export SPARE_BAND_ROWS = 5
 export SPARE_CHANNEL_ISLANDS = 3
 export SPARE_PLACE_REACH = 148
+export SPARE_LATE_REACH = 148
 export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 
 # Routing
@@ -92,6 +93,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # SRAM read-data nets longer than this (um) get a buffer at the macro pin
 export MACRO_PIN_SPAN = 150
+
+# SRAM clock pins hang this many levels above the leaves the tree builder
+# gave them (flow/cts_repair.tcl)
+export MACRO_CLOCK_LIFT = 2
 
 # Wire estimates: the partition's routes keep closer to their estimates
 # than the top's, and its estimates meet sign-off's extraction with no

@@ -67,6 +67,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 
 # Global routing: diodes at the partitions' outputs and layer capacity
+# Spare cells: the first pass takes the whole reach, and the late pass
+# leaves 7 um for legalization and repair, the most that they moved a
+# register in r15
+export SPARE_PLACE_REACH = 150
+export SPARE_LATE_REACH = 143
+
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_global_route.tcl
 
 # Fill: plain fill cells only, since decap cells break Metal1 spacing (M1.b)
