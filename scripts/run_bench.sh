@@ -29,7 +29,7 @@ tests=${*:-"workload dropout skew wrap backpressure resets ahb bist tap short_se
 rtl="rtl/deskew_pkg.sv $(ls rtl/*.sv | grep -v deskew_pkg.sv | tr '\n' ' ')"
 verilator $flags -DFUNCTIONAL --top deskew_tb -Mdir "$obj" -o deskew_tb \
   $rtl "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  tests/unit/model/sg13g2_slgcp_1.v $model tb/deskew_tb.sv > "$out/logs/build.log" 2>&1 || {
+  tests/unit/model/sg13g2_slgcp_1.v tests/unit/model/sg13g2_tiehi.v tests/unit/model/sg13g2_tielo.v $model tb/deskew_tb.sv > "$out/logs/build.log" 2>&1 || {
   tail -n 30 "$out/logs/build.log"; exit 1; }
 
 passed=0

@@ -97,3 +97,14 @@ reason = "the scan swap and stitch run on the placed database"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch that holds its last bit for half a cycle"
+
+# Spare ports for a later metal-only fix
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs for a later metal-only fix, tied low at the top and unread inside until a fix uses them"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs for a later metal-only fix, driven low until a fix uses them"

@@ -17,8 +17,10 @@ module deskew_tb;
   localparam logic [11:0] ADDR_RELEASED = 12'h020;
   localparam logic [11:0] ADDR_COUNT = 12'h400;
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_4B02;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2DE5_A001;
+  // Release 1.3: version 3 in ID[3:0] and IDCODE[31:28], from the revision tie cells
+  localparam logic [3:0] VERSION = 4'd3;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4B03;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3DE5_A001;
   localparam logic [31:0] THRESH_RESET = {10'h0, 6'(THRESHOLD_RESET), 2'b00, 6'(THRESHOLD_RESET), 2'b00, 6'(THRESHOLD_RESET)};
 
   localparam int COUNT_SYNC_LOSS = 0;
@@ -1636,6 +1638,14 @@ module deskew_tb;
 
     // reset values
     expect_read("reset_values", ADDR_ID, ID_VALUE);
+
+    // the version field of ID, from the four revision tie pairs
+    reg_read(ADDR_ID, value);
+    if (value[3:0] !== VERSION) begin
+      bench_log::fail("revision_bits_ahb", $sformatf("ID[3:0] reads %0d (ID %08h), expected %0d", value[3:0], value, VERSION));
+    end else begin
+      bench_log::pass("revision_bits_ahb", $sformatf("ID[3:0] reads %0d", value[3:0]));
+    end
     expect_read("reset_values", ADDR_CTRL, 32'h0);
     expect_read("reset_values", ADDR_THRESH, THRESH_RESET);
     expect_read("reset_values", ADDR_SEARCH, 32'(SEARCH_RESET));
@@ -1973,6 +1983,7 @@ module deskew_tb;
   // IDCODE, BYPASS, unknown codes and test mode
   task automatic test_tap();
     logic [63:0] data_out;
+    logic [31:0] id_value;
     logic [3:0] unknown[5];
     int offset[32];
     watchdog_cycles = 30000;
@@ -1981,6 +1992,15 @@ module deskew_tb;
     // IDCODE after reset, and selected again
     tap_dr(32, 64'h0, data_out);
     if (data_out[31:0] !== IDCODE_VALUE) bench_log::fail("idcode", $sformatf("%08h after reset", data_out[31:0]));
+
+    // the version field of IDCODE, from the same revision tie pairs as ID[3:0]
+    reg_read(ADDR_ID, id_value);
+    if (data_out[31:28] !== VERSION || id_value[3:0] !== VERSION) begin
+      bench_log::fail("revision_bits_tap", $sformatf("IDCODE[31:28] reads %0d (IDCODE %08h) and ID[3:0] %0d, expected %0d",
+                      data_out[31:28], data_out[31:0], id_value[3:0], VERSION));
+    end else begin
+      bench_log::pass("revision_bits_tap", $sformatf("IDCODE[31:28] and ID[3:0] both read %0d", VERSION));
+    end
     tap_instruction(IR_IDCODE);
     tap_dr(40, 64'hAB, data_out);
     if (data_out[39:0] !== {8'hAB, IDCODE_VALUE}) begin

@@ -5,7 +5,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 32;
   localparam realtime SHIFT_HALF = 25ns;
-  localparam logic [31:0] RELEASE_IDCODE = 32'h1DE5_A001;
+  localparam logic [31:0] RELEASE_IDCODE = 32'h3DE5_A001;
   localparam logic [3:0] IR_SCAN_MODE = 4'b0100;
 
   logic clk_track = 1'b0;
@@ -135,7 +135,7 @@ module scan_shift_tb;
   initial begin
     read_expected();
 
-    // Expected IDCODE, release 1.1's unless +idcode=HEX names another
+    // Expected IDCODE, this release's unless +idcode=HEX names another
     if (!$value$plusargs("idcode=%h", idcode)) idcode = RELEASE_IDCODE;
 
     // Resets, then test mode through the TAP

@@ -72,6 +72,8 @@ module partition_tb;
   logic bist_expect = 1'b0;
   logic bist_clear = 1'b0;
   logic [3:0] bist_fail;
+  logic [3:0] spare_in = '0;
+  logic [3:0] spare_out;
 
   real period_ns = 8.696;
 
@@ -327,6 +329,31 @@ module partition_tb;
         trigger_next[t]++;
       end
     end
+  end
+
+  // Spare ports: spare_in takes a new value every cycle from a generator of
+  // its own (so the tests' random streams stay as they were), and spare_out
+  // must read 0 in every cycle, in reset and out of it
+  logic [7:0] spare_lfsr = 8'hB5;
+  longint spare_checks = 0;
+  longint spare_changes = 0;
+  longint spare_errors = 0;
+
+  always @(negedge clk_track) begin
+    spare_checks++;
+    if (spare_out !== 4'b0000) begin
+      spare_errors++;
+      if (spare_errors <= 10) begin
+        fail($sformatf("spare_out is %b with spare_in %b, expected 0000", spare_out, spare_in));
+      end else begin
+        errors++;
+      end
+    end
+    spare_lfsr = {spare_lfsr[6:0], spare_lfsr[7] ^ spare_lfsr[5] ^ spare_lfsr[4] ^ spare_lfsr[3]};
+    if (spare_lfsr[3:0] != spare_in) begin
+      spare_changes++;
+    end
+    spare_in <= spare_lfsr[3:0];
   end
 
   // No control output is unknown once reset has acted
@@ -1313,7 +1340,13 @@ module partition_tb;
         fail($sformatf("track %0d: %0d sets never completed", t, expected[t].size()));
       end
     end
+    if (spare_checks + 1 < cycle || spare_changes < cycle / 2) begin
+      fail($sformatf("spare_out checked in %0d of %0d cycles, spare_in changed %0d times", spare_checks, cycle,
+                     spare_changes));
+    end
     $display("FIGURE cycles %0d", cycle);
+    $display("spare: spare_out checked in %0d cycles, not 0 in %0d, spare_in changed %0d times", spare_checks,
+             spare_errors, spare_changes);
     $display("summary: test %s, %0d cycles, %0d sets read, %0d errors", test, cycle, sets_read, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

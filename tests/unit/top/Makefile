@@ -6,9 +6,9 @@ BUILD := $(ROOT)/build/top_unit
 
 RTL := $(addprefix $(ROOT)/rtl/, \
   deskew_pkg.sv cdc_sync.sv clock_gate.sv handshake_req.sv handshake_ack.sv \
-  cfg_shadow.sv mbist_engine.sv jtag_tap.sv ahb_regs.sv deskew_top.sv)
+  cfg_shadow.sv mbist_engine.sv jtag_tap.sv revision_bit.sv ahb_regs.sv deskew_top.sv)
 STUBS := $(wildcard $(CURDIR)/stubs/*.sv)
-CELL_MODEL := $(ROOT)/tests/unit/model/sg13g2_slgcp_1.v
+CELL_MODEL := $(addprefix $(ROOT)/tests/unit/model/,sg13g2_slgcp_1.v sg13g2_tiehi.v sg13g2_tielo.v)
 BENCH := $(CURDIR)/deskew_top_tb.sv
 
 # Whole design for lint, with the kit's SRAM model

@@ -48,8 +48,12 @@ module deskew_partition (
   input  logic        bist_check,
   input  logic        bist_expect,
   input  logic        bist_clear,
-  output logic [3:0]  bist_fail
+  output logic [3:0]  bist_fail,
+  input  logic [3:0]  spare_in,
+  output logic [3:0]  spare_out
 );
+
+  assign spare_out = '0;
 
   // Input registers
   logic        cfg_run_q;

@@ -1,4 +1,6 @@
-// Unit bench of the released-set count in cfg_shadow: every bit, the wrap and reset
+// Unit bench of the released-set count (RELEASED, 0x020) in cfg_shadow: every
+// bit seen rising and falling, the wrap from 0xFFFF to 0, a read during
+// counting, a partition counter read beside it, and the track reset
 
 module released_count_tb;
 

@@ -1,21 +1,19 @@
 #!/bin/sh
 # The counter bench must fail on a released-set count whose bit 10 is stuck
-# at 0 (stuck_bit.sed on a copy of cfg_shadow.sv), so the count restarts
-# after 1023 and bits 10 to 15 never rise. Environment: ECO_SRC, the
-# patched copy; argument: a scratch folder.
+# at 0 (stuck_bit.sed on a copy of rtl/cfg_shadow.sv), so the count restarts
+# after 1023 and bits 10 to 15 never rise. Argument: a scratch folder.
 set -u
 mkdir -p "$1" && work=$(cd "$1" && pwd) || exit 1
 cd "$(dirname "$0")/../../.."
-here=tests/cases/eco_counter
+here=tests/cases/released_count
 
-sed -f $here/stuck_bit.sed "$ECO_SRC/rtl/cfg_shadow.sv" > "$work/cfg_shadow.sv"
-if cmp -s "$ECO_SRC/rtl/cfg_shadow.sv" "$work/cfg_shadow.sv"; then
-  echo "FAIL: the counter's increment was not found in cfg_shadow.sv"
+sed -f $here/stuck_bit.sed rtl/cfg_shadow.sv > "$work/cfg_shadow.sv"
+if cmp -s rtl/cfg_shadow.sv "$work/cfg_shadow.sv"; then
+  echo "FAIL: the counter's increment was not found in rtl/cfg_shadow.sv"
   exit 1
 fi
 
-${MAKE:-make} --no-print-directory eco-counter-bench ECO_COUNTER_SHADOW="$work/cfg_shadow.sv" \
-  ECO_COUNTER_DIR="$work/bench" > "$work/check.log" 2>&1
+COUNTER_SHADOW="$work/cfg_shadow.sv" sh tests/unit/released_count/run.sh "$work/bench" > "$work/check.log" 2>&1
 status=$?
 
 passed=0
