@@ -14,7 +14,7 @@ SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_sl
 # Flow settings and the hooks of the stages up to placement. The later
 # stages' hooks are stamped by those stages alone.
 FLOW_FILES := flow/common.mk $(addprefix flow/,set_rc.tcl check_macros.tcl check_supplies.tcl check_timing_setup.tcl post_global_place.tcl fanout_trees.tcl \
-	fastroute.tcl make_tracks.tcl rows.tcl scan_stitch.tcl scan_swap.tcl report_placed.tcl write_def.tcl \
+	fastroute.tcl make_tracks.tcl rows.tcl scan_stitch.tcl scan_swap.tcl clock_domain.tcl spare_cells.tcl post_global_place_skip_io.tcl keep_revision.tcl partition_spares.tcl report_placed.tcl write_def.tcl \
 	partition_plan.tcl partition_macros.tcl partition_floorplan.tcl partition_pdn.tcl \
 	top_plan.tcl top_macros.tcl top_floorplan.tcl top_pdn.tcl)
 SIGNOFF ?= signoff
@@ -40,10 +40,11 @@ TOP_RTL ?= $(call design_files,design.json)
 .PHONY: all FORCE synth-partition place-partition synth-top place-top ci \
 	early early-partition early-top equivalence-partition check-floorplan check-floorplan-test \
 	pictures cts-partition route-partition gds-partition views-partition \
-	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff-eco-top signoff signoff-release-1.1 clean \
+	cts-top route-top gds-top views-top views signoff-partition signoff-top signoff clean \
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
-	correlation ir-map ir-map-test identification-test spef-coupling-test
+	correlation ir-map ir-map-test identification-test spef-coupling-test released-count-bench released-count-bench-test \
+	spare-map spare-map-test
 
 all: place-partition place-top
 
@@ -161,17 +162,20 @@ $(P)/placed_netlist.v: $(P_DEF)
 equivalence-partition: $(P)/placed_netlist.v
 	$(call equivalence,deskew_partition,$(PARTITION_RTL),$(P)/placed_netlist.v,$(P)/synth/stages,$(P)/equivalence,clk_track,$(SLOW_LIBS))
 
-# Floorplan and scan targets on the placed levels
-CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+# Floorplan, scan and spare-cell targets on the placed levels. The
+# databases carry dont_touch, which a DEF does not, so the check reads them.
+CHECK_FLOORPLAN = $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
 check-floorplan: $(P_DEF) $(T_DEF)
-	LEVEL=deskew_partition DEF=$(P_DEF) CONFIG=flow/deskew_partition/config.mk $(CHECK_FLOORPLAN)
-	LEVEL=deskew_top DEF=$(T_DEF) CONFIG=flow/deskew_top/config.mk \
-	  BLOCK_LEF=$(P_VIEWS)/deskew_partition.lef $(CHECK_FLOORPLAN)
+	@status=0; \
+	LEVEL=deskew_partition ODB=$(P_RESULTS)/$(PLACED_DB) CONFIG=flow/deskew_partition/config.mk $(CHECK_FLOORPLAN) || status=1; \
+	LEVEL=deskew_top ODB=$(T_RESULTS)/$(PLACED_DB) CONFIG=flow/deskew_top/config.mk $(CHECK_FLOORPLAN) || status=1; \
+	exit $$status
 
 # The check must fail on levels placed against their plan
 check-floorplan-test: $(P_DEF) $(T_DEF)
-	sh tests/cases/check_floorplan/run.sh $(P_DEF) $(IMPL)/check_floorplan_test $(T_DEF) $(P_VIEWS)/deskew_partition.lef
+	LAYOUT_TCL="$(LAYOUT_TCL)" sh tests/cases/check_floorplan/run.sh $(P_DEF) $(IMPL)/check_floorplan_test $(T_DEF) \
+	  $(P_VIEWS)/deskew_partition.lef $(P_RESULTS)/$(PLACED_DB)
 
 ci:
 	bash scripts/ci.sh
@@ -215,9 +219,16 @@ $(P_ROUTED)/4_cts.odb: $(P)/cts.hash
 $(P)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/partition_global_route.tcl flow/partition_post_grt.tcl flow/share_ties.tcl FORCE
 	$(content_stamp)
 
-$(P_ROUTED)/5_route.odb: $(P_ROUTED)/4_cts.odb $(P)/route.hash
+# One ECO round on the routed partition, as on the top but for the port
+# buffers, which the partition keeps from placement with a diode beside
+# each input. Its read paths from the macros bind. The round's extraction
+# read the worst of them 0.24 ns better than sign-off (r15), so it repairs
+# every path within 0.3 ns of failing.
+$(P_ROUTED)/5_route.odb: $(P_ROUTED)/4_cts.odb $(P)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/set_rc.tcl
 	$(call routed_step,$(P),route,$(P_FLOW),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call no_unmatched,$(P_ROUTED_LOGS)/5_*.log)
+	rm -rf $(P)/eco && mkdir -p $(P)/eco
+	$(call eco_round,1,ECO_SETUP_MARGIN=0.3,$(P),deskew_partition,,0)
 
 # Final reports and GDS. Sign-off reads a DEF written from the final database.
 $(P)/final.hash: $(PLATFORM_RC) flow/final_report.tcl FORCE
@@ -299,30 +310,30 @@ $(T_ROUTED)/4_cts.odb: $(T)/cts.hash
 $(T)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/top_global_route.tcl flow/eco_settings.mk FORCE
 	$(content_stamp)
 
-# One ECO round on the routed top: an extraction session, then a repair
-# session that routes what it touched. The last round times the shift mode,
-# whose hold the flow's own constraints leave unchecked across clocks.
-# $(call eco_round,ROUND,MORE_VARIABLES)
+# One ECO round on a routed level: an extraction session, then a repair
+# session that routes what it touched. The top's last round times the shift
+# mode, whose hold the flow's own constraints leave unchecked across clocks.
+# $(call eco_round,ROUND,MORE_VARIABLES,WORK_DIR,LEVEL,MORE_LIBERTY_SLOW MORE_LIBERTY_FAST,PORT_BUFFERS)
 define eco_round
-	DB_IN=$(T_ROUTED)/5_route.odb SPEF_OUT=$(T)/eco/round_$(1) $(WIRE_RC) \
-	  $(LAYOUT_TCL) flow/eco_extract.tcl > $(T)/eco/extract_$(1).log 2>&1 || (tail -20 $(T)/eco/extract_$(1).log; exit 1)
-	DB_IN=$(T_ROUTED)/5_route.odb DB_OUT=$(T_ROUTED)/5_route.odb SPEF_IN=$(T)/eco/round_$(1) WORK=$(T)/eco ECO_ROUND=$(1) $(2) \
-	  LEVEL_SDC=constraints/deskew_top.sdc SDC_STAGE=layout $(WIRE_RC) \
-	  $(ECO_SETTINGS) \
+	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(4)/routed/5_route.odb SPEF_OUT=$(3)/eco/round_$(1) $(WIRE_RC) \
+	  $(LAYOUT_TCL) flow/eco_extract.tcl > $(3)/eco/extract_$(1).log 2>&1 || (tail -20 $(3)/eco/extract_$(1).log; exit 1)
+	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(4)/routed/5_route.odb DB_OUT=$(3)/orfs/results/ihp-sg13g2/$(4)/routed/5_route.odb \
+	  SPEF_IN=$(3)/eco/round_$(1) WORK=$(3)/eco ECO_ROUND=$(1) ECO_PORT_BUFFERS=$(6) \
+	  LEVEL_SDC=constraints/$(4).sdc SDC_STAGE=layout $(WIRE_RC) \
+	  $(ECO_SETTINGS) $(2) \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	  SLOW_LIBS="$(SLOW_LIBS) $(P_VIEWS)/deskew_partition_slow.lib" FAST_LIBS="$(CORNER_LIBS_fast) $(P_VIEWS)/deskew_partition_fast.lib" \
-	  $(LAYOUT_TCL) flow/eco.tcl > $(T)/eco/round_$(1).log 2>&1 || (tail -20 $(T)/eco/round_$(1).log; exit 1)
-	$(call no_unmatched,$(T)/eco/round_$(1).log)
-	grep -E 'worst slack|RSZ-00(34|36|38|32)|Number of violations' $(T)/eco/round_$(1).log | tail -8
+	  SLOW_LIBS="$(SLOW_LIBS) $(word 1,$(5))" FAST_LIBS="$(CORNER_LIBS_fast) $(word 2,$(5))" \
+	  $(LAYOUT_TCL) flow/eco.tcl > $(3)/eco/round_$(1).log 2>&1 || (tail -20 $(3)/eco/round_$(1).log; exit 1)
+	$(call no_unmatched,$(3)/eco/round_$(1).log)
+	grep -E 'worst slack|RSZ-00(34|36|38|32)|Number of violations' $(3)/eco/round_$(1).log | tail -8
 endef
-
 $(T_ROUTED)/5_route.odb: $(T_ROUTED)/4_cts.odb $(T)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/set_rc.tcl
 	$(call routed_step,$(T),route,$(T_FLOW),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call no_unmatched,$(T_ROUTED_LOGS)/5_*.log)
 	rm -rf $(T)/eco && mkdir -p $(T)/eco
-	$(call eco_round,1)
-	$(call eco_round,2)
-	$(call eco_round,3,SIGNOFF_MODE=shift)
+	$(call eco_round,1,,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
+	$(call eco_round,2,,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
+	$(call eco_round,3,SIGNOFF_MODE=shift,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
 
 $(T)/final.hash: $(PLATFORM_RC) flow/final_report.tcl FORCE
 	$(content_stamp)
@@ -348,9 +359,8 @@ gds-top: $(T_GDS)
 views-top: $(T_VIEWS)/views.done
 
 # The routed top that the project's own checks read, and the folder they
-# write to. Release 1.1's top unless the command line names another, as
-# make/eco_checks.mk does for the ECO top. The partition is always the
-# routed one.
+# write to. A later ECO can name its own top on the command line; the
+# partition is always the routed one.
 CHECKED_TOP_NETLIST ?= $(T_ROUTED)/6_final.v
 CHECKED_TOP_DATABASE ?= $(T_ROUTED)/6_final.odb
 CHECKED_TOP_DEF ?= $(T_ROUTED_DEF)
@@ -366,8 +376,8 @@ CHECKS_OUT ?= $(IMPL)
 
 # What the TAP's IDCODE and the ID register must read. The BIST bench reads
 # ID only where CHECKED_TOP_ID is given.
-CHECKED_TOP_IDCODE ?= 1DE5A001
-CHECKED_TOP_ID ?=
+CHECKED_TOP_IDCODE ?= 3DE5A001
+CHECKED_TOP_ID ?= 44534B03
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
 # SPEF and the constraints
@@ -390,8 +400,20 @@ handoff = $(call handoff_level,$(routed_results)/6_final.gds,$(routed_results)/6
 views: $(P_VIEWS)/views.done $(CHECKED_TOP_VIEWS)/views.done
 	$(call handoff,$(P),deskew_partition)
 	$(call handoff_level,$(CHECKED_TOP_GDS),$(CHECKED_TOP_NETLIST),$(CHECKED_TOP_SPEF),$(CHECKED_TOP_VIEWS),deskew_top,$(CHECKED_TOP_HANDOFF))
-	$(MAKE) views-sdc chain-files
+	$(MAKE) views-sdc chain-files spare-map
 	ls -l $(HANDOFF)/*
+
+# Spare map of each routed level for a later metal fix: every spare cell
+# with its place, domain and chain position, the spare ports and the
+# revision cells
+SPARE_MAP = $(LAYOUT_TCL) scripts/spare_map.tcl
+
+spare-map: $(P_GDS) $(CHECKED_TOP_GDS)
+	LEVEL=deskew_partition ODB=$(P_ROUTED)/6_final.odb OUT=$(HANDOFF)/deskew_partition/spare_map.csv $(SPARE_MAP)
+	LEVEL=deskew_top ODB=$(CHECKED_TOP_DATABASE) OUT=$(CHECKED_TOP_HANDOFF)/spare_map.csv $(SPARE_MAP)
+
+spare-map-test: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
+	sh tests/cases/spare_map/run.sh $(P_ROUTED_DEF) $(CHECKS_OUT)/spare_map_test $(CHECKED_TOP_DEF) $(P_VIEWS)/deskew_partition.lef
 
 # Sign-off of each routed level. The partition comes first, as the top
 # reads its views.
@@ -403,30 +425,24 @@ signoff-partition: $(P_GDS) $(P_ROUTED_DEF)
 signoff-top: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 	$(SIGNOFF) run signoff/deskew_top.toml -D impl=$(IMPL) --out $(SIGNOFF_OUT)/deskew_top
 
-# signoff-eco-top stands in make/eco.mk beside the ECO's stages
-
 # Everything from a clean checkout: both levels to GDS and views, sign-off
-# of each, then the project's own checks
-# Release 1.2: both levels of release 1.1, ECO 1 on its routed top, sign-off
-# of the partition and of the ECO top, the ECO's own checks, and then the
-# project's checks on the ECO top and their bad-input cases
-signoff: views eco-top
-	$(MAKE) signoff-partition
-	$(MAKE) signoff-eco-top
-	$(MAKE) eco-equivalence eco-except-check eco-counter-bench eco-counter-bench-test
-	$(MAKE) eco-checks
-	$(MAKE) eco-checks-test
-	$(MAKE) check-floorplan check-floorplan-test shift-ir-test flat-timing-test views-sdc-test cell-classes-test \
-	  added-cells-test release-compare-test ir-map-test identification-test
-
-# Release 1.1 as it was signed off: its top and the project's checks on it
-signoff-release-1.1: views
+# of each, then the project's own checks and their bad-input cases
+signoff: views
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
+	$(MAKE) released-count-bench released-count-bench-test
 	$(MAKE) flat-timing-signoff scan-shift scan-shift-sdf reset-check bist-gate bist-fault check-layout shift-ir ir-map cell-classes \
 	  added-cells worst-paths
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
-	  handoff-test cell-classes-test added-cells-test release-compare-test ir-map-test worst-paths-test
+	  handoff-test cell-classes-test added-cells-test release-compare-test ir-map-test worst-paths-test identification-test
+
+# The released-set counter alone through its wrap, which the top bench
+# can't reach, and its bad input: one counter bit stuck
+released-count-bench:
+	sh tests/unit/released_count/run.sh $(IMPL)/released_count
+
+released-count-bench-test:
+	sh tests/cases/released_count/run.sh $(IMPL)/released_count_test
 
 # Gate-level simulation of the routed netlists: chain flush through the
 # TAP's scan mode, the four-state reset check and memory BIST
@@ -614,6 +630,3 @@ FORCE:
 include make/handoff.mk
 include make/ci.mk
 include make/paths.mk
-include make/eco.mk
-include make/eco_bench.mk
-include make/eco_checks.mk

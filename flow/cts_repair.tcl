@@ -14,10 +14,13 @@ estimate_parasitics -placement
 # its buffer drives fewer than 8 pins, the kit's fanout limit.
 if {[info exists ::env(MACRO_CLOCK_LIFT)]} {
   set block [ord::get_db_block]
+  set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
-      continue
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      lappend macros $inst
     }
+  }
+  foreach inst $macros {
     set pin [$inst findITerm A_CLK]
     set lifted 0
     while {$lifted < $::env(MACRO_CLOCK_LIFT)} {

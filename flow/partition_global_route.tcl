@@ -6,12 +6,20 @@
 # top's router can't see that gate. A diode beside each input protects it,
 # however long the top's wire is.
 set block [ord::get_db_block]
+
+# The spare ports' nets have their diodes from the spare cell step
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [[$inst findITerm A] getNet] ne "NULL"} {
+    dict set diode_nets [[[$inst findITerm A] getNet] getName] 1
+  }
+}
 set core [$block getCoreArea]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [dict exists $diode_nets [$net getName]]} {
     continue
   }
   set pin [$bterm getBBox]
@@ -20,11 +28,7 @@ foreach bterm [$block getBTerms] {
   set diode [odb::dbInst_create $block $master "port_diode_$count"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  # Spare port nets are dont_touch, which also bars new pins
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
-  $net setDoNotTouch $kept
   incr count
 }
 global_connect

@@ -378,7 +378,8 @@ proc ::splice {flop} {
       }
     }
     if {$previous eq "" || [[$previous getMaster] findMTerm SCD] eq "NULL"
-        || [::clock_domain [$previous findITerm CLK]] ne $domain} {
+        || [::clock_domain [$previous findITerm CLK]] ne $domain
+        || [[$next findITerm D] getNet] eq [$link getNet]} {
       continue
     }
     set other [$next getBBox]
@@ -397,6 +398,60 @@ proc ::splice {flop} {
   set out [odb::dbNet_create [ord::get_db_block] "[$flop getName]_q"]
   [$flop findITerm Q] connect $out
   $best connect $out
+  dict incr ::spliced [::chain_of $flop]
+}
+
+# The chain a flop is on: the index of the scan_out port that its chain
+# reaches through flops, lockup latches and the port buffers that placement
+# put in front of the outputs
+proc ::chain_of {flop} {
+  set net [[$flop findITerm Q] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        return $index
+      }
+    }
+    set next ""
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+        set next [[$iterm getInst] findITerm Q]
+      } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL" && [lsearch -glob [lmap bterm [[$output getNet] getBTerms] { $bterm getName }] "scan_out*"] >= 0} {
+          set buffer $output
+        }
+      }
+    }
+    if {$next eq ""} {
+      set next $buffer
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net [$next getNet]
+  }
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  utl::error FLW 941 "[$flop getName] reaches no scan_out port: its chain stops at net [$net getName] ($pins)"
+}
+
+# The stitch report's lengths, with the flops that the late pass spliced in
+proc ::update_chain_report {} {
+  set file $::env(REPORTS_DIR)/scan_chains.rpt
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set channel [open $file w]
+  foreach line $lines {
+    if {[regexp {^chain (\d+) length (\d+)( .*)$} $line -> index length rest] && [dict exists $::spliced $index]} {
+      set line "chain $index length [expr {$length + [dict get $::spliced $index]}]$rest"
+    }
+    puts $channel $line
+  }
+  close $channel
 }
 
 # Islands: gates and diode with their inputs on the island's tie cells,
@@ -404,6 +459,7 @@ proc ::splice {flop} {
 # the island reaches TAP registers
 set jtag_root clk_jtag
 set first_island $number
+set ::spliced {}
 set spare_area 0
 foreach island $islands {
   lassign $island place members near_tap
@@ -483,12 +539,15 @@ foreach island $islands {
 }
 set islands_added [expr {$number - $first_island}]
 if {$::spare_pass eq "late"} {
+  ::update_chain_report
   utl::info FLW 939 "spare cells, late pass: $islands_added islands, [format %.0f [expr {$spare_area / double($dbu * $dbu)}]] um2"
   return
 }
 
 # Port cells: a diode and a buffer on each spare input of the partition, a
-# tie and a buffer behind each spare output
+# tie and a buffer behind each spare output. The diodes come now rather
+# than with the others before global routing, so the placed level shows
+# the spare ports whole.
 proc ::near_pin {bterm} {
   set box [$bterm getBBox]
   set core [[ord::get_db_block] getCoreArea]
@@ -537,10 +596,14 @@ for {set k 0} {[$block findBTerm "spare_in\[$k\]"] ne "NULL"} {incr k} {
     $bterm connect $net
   }
   set buffer [::new_inst sg13g2_buf_1 "spare_in_buffer_$k"]
+  set diode [::new_inst sg13g2_antennanp "spare_in_diode_$k"]
   [$buffer findITerm A] connect $net
-  ::keep $buffer
-  ::keep $net
-  ::place_run [list $buffer] [::find_run {*}[::near_pin $bterm] [[$buffer getMaster] getWidth] $::search]
+  [$diode findITerm A] connect $net
+  foreach object [list $buffer $diode $net] {
+    ::keep $object
+  }
+  ::place_run [list $diode $buffer] [::find_run {*}[::near_pin $bterm] \
+    [expr {[[$diode getMaster] getWidth] + [[$buffer getMaster] getWidth]}] $::search]
 
   set bterm [$block findBTerm "spare_out\[$k\]"]
   set net [$bterm getNet]
@@ -550,7 +613,7 @@ for {set k 0} {[$block findBTerm "spare_in\[$k\]"] ne "NULL"} {incr k} {
 }
 
 # At the top: a tie and a buffer drive each partition's spare inputs, and a
-# buffer takes each spare output
+# buffer with a diode beside it takes each spare output
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm "spare_in\[0\]"] ne "NULL"} {
@@ -585,10 +648,14 @@ foreach partition $partitions {
       $iterm connect $net
     }
     set buffer [::new_inst sg13g2_buf_1 "${name}_spare_out_buffer_$k"]
+    set diode [::new_inst sg13g2_antennanp "${name}_spare_out_diode_$k"]
     [$buffer findITerm A] connect $net
-    ::keep $buffer
-    ::keep $net
-    ::place_run [list $buffer] [::find_run {*}$near [[$buffer getMaster] getWidth] $::search]
+    [$diode findITerm A] connect $net
+    foreach object [list $buffer $diode $net] {
+      ::keep $object
+    }
+    ::place_run [list $diode $buffer] [::find_run {*}$near \
+      [expr {[[$diode getMaster] getWidth] + [[$buffer getMaster] getWidth]}] $::search]
     incr ports
   }
 }

@@ -7,6 +7,14 @@
 # a top gate that a partition output drives may be joined to that driver
 # only through a higher metal, so each such gate gets a diode beside it.
 set block [ord::get_db_block]
+
+# The spare ports' nets have their diodes from the spare cell step
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [[$inst findITerm A] getNet] ne "NULL"} {
+    dict set diode_nets [[[$inst findITerm A] getNet] getName] 1
+  }
+}
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 foreach partition [$block getInsts] {
@@ -20,17 +28,13 @@ foreach partition [$block getInsts] {
     }
     foreach sink [$net getITerms] {
       set inst [$sink getInst]
-      if {![$sink isInputSignal] || [[$inst getMaster] isBlock]} {
+      if {![$sink isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $diode_nets [$net getName]]} {
         continue
       }
       set diode [odb::dbInst_create $block $master "partition_diode_$count"]
       $diode setLocation {*}[$inst getLocation]
       $diode setPlacementStatus PLACED
-      # Spare port nets are dont_touch, which also bars new pins
-      set kept [$net isDoNotTouch]
-      $net setDoNotTouch 0
       [$diode findITerm A] connect $net
-      $net setDoNotTouch $kept
       incr count
     }
   }

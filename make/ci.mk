@@ -104,12 +104,12 @@ ci-equivalence-partition: $(CI_P)/placed_netlist.v
 # Floorplan and scan targets of both levels after global placement
 ci-check-floorplan: $(CI_P_DEF) $(CI_T_DEF)
 	@status=0; \
-	PLACEMENT=global LEVEL=deskew_partition DEF=$(CI_P_DEF) CONFIG=flow/deskew_partition/config.mk \
+	PLACEMENT=global LEVEL=deskew_partition ODB=$(CI_P_RESULTS)/$(CI_STAGE).odb CONFIG=flow/deskew_partition/config.mk \
 	  $(CHECK_FLOORPLAN) || status=1; \
-	PLACEMENT=global LEVEL=deskew_top DEF=$(CI_T_DEF) CONFIG=flow/deskew_top/config.mk \
-	  BLOCK_LEF=$(CI_P_VIEWS)/deskew_partition.lef $(CHECK_FLOORPLAN) || status=1; \
+	PLACEMENT=global LEVEL=deskew_top ODB=$(CI_T)/orfs/results/ihp-sg13g2/deskew_top/base/$(CI_STAGE).odb \
+	  CONFIG=flow/deskew_top/config.mk $(CHECK_FLOORPLAN) || status=1; \
 	exit $$status
 
 ci-check-floorplan-test: $(CI_P_DEF) $(CI_T_DEF)
-	PLACEMENT=global sh tests/cases/check_floorplan/run.sh $(CI_P_DEF) $(CI_IMPL)/check_floorplan_test \
-	  $(CI_T_DEF) $(CI_P_VIEWS)/deskew_partition.lef
+	PLACEMENT=global LAYOUT_TCL="$(LAYOUT_TCL)" sh tests/cases/check_floorplan/run.sh $(CI_P_DEF) $(CI_IMPL)/check_floorplan_test \
+	  $(CI_T_DEF) $(CI_P_VIEWS)/deskew_partition.lef $(CI_P_RESULTS)/$(CI_STAGE).odb

@@ -66,7 +66,7 @@ bist-fault: $(P_GDS) $(CHECKED_TOP_GDS)
 	  bash scripts/gate_sim.sh bist_fault +fault=$(BIST_FAULT) +expect_fault=$(BIST_FAULT)
 
 # Each must fail on its bad inputs
-handoff-test: views-sdc-test chain-files-test bist-fault-test scan-shift-sdf-test
+handoff-test: views-sdc-test chain-files-test bist-fault-test scan-shift-sdf-test spare-map-test
 
 views-sdc-test: $(P_VIEWS)/views.done
 	NETLIST=$(P_ROUTED)/6_final.v SPEF=$(P_ROUTED)/6_final.spef LIBS="$(SLOW_LIBS)" MODE_SDC_STA="$(MODE_SDC_STA)" \

@@ -269,6 +269,210 @@ if {[catch {
     ::item hold/naming [expr {$holds <= $inserted && ($inserted == 0 || $holds > 0)}] \
       "$holds hold<N> cells in the layout, $inserted inserted by hold repair in the logs"
   }
+
+  # Spare islands: every tie net still driven by its own island's tie and
+  # feeding only that island's gate inputs and flop D pins
+  set islands {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> number kind]} {
+      dict set islands $number $kind $inst
+    }
+  }
+  set faults {}
+  set tie_count 0
+  dict for {number cells} $islands {
+    set tie_nets {}
+    dict for {kind inst} $cells {
+      if {![string match tie_* $kind]} {
+        continue
+      }
+      set output [$inst findITerm L_LO]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        lappend faults "spare_${number}_$kind drives no net"
+        continue
+      }
+      set net [$output getNet]
+      incr tie_count
+      lappend tie_nets [$net getName]
+      set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+      if {$drivers ne [list [$inst getName]] || [llength [$net getBTerms]]} {
+        lappend faults "[$net getName] driven by [join $drivers {, }][expr {[llength [$net getBTerms]] ? " and a port" : ""}]"
+      }
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+      if {[llength $loads] > 8} {
+        lappend faults "[$net getName] has [llength $loads] loads"
+      }
+      foreach load [lsort -unique $loads] {
+        if {![string match spare_${number}_* $load]} {
+          lappend faults "[$net getName] reaches $load"
+        }
+      }
+    }
+    dict for {kind inst} $cells {
+      if {[string match tie_* $kind] || $kind eq "diode"} {
+        continue
+      }
+      if {[string match *flop_* $kind]} {
+        set pins [list [$inst findITerm D]]
+      } else {
+        set pins [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      }
+      foreach iterm $pins {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ni $tie_nets} {
+          lappend faults "spare_${number}_$kind/[expr {$iterm eq "NULL" ? "D" : [[$iterm getMTerm] getName]}] is off its island's ties"
+        }
+      }
+    }
+  }
+  ::item spares/ties [expr {[dict size $islands] > 0 && [llength $faults] == 0}] \
+    "$tie_count tie nets in [dict size $islands] islands[expr {[llength $faults] ? "; [llength $faults] faults: [join [lrange $faults 0 3] {; }]" : ", each driven by its own tie"}]"
+
+  # Spare ports with the diodes that global routing adds: in the
+  # partition a diode and a buffer on each spare input and each spare output
+  # driven by a buffer from a tie; at the top each partition's spare inputs
+  # driven through a buffer from a tie, each spare output into a buffer with
+  # a diode on its net
+  proc ::find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+  }
+  proc ::drivers {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }
+  }
+  proc ::has_load {net name master} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ($name eq "" || [$inst getName] eq $name) && [string match $master [[$inst getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc ::driven_by {net name master} {
+    set drivers [::drivers $net]
+    expr {[llength $drivers] == 1 && [[[lindex $drivers 0] getInst] getName] eq $name
+          && [string match $master [[[[lindex $drivers 0] getInst] getMaster] getName]]}
+  }
+  proc ::tied_from {net buffer tie} {
+    if {![::driven_by $net $buffer sg13g2_buf_*]} {
+      return "[$net getName] is not driven by $buffer"
+    }
+    set input [[[::find_inst $buffer] findITerm A] getNet]
+    if {$input eq "NULL" || ![::driven_by $input $tie sg13g2_tielo]} {
+      return "$buffer is not fed by $tie"
+    }
+    return ""
+  }
+  set faults {}
+  set ports 0
+  for {set k 0} {$k < 4} {incr k} {
+    if {$level eq "deskew_partition"} {
+      set bterm [$block findBTerm "spare_in\[$k\]"]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend faults "no net on spare_in\[$k\]"
+      } else {
+        incr ports
+        if {![::has_load [$bterm getNet] "" sg13g2_antennanp]} {
+          lappend faults "no diode on spare_in\[$k\]"
+        }
+        if {![::has_load [$bterm getNet] spare_in_buffer_$k sg13g2_buf_*]} {
+          lappend faults "no spare_in_buffer_$k on spare_in\[$k\]"
+        }
+      }
+      set bterm [$block findBTerm "spare_out\[$k\]"]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend faults "no net on spare_out\[$k\]"
+      } else {
+        incr ports
+        lappend faults [::tied_from [$bterm getNet] spare_out_buffer_$k spare_out_tie_$k]
+      }
+      continue
+    }
+    foreach partition $macros {
+      set name [$partition getName]
+      set iterm [$partition findITerm "spare_in\[$k\]"]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend faults "no net on $name/spare_in\[$k\]"
+      } else {
+        incr ports
+        lappend faults [::tied_from [$iterm getNet] ${name}_spare_in_buffer_$k ${name}_spare_in_tie_$k]
+      }
+      set iterm [$partition findITerm "spare_out\[$k\]"]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend faults "no net on $name/spare_out\[$k\]"
+        continue
+      }
+      incr ports
+      if {![::has_load [$iterm getNet] ${name}_spare_out_buffer_$k sg13g2_buf_*]} {
+        lappend faults "$name/spare_out\[$k\] does not reach ${name}_spare_out_buffer_$k"
+      }
+      if {![::has_load [$iterm getNet] "" sg13g2_antennanp]} {
+        lappend faults "no diode on $name/spare_out\[$k\]"
+      }
+    }
+  }
+  set faults [lsearch -all -inline -not -exact $faults ""]
+  set expected [expr {$level eq "deskew_partition" ? 8 : 32}]
+  ::item spares/ports [expr {$ports == $expected && [llength $faults] == 0}] \
+    "$ports of $expected spare port nets found[expr {[llength $faults] ? "; [llength $faults] faults: [join [lrange $faults 0 3] {; }]" : ""}]"
+
+  # Revision bits: each bit's net driven by one of its own two ties alone,
+  # the other tie abutted or within one cell width in the same row, so a
+  # metal fix can move the net across
+  if {$level eq "deskew_top"} {
+    set faults {}
+    set version ""
+    for {set bit 3} {$bit >= 0} {incr bit -1} {
+      set high [::find_inst "g_revision\[$bit\].u_bit.u_tie_high"]
+      set low [::find_inst "g_revision\[$bit\].u_bit.u_tie_low"]
+      if {$high eq "NULL" || $low eq "NULL"} {
+        lappend faults "bit $bit lacks a tie cell"
+        append version ?
+        continue
+      }
+      set used {}
+      foreach inst [list $high $low] pin {L_HI L_LO} {
+        set output [$inst findITerm $pin]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+          continue
+        }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] || [llength [$net getBTerms]]} {
+          lappend used [list $inst $net]
+        }
+      }
+      if {[llength $used] == 2 && [lindex $used 0 1] eq [lindex $used 1 1]} {
+        lappend faults "bit $bit: both ties drive [[lindex $used 0 1] getName]"
+        append version ?
+        continue
+      }
+      if {[llength $used] != 1} {
+        lappend faults "bit $bit: [llength $used] of its ties drive loads"
+        append version ?
+        continue
+      }
+      lassign [lindex $used 0] tie net
+      set partner [expr {$tie eq $high ? $low : $high}]
+      append version [expr {$tie eq $high ? 1 : 0}]
+      set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+      if {[llength $drivers] != 1} {
+        lappend faults "bit $bit: [$net getName] has [llength $drivers] drivers: [join $drivers {, }]"
+      }
+      set a [$tie getBBox]
+      set b [$partner getBBox]
+      set gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+      if {[$a yMin] != [$b yMin] || $gap > [[$partner getMaster] getWidth]} {
+        lappend faults [format "bit %d: %s stands %.2f um away in x, %.2f um in y" $bit [$partner getName] \
+          [expr {$gap / double($dbu)}] [expr {([$b yMin] - [$a yMin]) / double($dbu)}]]
+      }
+    }
+    ::item revision/bits [expr {[llength $faults] == 0}] \
+      "bits 3 to 0 taken from ties of value $version[expr {[llength $faults] ? "; [join $faults {; }]" : ", each net driven by one tie with its partner beside it"}]"
+  }
 } message]} {
   ::item run 0 $message
 }

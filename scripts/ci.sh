@@ -6,11 +6,10 @@ mkdir -p build/ci
 rm -f build/ci/*.status
 
 # Cores of each step. The function checks and the layout share nothing, so
-# they run side by side. The mutants of the two top configurations, release
-# 1.1 and ECO 1, take the longest, so each gets 5 cores, the partition's 3
-# and each layout step 2 threads.
-TOP_FUNCTION_CORES=5
-PARTITION_FUNCTION_CORES=3
+# they run side by side. The top's mutants take the longest, so they get 6
+# cores, the partition's 4 and each layout step 2 threads.
+TOP_FUNCTION_CORES=6
+PARTITION_FUNCTION_CORES=4
 export TOOL_THREADS=2
 
 run_step() {
@@ -33,13 +32,8 @@ run_step top_function signoff run signoff/deskew_top.toml --only lock,design,ben
 run_step partition_function signoff run signoff/deskew_partition.toml --only lock,design,bench,mutants,coverage \
   -j $PARTITION_FUNCTION_CORES --out build/signoff/deskew_partition.function &
 
-# The same for ECO 1, on the patched copies of the RTL and benches
-eco_function() {
-  run_step eco_sources make eco-sources || return
-  run_step eco_function signoff run signoff/deskew_top_eco.toml --only lock,design,bench,mutants,coverage \
-    -j $TOP_FUNCTION_CORES --out build/signoff/deskew_top_eco.function
-}
-eco_function &
+# The released-set counter's own bench through its wrap, and its bad input
+run_step released_count_bench make released-count-bench released-count-bench-test &
 
 # Layout: both levels synthesized and the partition placed, then its
 # early sign-off, its equivalence and the top's placement on the placed
@@ -55,15 +49,14 @@ layout() {
   run_step partition_equivalence make ci-equivalence-partition &
   [ $top_synth = passed ] && run_step top_place make ci-abstract-partition ci-place-top || return
   run_step top_early make ci-early-top &
-  run_step eco_synth_early make synth-eco ci-early-eco &
   run_step floorplan_check make ci-check-floorplan &
   run_step floorplan_check_catches_faults make ci-check-floorplan-test
 }
 layout
 wait
 
-steps="top_function partition_function eco_sources eco_function partition_synth top_synth partition_place partition_early
-  partition_equivalence top_place top_early eco_synth_early floorplan_check floorplan_check_catches_faults"
+steps="top_function partition_function released_count_bench partition_synth top_synth partition_place partition_early
+  partition_equivalence top_place top_early floorplan_check floorplan_check_catches_faults"
 passed=0
 failed=0
 for name in $steps; do

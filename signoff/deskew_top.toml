@@ -62,10 +62,10 @@ reason = "a lockup latch holds the last bit of a clock domain wherever a chain c
 # pair that crosses the partitions' supply pins, since the pair above it
 # over the port-buffer band reaches the grid only through the channels.
 [power]
-sources.VDD = [["TopMetal2", 960.4, 30.0], ["TopMetal2", 2881.2, 30.0], ["TopMetal2", 4802.1, 30.0],
-               ["TopMetal2", 960.4, 1390.0], ["TopMetal2", 2881.2, 1390.0], ["TopMetal2", 4802.1, 1390.0]]
-sources.VSS = [["TopMetal2", 960.4, 46.0], ["TopMetal2", 2881.2, 46.0], ["TopMetal2", 4802.1, 46.0],
-               ["TopMetal2", 960.4, 1406.0], ["TopMetal2", 2881.2, 1406.0], ["TopMetal2", 4802.1, 1406.0]]
+sources.VDD = [["TopMetal2", 973.2, 30.0], ["TopMetal2", 2919.6, 30.0], ["TopMetal2", 4866.1, 30.0],
+               ["TopMetal2", 973.2, 1390.0], ["TopMetal2", 2919.6, 1390.0], ["TopMetal2", 4866.1, 1390.0]]
+sources.VSS = [["TopMetal2", 973.2, 46.0], ["TopMetal2", 2919.6, 46.0], ["TopMetal2", 4866.1, 46.0],
+               ["TopMetal2", 973.2, 1406.0], ["TopMetal2", 2919.6, 1406.0], ["TopMetal2", 4866.1, 1406.0]]
 
 # AHB-Lite's HTRANS[0] only tells a sequential beat from a non-sequential
 # one, and every beat here is a single register access

@@ -68,8 +68,8 @@ export LEVEL_SDC = $(SDC_FILE)
 
 # Global routing: diodes at the partitions' outputs and layer capacity
 # Spare cells: the first pass takes the whole reach, and the late pass
-# leaves 7 um for legalization and repair, the most that they moved a
-# register in r15
+# leaves 7 um for legalization and repair, which moved a register by up to
+# 4 um after the late pass in r15
 export SPARE_PLACE_REACH = 150
 export SPARE_LATE_REACH = 143
 
