@@ -1,9 +1,11 @@
 # Cells that the layout flow added to a level, by class, with their area and
 # the net each buffer tree hangs from. Reads one database (DB_IN) and writes
 # a text report (REPORT_OUT). Classes follow the names that the flow gives
-# its cells, as scripts/cell_classes.py does, and an ECO's cells (eco_*)
-# are a class of their own, listed only where there are some. Fails on a
-# missing input or a database with no placed cells.
+# its cells, as scripts/cell_classes.py does. The spare cells (islands,
+# spare port cells) are a class of their own, ahead of the diodes and ties
+# among them, and an ECO's cells (eco_*) are one too, listed only where
+# there are some. Fails on a missing input or a database with no placed
+# cells.
 
 foreach name {DB_IN REPORT_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -19,6 +21,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc cell_class {name master} {
   if {[[[ord::get_db] findMaster $master] isBlock]} { return block }
+  if {[regexp {^(spare_|u_partition_\d+_spare_)} $name]} { return spare }
   if {[string match *antenna* $master]} { return diode }
   if {[string match sg13g2_tie* $master]} { return tie }
   if {[regexp {^(clkbuf_|clkload)} $name]} { return clock }
@@ -32,7 +35,7 @@ proc cell_class {name master} {
 }
 
 # Class, area and kind of every placed cell
-set classes {block synthesis repair clock hold port tie diode scan read_data eco}
+set classes {block synthesis repair clock hold port tie diode scan read_data spare eco}
 foreach c $classes {
   set count($c) 0
   set area($c) 0.0

@@ -2,8 +2,9 @@
 """Placed cells of routed levels by the step that added them.
 
 Usage: cell_classes.py LEVEL[:COPIES]=DEF ...
-Reads the COMPONENTS section of each DEF. Fill cells are left out. A cell is
-classed by its master first (diodes, ties), then by the name prefix the
+Reads the COMPONENTS section of each DEF. Fill cells are left out. Spare
+cells (spare_*, and the spare port cells at the top) come first; then a
+cell is classed by its master (diodes, ties), then by the name prefix the
 flow gives it; the rest came from synthesis. An ECO names the cells that it
 places eco_*, and their class is listed only where some level has them.
 Exits 1 on an unreadable DEF or one with no placed cells.
@@ -12,6 +13,7 @@ import re
 import sys
 
 CLASSES = [
+    ("spare cells", lambda name, master: re.match(r"(spare_|u_partition_\d+_spare_)", name) is not None),
     ("antenna diodes", lambda name, master: "antenna" in master),
     ("tie cells", lambda name, master: master.startswith("sg13g2_tie")),
     ("clock tree", lambda name, master: name.startswith(("clkbuf_", "clkload"))),
