@@ -44,7 +44,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
 	correlation ir-map ir-map-test identification-test spef-coupling-test released-count-bench released-count-bench-test \
-	spare-map spare-map-test
+	spare-map spare-map-test spare-pictures
 
 all: place-partition place-top
 
@@ -607,6 +607,15 @@ $(SHIFT_IR_OUT)/deskew_top.VDD.voltage.csv:
 	$(MAKE) shift-ir
 
 # Layout pictures for the documents, of each level placed and routed
+# Each routed level with its spare islands (red), spare port cells (blue)
+# and revision tie pairs (green) marked, for the run records and the README
+spare-pictures: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
+	mkdir -p runs $(IMPL)/pictures
+	python3 scripts/spare_picture.py $(P_ROUTED_DEF) $(IMPL)/pictures/partition_spares.ppm 2 $(KIT)/lef/$(SRAM).lef
+	python3 scripts/spare_picture.py $(T_ROUTED_DEF) $(IMPL)/pictures/top_spares.ppm 4 $(P_VIEWS)/deskew_partition.lef
+	convert $(IMPL)/pictures/partition_spares.ppm -colors 16 runs/deskew_partition_spares.png
+	convert $(IMPL)/pictures/top_spares.ppm -resize 1200x -colors 16 runs/deskew_top_spares.png
+
 pictures: $(P_DEF) $(T_DEF) $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 	mkdir -p runs $(IMPL)/pictures
 	DEF=$(P_DEF) PNG=$(IMPL)/pictures/partition.png RESOLUTION=1.0 $(PICTURE) flow/picture.tcl

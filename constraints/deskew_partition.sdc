@@ -98,12 +98,13 @@ set_input_delay {*}$track -min 0.2 $track_inputs
 set_input_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 2.0}] [get_ports rst_track_n]
 set_input_delay {*}$track -min 0.2 [get_ports rst_track_n]
 
-# Hub inputs, each from a register at the top
-set hub_inputs [get_ports {cfg_* cmd_* rd_valid rd_track* rd_slot* rd_word* rd_last cnt_track* cnt_sel* bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_check bist_expect bist_clear}]
+# Hub inputs, each from a register at the top. The spare ports take the same
+# budgets, so a metal fix that uses one keeps the path register to register.
+set hub_inputs [get_ports {cfg_* cmd_* rd_valid rd_track* rd_slot* rd_word* rd_last cnt_track* cnt_sel* bist_en bist_men bist_wen bist_ren bist_addr* bist_data bist_check bist_expect bist_clear spare_in*}]
 set_input_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 4.5}] $hub_inputs
 set_input_delay {*}$track -min 0.2 $hub_inputs
 
 # Outputs to the hub, each from a register here
-set hub_outputs [get_ports {slot_* rd_data* cnt_data* bist_fail*}]
+set hub_outputs [get_ports {slot_* rd_data* cnt_data* bist_fail* spare_out*}]
 set_output_delay {*}$track -max [expr {$mode eq "shift" ? 20.0 : 4.5}] $hub_outputs
 set_output_delay {*}$track -min 0.0 $hub_outputs

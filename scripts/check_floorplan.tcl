@@ -550,8 +550,33 @@ set beyond {}
 set tap_worst -1
 set tap_text ""
 set tap_beyond {}
+# After global placement alone some cells still stand off the rows, in a
+# halo or between two blocks. Such a register is measured from where
+# legalization will put it, the nearest point of a row.
+set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+proc ::onto_rows {x y boxes} {
+  set best {}
+  set best_distance -1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1)}]
+    set py [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance == 0} {
+      return [list $x $y]
+    }
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 foreach inst $registers {
   lassign [::center [$inst getBBox]] x y
+  if {$global} {
+    lassign [::onto_rows $x $y $row_boxes] x y
+  }
   set nearest -1
   set nearest_tap -1
   foreach box $boxes {

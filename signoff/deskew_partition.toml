@@ -54,9 +54,10 @@ input_ns = [0.2, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Paths to and from the hub run register to register, half a cycle each side
+# Paths to and from the hub run register to register, half a cycle each side,
+# and a fix that uses a spare port keeps them so
 [[timing.port]]
-name = ["cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*"]
+name = ["cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*", "spare_*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.2, 4.5]
 output_ns = [0.0, 4.5]
@@ -73,7 +74,7 @@ load_ff = 20.0
 
 # The 20 ns test budget on every data port during shift
 [[timing.port]]
-name = ["scan_*", "trk_*", "rst_track_n", "cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*"]
+name = ["scan_*", "trk_*", "rst_track_n", "cfg_*", "cmd_*", "rd_*", "cnt_*", "bist_*", "slot_*", "spare_*"]
 modes = ["shift"]
 input_ns = [0.2, 20.0]
 output_ns = [0.0, 20.0]
