@@ -353,6 +353,87 @@ findings came out of it.
      - ``make eco-checks``: chain balance and the flush through all 32
        chains on the ECO top
 
+Spare cells of release 1.3
+--------------------------
+
+The plan of release 1.3 (revision cells, spare partition ports and islands
+of spare cells for a fix in metal alone, on release 1.2's function laid out
+again) was read on the same terms, and its budgets were recomputed. Spare
+area of 1 to 2% on 469,124 um2 puts the partition in its present outline at
+53.7 to 54.2%. Sized again for 53% it widens by 10 to 18 um, to at most
+about 1,393 by 1,160 um (1.616 mm2), and the block to about 5,835 by
+1,464 um, 3.99:1 and 8.54 mm2 (specification, Spare cells). Four findings
+came out of it. The checks named below are items of the project's
+floorplan and scan check and of its check of the routed layout, each with
+a bad input that must fail. All four passed on both levels of release 1.3
+in run r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - An island at the top's west end has most of the TAP's registers
+       within reach, so its spare scan flops take ``clk_jtag``. The TAP's
+       flops are on no chain, since they hold test mode during shift, and
+       the shift procedure may stop TCK. The spare flops then have no chain
+       to join: stitched into another domain's chain they break its shift,
+       and left off every chain they are scan flops on none, which the
+       chain trace fails.
+     - serious
+     - Islands that reach TAP registers hold two plain, unscanned flops on
+       ``clk_jtag``, reset by ``rst_jtag_n`` with D tied low, and their scan
+       flops take ``clk_track`` or ``clk_fabric`` (specification, Spare
+       flops).
+     - floorplan and scan check: the item that holds the ``clk_jtag``
+       spares off the chains and the spare scan flops on their domain's
+       chains
+   * - SC2
+     - With islands over the slices and the north and south bands alone,
+       the pin channels are out of reach of every island. The macro column
+       is 784 um wide with 10 um halos, so the middle 505 um of each channel
+       is more than 150 um from the nearest island, and the bands beyond
+       the macros are 211 um away. The registers at the macro pins there
+       have no spare within reach.
+     - serious
+     - The partition's islands stand on a lattice with three along each
+       pin channel, and a late pass after the second global placement adds
+       an island for any register then out of reach (specification, Island
+       places).
+     - floorplan and scan check: the 150 um reach item on both placed
+       levels
+   * - SC3
+     - A slice fix needs a new mode bit from the hub's registers. The
+       partition has no spare port, and a new connection across its edge
+       needs a port buffer on each side and antenna diodes, which a fix in
+       metal alone cannot add. No fix could pass a signal between the top
+       and a partition.
+     - serious
+     - Each partition has ``spare_in[3:0]`` and ``spare_out[3:0]``, with the
+       diodes and the port cells (ties and buffers) on both sides
+       (specification, Spare partition ports).
+     - floorplan and scan check: the spare-port item
+   * - SC4
+     - The layout's tie repair gives tied pins tie cells of their own, as
+       its design repair split the SRAMs' shared ties into one a pin in an
+       earlier run, and dead-logic removal takes out cells whose outputs
+       drive nothing. A revision bit then gets a tie beside its load and
+       loses its partner of the other polarity, so a version change needs a
+       new cell. An island's three ties become 21 and its gates, whose
+       outputs are open, are removed.
+     - serious
+     - The revision cells, the islands' gates, ties and diode, the port
+       cells and their nets are dont_touch before any repair (specification,
+       Dont_touch cells).
+     - check of the routed layout: each revision bit's net has exactly one
+       tie driver, with its partner beside it; floorplan and scan check:
+       dont_touch and tied inputs
+
 Fourth-slot margin
 ------------------
 

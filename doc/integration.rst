@@ -1,44 +1,56 @@
 Integration notes
 =================
 
-``deskew_top`` is placed as one hard block of 5,762.48 by 1,464.06 um (3.94:1,
-8.44 mm2) in releases 1.1 and 1.2; release 1.0 was 5,822 um wide.
+``deskew_top`` is placed as one hard block of 5,839.28 by 1,464.06 um (3.99:1,
+8.55 mm2) in release 1.3; releases 1.1 and 1.2 were 5,762.48 um wide and
+release 1.0 5,822 um.
 The four partitions sit in a row, and a column about 150 um wide at the west
 end holds the AHB-Lite slave, the TAP, test control and the memory BIST
 engine. The aligner and its crossbar run along the south edge, centred over
 the output stream pins. The LEF of the routed block gives the exact outline
 and pin positions.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 (commit c1b7066, run r14) is release 1.1 (commit e495e85) with
-ECO 1, made on the routed block. Nothing changes at the pins: the outline,
-pin shapes, pin order, power grid and feed points are release 1.1's, and so
-are the port budgets. What software sees changes in three places.
+Release 1.3 (run r15, commit named in the README) has release 1.2's
+function, laid out again with spare cells for a fix in metal alone
+(specification, Spare cells). The block is 76.8 um wider, since each
+partition grew by 19.2 um for its spares, so the pins along the north and
+south edges and the power taps move east. The pin order, the port budgets
+and what software sees are release 1.2's but for the version.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - ID register (0x000)
-     - 0x4453_4B01
      - 0x4453_4B02
+     - 0x4453_4B03
    * - IDCODE
-     - ``32'h1DE5_A001``
      - ``32'h2DE5_A001``
-   * - Offset 0x020
-     - not in the map, ERROR
-     - RELEASED, the count of codeword sets sent since the last track reset
-       (interface, Register map)
+     - ``32'h3DE5_A001``
+   * - Width of the block
+     - 5,762.48 um
+     - 5,839.28 um
 
-Software can tell the two releases apart by either ID. The hand-off views of
-release 1.2 (``make eco-views``, into ``build/handoff/deskew_top_eco/``)
-replace those of the block; the partition's views are release 1.1's. The
-top's own scan chains are up to eight flops longer (test description, Scan
-chains).
+Software can tell the releases apart by either ID. Release 1.2 added
+RELEASED at 0x020 (interface, Register map), and release 1.1 reads ERROR
+there.
+
+A metal fix uses the spares that the hand-off's spare maps list
+(``build/handoff/deskew_partition/spare_map.csv`` and
+``build/handoff/deskew_top/spare_map.csv``, written by ``make views`` from
+the routed databases). Each row gives a spare cell's instance, cell, place
+in um and island, and for a flop its clock domain, its chain and its
+position on the chain. The spare ports of the partitions, with their port
+cells and diodes, and the four revision tie pairs are listed there too. A
+fix changes the version by moving each changed bit's Metal1 connection to
+the bit's other tie cell, which stands beside the used one. A fix that
+takes a spare scan flop keeps it on its chain and leaves the chain files
+unchanged; one that changes the chains writes them again.
 
 Outline and neighbours
 ----------------------
@@ -179,11 +191,11 @@ and five sixths of the width. The chip grid must reach them there.
      - Taps on the south edge (x, y in um)
      - Taps on the north edge (x, y in um)
    * - VDD
-     - (960.4, 30.0), (2,881.2, 30.0), (4,802.1, 30.0)
-     - (960.4, 1,390.0), (2,881.2, 1,390.0), (4,802.1, 1,390.0)
+     - (973.2, 30.0), (2,919.6, 30.0), (4,866.1, 30.0)
+     - (973.2, 1,390.0), (2,919.6, 1,390.0), (4,866.1, 1,390.0)
    * - VSS
-     - (960.4, 46.0), (2,881.2, 46.0), (4,802.1, 46.0)
-     - (960.4, 1,406.0), (2,881.2, 1,406.0), (4,802.1, 1,406.0)
+     - (973.2, 46.0), (2,919.6, 46.0), (4,866.1, 46.0)
+     - (973.2, 1,406.0), (2,919.6, 1,406.0), (4,866.1, 1,406.0)
 
 Each point lies on the centre line of a 12 um strap, which runs the whole
 width of the core.
@@ -267,7 +279,7 @@ and is driven 0 outside Shift-IR and Shift-DR.
      - Data register
    * - IDCODE
      - ``4'b0001``, selected after reset
-     - 32 bits, ``32'h2DE5_A001`` in release 1.2 (``32'h1DE5_A001`` in 1.1)
+     - 32 bits, ``32'h3DE5_A001`` in release 1.3 (``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
    * - SCAN_MODE
      - ``4'b0100``
      - bypass. Test mode is on from Update-IR until another instruction is
@@ -365,6 +377,11 @@ run.
      - ``chains/chain_NN.txt`` for the 32 chains, ``chains/summary.rst``
      - traced through both routed netlists and compared with the stitch
        reports (``make chain-files``)
+   * - Spare map
+     - ``LEVEL/spare_map.csv``: spare cells, spare ports and revision cells
+       with their places, and each spare flop's domain and chain position
+     - written from the routed database, and fails on a level without
+       spares or with a spare scan flop on no chain (``make spare-map``)
 
 The port budgets of each SDC count from a register's clock pin inside the
 block, so they need the netlist beside them. The views of a release come

@@ -2,9 +2,10 @@ Interface of the track deskew aligner
 =====================================
 
 This document gives what is seen at the ports and registers of ``deskew_top``.
-A testbench can be written from it alone. It describes release 1.2, which is
-release 1.1 with ECO 1; the values that differ between the two are in
-"Releases" at the end. The internal organisation is in the
+A testbench can be written from it alone. It describes release 1.3, which
+has the function of release 1.2 (release 1.1 with ECO 1) and carries
+version 3. The values that differ between releases are in "Releases" at the
+end. The internal organisation is in the
 design specification, and the derivation of sizes and margins in the plan.
 
 Clocks and resets
@@ -325,8 +326,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4453_4B02
-     - identification
+     - 0x4453_4B03
+     - identification, bits 3:0 the version
    * - 0x004
      - CTRL
      - RW
@@ -378,6 +379,11 @@ Register map
      - 0
      - bits 15:0 the number of codeword sets that the output stream has sent
        since the track domain last left reset, modulo 2^16
+
+The version field, ID bits 3:0 and IDCODE bits 31:28, is metal-programmable.
+Each of its four bits is taken from a tie cell that has a partner of the
+other polarity beside it, so a later fix in metal alone can change the
+version. Both values always carry the same version.
 
 Writes to RO registers, to COUNT and to RELEASED are ignored with an OKAY
 response. Unused bits read 0. An access whose address is not a multiple of
@@ -462,7 +468,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
      - Data register
    * - IDCODE
      - ``4'b0001`` (after reset)
-     - 32 bits, ``32'h2DE5_A001``
+     - 32 bits, ``32'h3DE5_A001``, bits 31:28 the version (see
+       "Register map")
    * - SCAN_MODE
      - ``4'b0100``
      - bypass; test mode is on from Update-IR until another instruction is
@@ -498,6 +505,10 @@ Releases
 
 Release 1.2 is release 1.1 with ECO 1, which adds RELEASED and changes both
 identification values. Nothing else at the ports or registers differs.
+Release 1.3 has release 1.2's function, built again from the RTL with spare
+cells in its base layers for a later fix in metal alone. At the ports and
+registers it differs from release 1.2 only in the version, and its scan
+chains also hold the spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +516,26 @@ identification values. Nothing else at the ports or registers differs.
    * - Item
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Commit of the repository
      - e495e85
      - c1b7066
+     - named in the README
    * - ID register
      - 0x4453_4B01
      - 0x4453_4B02
+     - 0x4453_4B03
    * - IDCODE
      - ``32'h1DE5_A001`` (version 1)
      - ``32'h2DE5_A001`` (version 2)
+     - ``32'h3DE5_A001`` (version 3)
    * - Offset 0x020
      - not in the map (ERROR)
      - RELEASED
-   * - Scan chains 24 to 31
+     - RELEASED
+   * - Scan chains
      - lengths in the test description of release 1.1
-     - lengths in the test description of release 1.2
+     - chains 24 to 31 changed, lengths in the test description of release
+       1.2
+     - all 32 stitched again with the spare flops, lengths in the test
+       description of release 1.3

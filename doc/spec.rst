@@ -232,7 +232,7 @@ chain.
 Partition ports
 ~~~~~~~~~~~~~~~
 
-All are on ``clk_track``. Every output leaves a flop.
+All are on ``clk_track``. Every output but ``spare_out`` leaves a flop.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +321,15 @@ All are on ``clk_track``. Every output leaves a flop.
    * - ``bist_fail[3:0]``
      - out
      - sticky fail bit of each macro
+   * - ``spare_in[3:0]``, ``spare_out[3:0]``
+     - in, out
+     - spare ports for a fix in metal alone, inputs unread and outputs
+       driven low (see "Spare cells")
 
 Every input is taken into a register at the partition's edge, except
-``clk_track``, ``rst_track_n``, ``test_mode``, ``scan_en`` and ``scan_in``, so the
-paths between the partitions and the top are register to register.
+``clk_track``, ``rst_track_n``, ``test_mode``, ``scan_en``, ``scan_in`` and
+``spare_in``, so the paths between the partitions and the top are register
+to register.
 
 Top
 ---
@@ -420,7 +425,8 @@ most 8 ns.
 Test
 ----
 
-The TAP's own flops are not on the chains. In test mode the reset synchronizer
+The TAP's own flops are not on the chains, nor are the spare flops on
+``clk_jtag`` (see "Spare cells"). In test mode the reset synchronizer
 is bypassed, the clock gates open on ``scan_en`` through their test enable, and
 each macro's read data is replaced by the registered copy of its write data.
 There are 32 chains, six per partition and eight at the top. Each partition
@@ -763,7 +769,7 @@ every run: in the workload and under back-pressure, around each reset alone
 and in the first cycle after it, with ERROR in reset and in its window, and
 both ID values at AHB and through the TAP. The wrap from 0xFFFF to 0 takes
 65,536 sets, millions of cycles, so a bench of ``cfg_shadow`` alone
-(``eco/tb/released_count_tb.sv``, ``make eco-counter-bench``) drives the
+(``tests/unit/released_count``, ``make released-count-bench``) drives the
 counter through it and covers its upper bits: every bit is seen to rise and
 fall, and a read during counting falls inside its bracket.
 
@@ -885,6 +891,326 @@ of the frozen check (``signoff/deskew_top_eco.except.toml``) is written by
 ``make eco-except`` from the ECO's report, and ``make signoff`` fails where
 it differs from the committed file.
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 has release 1.2's function, with ECO 1 folded into the RTL, and
+is laid out again from synthesis. ECO 1 placed new cells into fill, and a
+change that places cells needs new base-layer masks as well as metal ones.
+After tapeout a fix should cost the metal masks only, so it must find every
+cell it needs already in place, with its inputs tied and its output open,
+and only rewire. Release 1.3 puts three things into the base layers for
+that: revision cells that set the version, spare ports on every partition,
+and islands of spare gates and flops within reach of every register. The
+RTL gains the revision cells and the spare ports, and the layout adds the
+rest. A later fix on release 1.3 is judged by sign-off's frozen check with
+the base layers held.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The version field (ID bits 3:0 and IDCODE bits 31:28) is four bits from
+``rtl/revision_bit.sv``, instanced as ``g_revision[b].u_bit`` for bit b in
+``deskew_top``. Each instance holds a tie-high cell ``u_tie_high``
+(``sg13g2_tiehi``) and a tie-low cell ``u_tie_low`` (``sg13g2_tielo``). The
+bit's net is driven by the one that gives its value, and the other's output
+is left open. The layout places each pair abutted near the register block
+and the TAP, which hold the bit's two loads. A fix changes a bit by moving
+the net's Metal1 connection from one tie to its partner, and ID and IDCODE
+change together. For version 3, bits 0 and 1 take their tie-high cells and
+bits 2 and 3 their tie-low cells.
+
+Spare partition ports
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix in a track slice may need a new signal from the hub's registers, or
+may need to send one back. The partition's pins are fixed in its abstract,
+and a connection across its edge also needs a port buffer on each side and
+antenna diodes (see "Cells added by the layout flow"), which lie in the base
+layers. Each partition therefore has ``spare_in[3:0]`` and
+``spare_out[3:0]``, on its south edge with the other control pins. A slice
+fix needs at most a new control bit or a small field. A mode bit and its
+strobe, or a 2-bit field and its strobe, take up to three inputs, and the
+fourth is kept in reserve. The same fix may return up to four new status or
+event bits, hence four outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Inside the partition
+     - At the top (partition p)
+   * - ``spare_in[k]``
+     - the flow's input diode (``port_diode_*``) and buffer
+       ``spare_in_buffer_<k>`` with its output open
+     - tie-low ``u_partition_<p>_spare_in_tie_<k>`` driving buffer
+       ``u_partition_<p>_spare_in_buffer_<k>``
+   * - ``spare_out[k]``
+     - buffer ``spare_out_buffer_<k>`` driven by tie-low
+       ``spare_out_tie_<k>``
+     - buffer ``u_partition_<p>_spare_out_buffer_<k>`` with its output open,
+       and the flow's antenna diode beside its input
+
+A fix uses a spare input by moving the top buffer's input from its tie to
+the new signal and taking the partition buffer's output into the new logic,
+and a spare output the other way round. The port nets and their diodes stay
+as routed. The spare ports are not registered at the partition's edge, so a
+fix keeps the paths between the levels register to register with a spare
+flop at each end.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+Most fixes after tapeout are in control logic: a missing qualifier on an
+enable, an inverted condition, or a signal that is needed one cycle later.
+Each comes down to a few gates of two or three inputs and at most a flop or
+two, beside the logic that it mends. An island holds one of each gate that
+such fixes reduce to, in the smallest drive, two flops, and the cells that a
+new wire may need. It is one row of abutted cells, 69.12 um long and
+261.3 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use in a fix
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - a qualifier ANDed or ORed into an enable
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - an inverted condition, or the polarity after a NAND or NOR
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - a choice between the old value and a new one, or a hold
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a qualifier merged into an existing AND-OR term in one gate
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - a polarity under control, a compare or a parity term
+   * - ``buffer``
+     - ``sg13g2_buf_4``
+     - a new wire that a small gate should not drive alone
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - a hold fix on a new short path
+   * - ``diode``
+     - ``sg13g2_antennanp``, unconnected
+     - an antenna diode for a new long wire on a gate input
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbpq_1``
+     - a one-cycle delay, an edge detect or a 2-bit state
+
+The gates have 19 inputs, and with the two flops' D inputs that makes 21.
+All are tied low by three ``sg13g2_tielo`` cells, since a tie may drive at
+most 8 loads, the kit's fanout limit. The gates' outputs are open. The cells
+are named ``spare_<n>_<kind>``, the ties ``spare_<n>_tie_<j>`` for j from 0
+to 2, and the tie nets ``spare_<n>_low_<j>``. Islands that reach TAP
+registers also hold two plain flops (see "Spare flops"), 25.92 um more,
+whose D inputs go on the same ties (23 loads).
+
+A typical control fix takes a few gates and one flop from the nearest
+island. ECO 1 shows the other end of the range. Its cones copied 207 gates
+and 20 flops, 16 of them the counter, into release 1.1's top: an
+incrementer, the read multiplexer's extra select and the ERROR and
+acknowledge gating, mapped to NAND, NOR, AOI, OAI, XOR and multiplexer
+gates, inverters and buffers. Its repair then added 194 buffers. At eight
+logic gates and two flops an island, the same change would take the gates
+of 26 islands and the flops of 10, and the single ``buf_4`` of each island
+along the way would have to stand in for the repair's buffers. A fix of
+that size would therefore draw on many islands along the hub strip.
+
+Island places
+~~~~~~~~~~~~~
+
+Every register of a level must lie within 150 um of an island, measured as
+Manhattan distance from the register's centre to the island's outline. A
+new wire of that length adds about 30 fF at 0.198 fF per um on Metal4 (see
+"Wire estimates and the ECO"), which the island's gates drive without a
+repair buffer, and a metal fix cannot add one.
+
+A regular lattice gives the order of magnitude. For a Manhattan reach r, an
+island the size of a point covers a diamond of area ``2r^2``, and a row
+island of length L covers ``2r^2 + 2rL``. Both shapes tile the plane, so a
+lattice needs at least the area to cover divided by one island's share. At
+r = 150 um and L = 69 um that share is 45,000 um2 for a point and
+65,700 um2 for a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows of the partition
+     - Area (um2)
+     - Point islands
+     - Row islands
+   * - each slice band, 275 by 1,134 um
+     - 312,000
+     - 6.9
+     - 4.7
+   * - north and south bands together, 805 by 66 and 63 um
+     - 104,000
+     - 2.3
+     - 1.6
+   * - each pin channel, 805 by 90 um between the halos
+     - 72,400
+     - 1.6
+     - 1.1
+   * - all rows outside the macros and halos
+     - 882,424
+     - 19.6
+     - 13.4
+
+A partition thus needs at least 14 islands, and strips narrower than 2r
+waste part of each cover. A pin channel's rows are 90 um tall, so an island
+in it covers only 69 + 300 - 90 = 279 um of the channel's length, and the
+784 um channel takes three.
+
+The islands are placed in two passes (``flow/spare_cells.tcl``). The first
+runs after the first global placement, before the chains are stitched. In
+the partition it starts from seeds that the floorplan gives
+(``flow/partition_spares.tcl``): two columns of five islands over each slice
+band, three islands in each boundary band above and below the macro column
+and three along each pin channel, 32 in all. This lattice leaves no point of
+any row more than 148 um from an island, so it holds wherever later steps
+move a register. The top's registers lie along the 5.8 mm hub strip, in the
+port-buffer bands and in the west column, and a lattice over all its rows
+would take over a hundred islands. There the first pass scores the places
+of a 20 um grid by the registers of the first global placement that they
+bring within 150 um, and takes the best place again and again until every
+register is covered. In the partition the same search finds nothing left to
+cover after the seeds. Each island is laid out as one row on the nearest
+free legal run and fixed there, and the soft blockages of the pin channels
+keep other cells out, but not islands.
+
+The second global placement moves registers again, at the top by up to
+about 100 um in the west column. A late pass after it adds an island for
+every register then more than 143 um from one (148 um in the partition),
+which leaves room for legalization and repair. Its scan flops are spliced
+into the nearest link of their domain's chain, never between the two stages
+of a synchronizer, and the stitch report's lengths are updated. The chain
+end flops that the stitch adds at the top are fixed beside their
+``scan_out`` pins, where the west column's islands reach them. The 150 um
+reach is checked on the placed and routed levels.
+
+Spare flops
+~~~~~~~~~~~
+
+An island's two scan flops are on the clock that the registers around them
+use. In the partition that is ``clk_track``. At the top each island takes
+the domain, ``clk_track`` or ``clk_fabric``, of most of the registers within
+its reach. The flops join their domain's clock root net, its reset net and
+the scan enable before the clock tree is built, so the tree balances them
+like any other sink, and a fix that uses one adds no skew. The stitcher then
+puts them on that domain's chains, and once a fix uses them they are
+tested without a new stitch. They are not dont_touch, because the tree
+builder stops at a dont_touch flop and would leave its clock pin off the
+tree. The floorplan and scan check holds that each island still has both.
+
+The TAP's registers at the top's west end are on ``clk_jtag``. An island
+that reaches them also holds two plain flops, ``spare_<n>_jtag_flop_0`` and
+``spare_<n>_jtag_flop_1`` (``sg13g2_dfrbpq_1``), on ``clk_jtag`` and reset
+by ``rst_jtag_n``, with D tied low. They stay off the chains. The TAP's own
+flops are on no chain, since they hold test mode during shift, and the
+shift procedure may stop TCK, so a chain through ``clk_jtag`` flops could
+not shift.
+
+Dont_touch cells
+~~~~~~~~~~~~~~~~
+
+Every spare cell and net but the scan flops is dont_touch: the revision
+pairs and their nets, the islands' gates, ties, diode and tie nets, and the
+cells and nets of the spare ports. The revision cells are marked at the
+first layout step, ahead of the floorplan's tie repair and dead-logic
+removal, and the other cells as they are made. The layout would otherwise
+undo them. Its design repair gives tied pins tie cells of their own, and in
+an earlier run it split the SRAMs' shared ties into one a pin, even for two
+pins 1.4 um apart (see "Cells added by the layout flow"). On a revision bit
+the repair would put a tie beside each load, and dead-logic removal would
+take out the partner, whose output drives nothing. The version bit would be
+left without its partner, and a version change would need a new cell. On an
+island the repair would turn three ties into 21, and the gates with open
+outputs would go as dead logic.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Spare area aims at 1 to 2% of each level's standard-cell area. The ties
+and buffers behind the spare ports and the revision pairs add 87 um2 in the
+partition and 406 um2 at the top, about 0.1% at most, so the islands take
+the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard-cell area
+     - 1 to 2%
+     - Islands of 261.3 um2
+     - Release 1.3
+   * - partition
+     - 469,124 um2 (release 1.1)
+     - 4,691 to 9,382 um2
+     - 18 to 35
+     - 32 islands, 8,361 um2, 1.73% of the routed 483,089 um2
+   * - top
+     - 397,087 um2 (release 1.2)
+     - 3,971 to 7,942 um2
+     - 15 to 30
+     - 53 islands, 4 of them with ``clk_jtag`` flops, 14,239 um2,
+       3.44% of the routed 413,378 um2
+
+The partition's 32 islands stay inside the budget. At the top the reach
+sets the count. Its registers lie along the 5.8 mm hub strip, 257 um deep,
+and in the west column, and the second global placement moves them again,
+so the first pass's 40 islands and the late pass's 13 come to 3.44% of the
+top's cells, above the aim of 2%. Staying under 2% would take islands
+without some of the cells above or a reach beyond 150 um, and we took
+neither, since the reach decides whether a fix can be made in metal at
+all. The figures are those of run r15.
+
+The top's rows outside the partitions are about 22% cells, so its spares
+need no room of their own. The partition is sized again, as for release 1.1,
+for 53% routed utilization with the spares counted. In release 1.1's outline
+the spares would raise it to 53.7 to 54.2%. At 53% the cells need 11,600 to
+20,400 um2 more rows than the 882,424 um2 of release 1.1, which the 1,134 um
+core height turns into 10 to 18 um of width. The partition is then at most
+about 1,393 by 1,160 um, 1.616 mm2, inside the goal of 1.62 mm2, which
+allows about 1,396 um at this height. The block widens four times as much,
+to about 5,835 by 1,464 um, 3.99:1 and 8.54 mm2, inside the 3.9 to 4.1 strip
+and the 8.6 mm2 goal, with the channels between partitions kept at 30.24 um
+(at most 40 um). The routed utilization must come out at 52.75 to 53.5%.
+With 2% of spares, 52.75% would need a partition 1,397 um wide, so the aim's
+lower end is also the edge of the die-area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - partition outline
+     - 1,394.40 by 1,160 um, 1.618 mm2
+   * - routed utilization
+     - 53.4%, 483,089 of 904,197 um2
+   * - block outline
+     - 5,839.28 by 1,464.06 um, 3.99:1, 8.549 mm2
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+The project's floorplan and scan check holds on both placed levels that
+every register lies within 150 um of an island (the pin channels included),
+that each island has its contents with every input tied and the right cells
+dont_touch, that the spare scan flops are on their domain's chains and the
+``clk_jtag`` spares on none, and that the spare ports have their cells and
+diodes. After routing a check holds that each revision bit's net has exactly
+one tie driver, with its partner of the other polarity beside it. Each item
+has a bad input that must fail. The hand-off adds a spare map for each
+level, written from the routed database: every spare cell with its cell, x,
+y and clock domain, each scan flop's chain and position, the spare ports
+and the revision cells' names and places.
+
 RTL freeze
 ----------
 
@@ -897,5 +1223,10 @@ it either, nor did the area recovery and the outline of release 1.1 (runs
 r10 and r11). From here on, an RTL change needs a reason from a report, a review or a failing
 test, and its run record names that reason.
 
-ECO 1 changed no file under ``rtl/``: its RTL is ``eco/rtl.patch`` on a
-copy, and ``rtl/`` stays as release 1.1 released it.
+ECO 1 changed no file under ``rtl/``: its RTL was ``eco/rtl.patch`` on a
+copy.
+
+Release 1.3 changes ``rtl/`` for the metal-only fix that it prepares (see
+"Spare cells"). ECO 1's patch is folded into the sources, so they carry
+release 1.2's function, and the revision cells and the spare ports are
+added.

@@ -1,13 +1,14 @@
 Test description of the track deskew aligner
 =============================================
 
-Every flop of ``deskew_top`` except the TAP's own is a scan flop on one of 32
-chains, and the sixteen SRAM macros are tested by a March C- engine on their
-BIST ports. Both are reached from the test controller's pins on the west
-edge. The TAP puts the block in test mode or starts a BIST run, and
-``scan_en``, ``scan_in`` and ``scan_out`` carry the shift. This document is
-written for the test engineer who builds the patterns and the test program.
-Port timing and the register map are in the interface document.
+Every flop of ``deskew_top`` except the TAP's own and the spare flops beside
+them on ``clk_jtag`` is a scan flop on one of 32 chains, and the sixteen
+SRAM macros are tested by a March C- engine on their BIST ports. Both are
+reached from the test controller's pins on the west edge. The TAP puts the
+block in test mode or starts a BIST run, and ``scan_en``, ``scan_in`` and
+``scan_out`` carry the shift. This document is written for the test engineer
+who builds the patterns and the test program. Port timing and the register
+map are in the interface document.
 
 Test port
 ---------
@@ -63,7 +64,9 @@ shifted least significant first on TDI and TDO.
      - Effect
    * - IDCODE
      - ``0001``
-     - 32 bits, ``32'h2DE5_A001`` in release 1.2 (``32'h1DE5_A001`` in 1.1)
+     - 32 bits, ``32'h3DE5_A001`` in release 1.3 (``32'h2DE5_A001`` in 1.2,
+       ``32'h1DE5_A001`` in 1.1). Bits 31:28 are the version, which a fix in
+       metal alone can change.
      - selected after a TAP reset
    * - SCAN_MODE
      - ``0100``
@@ -175,13 +178,29 @@ hold the top's own flops. The partition has one clock, so its chains are all
 on ``clk_track``. At the top the chains were cut from the flops in the order
 ``clk_fabric``, then ``clk_track``, so only chain 24 crosses between domains.
 
-The lengths below are from the stitch reports (``scan_chains.rpt``) of the
-partition and the top, and the scan shift simulation (see "Gate-level
-checks") measured every one of them. A shift length counts the clock cycles
-from a bit at ``scan_in`` to the same bit at ``scan_out``. Lockup latches add
-no cycle.
+Since release 1.3 the chains also hold the spare scan flops, two in each
+spare island (specification, "Spare cells"), named ``spare_<n>_flop_0`` and
+``spare_<n>_flop_1``. They are stitched with the other flops of their
+clock domain, on ``clk_track`` in the partition and on ``clk_track`` or
+``clk_fabric`` at the top. Their D inputs are tied low, so they capture 0
+until a fix uses them. The islands beside the TAP also hold two plain flops
+on ``clk_jtag`` each, ``spare_<n>_jtag_flop_0`` and
+``spare_<n>_jtag_flop_1``. Like the TAP's own flops, which hold test mode
+during shift, they are on no chain, since TCK may stop while the chains
+shift. They are reset by TRST, their D inputs are
+tied low and their outputs drive nothing, so they hold 0 once TRST has been
+released. The spare map of each level, which comes with the hand-off views,
+lists every spare cell with its cell, place and clock domain, and each
+spare scan flop's chain and position in it.
 
-.. list-table:: Chains through the partitions
+Both levels of release 1.3 are stitched again with the spare flops in. The
+lengths below are from the stitch reports (``scan_chains.rpt``) of the
+partition and the top of release 1.3, and the
+scan shift simulation (see "Gate-level checks") measures every one of them.
+A shift length counts the clock cycles from a bit at ``scan_in`` to the
+same bit at ``scan_out``. Lockup latches add no cycle.
+
+.. list-table:: Chains through the partitions, release 1.3 (release 1.2 in brackets)
    :header-rows: 1
 
    * - Partition chain k
@@ -190,30 +209,30 @@ no cycle.
      - Shift length
    * - 0
      - 0, 6, 12, 18
-     - 755
-     - 756
+     - 766 (755)
+     - 767 (756)
    * - 1
      - 1, 7, 13, 19
-     - 755
-     - 756
+     - 765 (755)
+     - 766 (756)
    * - 2
      - 2, 8, 14, 20
-     - 755
-     - 756
+     - 765 (755)
+     - 766 (756)
    * - 3
      - 3, 9, 15, 21
-     - 754
-     - 755
+     - 766 (754)
+     - 767 (755)
    * - 4
      - 4, 10, 16, 22
-     - 755
-     - 756
+     - 766 (755)
+     - 767 (756)
    * - 5
      - 5, 11, 17, 23
-     - 755
-     - 756
+     - 765 (755)
+     - 766 (756)
 
-.. list-table:: Chains of the top's own flops, release 1.2 (release 1.1 in brackets)
+.. list-table:: Chains of the top's own flops, release 1.3 (release 1.2 in brackets)
    :header-rows: 1
 
    * - Chain
@@ -222,102 +241,74 @@ no cycle.
      - Lockup latches
      - Shift length
    * - 24
-     - ``clk_fabric`` (214 flops), then ``clk_track`` (213)
-     - 427 (426)
+     - ``clk_fabric`` (218 flops), then ``clk_track`` (225)
+     - 443 (427)
      - 1
-     - 427 (426)
+     - 443 (427)
    * - 25
      - ``clk_track``
-     - 427
+     - 441 (427)
      - 0
-     - 427
+     - 441 (427)
    * - 26
      - ``clk_track``
-     - 426
+     - 439 (426)
      - 0
-     - 426
+     - 439 (426)
    * - 27
      - ``clk_track``
-     - 430 (427)
+     - 443 (430)
      - 0
-     - 430 (427)
+     - 443 (430)
    * - 28
      - ``clk_track``
-     - 434 (426)
+     - 441 (434)
      - 0
-     - 434 (426)
+     - 441 (434)
    * - 29
      - ``clk_track``
-     - 426
+     - 441 (426)
      - 0
-     - 426
+     - 441 (426)
    * - 30
      - ``clk_track``
-     - 433 (427)
+     - 444 (433)
      - 0
-     - 433 (427)
+     - 444 (433)
    * - 31
      - ``clk_track``
-     - 428 (426)
+     - 445 (428)
      - 0
-     - 428 (426)
-
-ECO 1 put its 20 new flops into the top's chains, each between two flops of
-its own clock domain, so no lockup latch was added. The lengths above are
-from the chain report that the ECO writes from its database
-(``build/eco/top/scan_chains.rpt``), and the partitions' chains are
-unchanged.
+     - 445 (428)
 
 A file for each chain, written for building patterns, comes with the
-hand-off views (``make chain-files``, into ``build/handoff/chains/``, and
-for release 1.2 ``make eco-views``, into
-``build/handoff/deskew_top_eco/chains/``). It
-gives the chain's ports, its shift length and every cell in shift order by
-its full instance name, with each lockup latch and the clock phase in which
-it is open. The script traces the chains through the routed netlists of
-both levels, from ``scan_out`` back through each scan input, and fails where
-that disagrees with the stitch reports or where a scan flop is on no chain
-or on two. Its summary for the routed block of release 1.1 (run r08;
-identical in run r11) follows. In release 1.2 the top's chains have the
-lengths of the table above, and the chain files of run r12 trace them so
-(32 chains, 21,547 scan flops).
+hand-off views (``make chain-files``, into ``build/handoff/chains/``). It
+gives the chain's ports (``scan_in[c]`` to ``scan_out[c]``), its shift
+length and every cell in shift order by its full instance name, with each
+lockup latch and the clock phase in which it is open. The script traces the
+chains through the routed netlists of both levels, from ``scan_out`` back
+through each scan input, and fails where that disagrees with the stitch
+reports or where a scan flop is on no chain or on two. The spare flops on
+``clk_jtag`` are plain flops, which it does not count as scan flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains c
-     - Ports
-     - Shift length
      - Lockup latches
      - Domain crossings
-   * - 6p + 0, 1, 2, 4 and 5
-     - ``scan_in[c]`` to ``scan_out[c]``
-     - 756
+   * - 6p + k
      - 1, ``u_partition_p/scan_lockup_k_end``, open while ``clk_track`` is low
      - 0
-   * - 6p + 3
-     - ``scan_in[c]`` to ``scan_out[c]``
-     - 755
-     - 1, as above
-     - 0
    * - 24
-     - ``scan_in[24]`` to ``scan_out[24]``
-     - 426
      - 1, ``scan_lockup_24_0``, open while ``clk_fabric`` is low
      - 1, ``clk_fabric`` to ``clk_track``
-   * - 25, 27 and 30
-     - ``scan_in[c]`` to ``scan_out[c]``
-     - 427
-     - 0
-     - 0
-   * - 26, 28, 29 and 31
-     - ``scan_in[c]`` to ``scan_out[c]``
-     - 426
+   * - 25 to 31
      - 0
      - 0
 
-A pattern takes 756 shift cycles, 37.8 us at the 20 MHz shift clock, plus
-its capture pulses.
+A pattern takes as many shift cycles as the longest chain's shift length,
+at 50 ns each, plus its capture pulses.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -359,8 +350,8 @@ Shift and capture
    50 ns a cycle, high in the second half. Apply ``scan_in`` while the clocks
    are low and compare ``scan_out`` just before the next rising edge. The
    bit applied before rising edge n appears at ``scan_out`` before rising
-   edge n + L, where L is the chain's shift length. A load takes 756 cycles,
-   the longest chain.
+   edge n + L, where L is the chain's shift length. A load takes as many
+   cycles as the longest chain's shift length.
 3. Set ``scan_en`` to 0 and give the capture pulses, with the clocks at their
    functional periods (the capture mode of the constraints).
 4. Set ``scan_en`` to 1 and shift again. The captured state comes out while
@@ -475,7 +466,9 @@ gave the same results with the chain lengths of the ECO's chain report,
 IDCODE ``32'h2DE5_A001``, and ID read as 0x4453_4B02 over AHB before the
 BIST runs. The BIST bench reads ID only when it is given the value to
 expect, and the scan bench takes the IDCODE to expect the same way; each
-fails on a wrong value (``make identification-test``).
+fails on a wrong value (``make identification-test``). On release 1.3's
+netlists the scan bench must read IDCODE ``32'h3DE5_A001`` and the BIST
+bench ID 0x4453_4B03.
 
 .. list-table::
    :header-rows: 1

@@ -107,8 +107,8 @@ reason = "configuration held in the bus domain while the copy handshake runs; th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.count_address"]
-reason = "counter address held while the count handshake runs; the track side loads it on the synchronized request"
+from = ["u_ahb_regs.count_address", "u_ahb_regs.count_released"]
+reason = "counter address and the RELEASED select held while the count handshake runs; the track side loads the address on the synchronized request and reads the select when its answer is due, both before it acknowledges"
 
 [[crossing]]
 scheme = "qualified"
