@@ -59,10 +59,11 @@ for chain in 1 7 13 19; do
 done
 
 # Partition chain 4 reported one flop longer
+length=$(awk '$1 == "chain" && $2 == 4 { print $4 }' "$PARTITION_CHAINS")
 awk '$1 == "chain" && $2 == 4 { $4 = $4 + 1 } { print }' "$PARTITION_CHAINS" > "$work/long_chains.rpt"
 run long PARTITION_CHAINS="$work/long_chains.rpt"
 for chain in 4 10 16 22; do
-  expect long "^FAIL chain $chain: 755 flops in u_partition_.*, reported 756"
+  expect long "^FAIL chain $chain: $length flops in u_partition_.*, reported $((length + 1))"
 done
 
 # The first flops of chains 25 and 26 swapped in the top's report
