@@ -319,8 +319,10 @@ findings came out of it.
      - A bench of the counter alone drives it through the wrap, about 65,600
        sets, and covers its upper bits. The top bench checks counting,
        resets and the ID values (test description, ECO 1).
-     - ``make eco-counter-bench``: every bit seen rising and falling, 65,600
-       sets; ``make eco-counter-bench-test`` fails it with bit 10 stuck
+     - the counter bench (``make released-count-bench``, at release 1.2
+       ``make eco-counter-bench``): every bit seen rising and falling,
+       65,600 sets; ``make released-count-bench-test`` fails it with bit 10
+       stuck
    * - E2
      - The window of ERROR after a track reset read as a new rule that the
        added select bit cannot build, with its clock unnamed.

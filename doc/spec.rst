@@ -741,6 +741,11 @@ ports except through timing.
 ECO 1 (release 1.2)
 -------------------
 
+This section describes release 1.2 as it is built from its commit,
+c1b7066. Release 1.3 has the change in ``rtl/``, and the make targets,
+patches and configuration named below exist only at that commit; the
+scripts of the ECO's stages stay in ``eco/`` for a later ECO.
+
 Release 1.2 is release 1.1 with one functional change, made on release
 1.1's routed top as an ECO. The partition, the outline, the pins, the
 TopMetal2 grid and the place of every cell that stays are release 1.1's.

@@ -461,14 +461,15 @@ The checks ran through ``scripts/gate_sim.sh`` (``make scan-shift
 reset-check bist-gate bist-fault gate-sim-test``) on the routed netlists of
 both levels in run r08, with the lengths from the stitch reports of the
 same build, and again on release 1.1's netlists in run r11 with the same
-results. On release 1.2's top (``make eco-checks``, run r12) they
-gave the same results with the chain lengths of the ECO's chain report,
-IDCODE ``32'h2DE5_A001``, and ID read as 0x4453_4B02 over AHB before the
-BIST runs. The BIST bench reads ID only when it is given the value to
-expect, and the scan bench takes the IDCODE to expect the same way; each
-fails on a wrong value (``make identification-test``). On release 1.3's
-netlists the scan bench must read IDCODE ``32'h3DE5_A001`` and the BIST
-bench ID 0x4453_4B03.
+results. On release 1.2's top (``make eco-checks`` at commit c1b7066, run
+r12) they gave the same results with the chain lengths of the ECO's chain
+report, IDCODE ``32'h2DE5_A001``, and ID read as 0x4453_4B02 over AHB
+before the BIST runs. On release 1.3 (run r15) every chain flushed at its
+length with the spare flops in, IDCODE read ``32'h3DE5_A001`` and ID
+0x4453_4B03, and BIST took 5,308 cycles from the TAP and 5,153 from AHB.
+The BIST bench reads ID only when it is given the value to expect, and the
+scan bench takes the IDCODE to expect the same way; each fails on a wrong
+value (``make identification-test``).
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +478,7 @@ bench ID 0x4453_4B03.
      - Result
    * - Scan shift
      - 32 of 32 chains at their reported lengths, no unknown or wrong bit.
-       IDCODE read ``32'h1DE5_A001``.
+       IDCODE read ``32'h3DE5_A001`` (release 1.3).
    * - Reset
      - no output unknown after reset, and the control outputs at their reset
        values during it

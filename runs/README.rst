@@ -230,3 +230,23 @@ produce the figure.
      - 0
      - 0
      - 397,087
+   * - `r15 release 1.3 <r15_release_1_3.rst>`_
+     - partition
+     - clean build of the release commit with spare cells, whole and
+       release sign-off
+     - +0.053
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 483,089
+   * - `r15 release 1.3 <r15_release_1_3.rst>`_
+     - top
+     - clean build of the release commit with spare cells, whole and
+       release sign-off
+     - +0.127
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 413,378
