@@ -44,7 +44,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
 	correlation ir-map ir-map-test identification-test spef-coupling-test released-count-bench released-count-bench-test \
-	spare-map spare-map-test spare-pictures
+	spare-map spare-map-test spare-pictures spare-cover revision-eco
 
 all: place-partition place-top
 
@@ -615,6 +615,26 @@ spare-pictures: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 	python3 scripts/spare_picture.py $(T_ROUTED_DEF) $(IMPL)/pictures/top_spares.ppm 4 $(P_VIEWS)/deskew_partition.lef
 	convert $(IMPL)/pictures/partition_spares.ppm -colors 16 runs/deskew_partition_spares.png
 	convert $(IMPL)/pictures/top_spares.ppm -resize 1200x -colors 16 runs/deskew_top_spares.png
+
+# Metal-only trial on the routed top: revision bit 2 moves to its other tie
+# and only its net is routed again. The trial's own folder mirrors the
+# build, with the changed DEF in place of the top's.
+REVISION_ECO := $(BUILD)/revision_eco
+revision-eco: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
+	rm -rf $(REVISION_ECO) && mkdir -p $(REVISION_ECO)/impl/deskew_top/synth $(REVISION_ECO)/impl/deskew_partition
+	DB_IN=$(T_ROUTED)/6_final.odb REVISION_BIT=2 DB_OUT=$(REVISION_ECO)/eco.odb DRC_OUT=$(REVISION_ECO)/route_drc.rpt \
+	  $(LAYOUT_TCL) eco/revision_eco.tcl > $(REVISION_ECO)/eco.log 2>&1 || (tail -20 $(REVISION_ECO)/eco.log; exit 1)
+	grep '^revision bit' $(REVISION_ECO)/eco.log
+	DB_IN=$(REVISION_ECO)/eco.odb DEF_OUT=$(REVISION_ECO)/impl/deskew_top/deskew_top_routed.def \
+	  $(LAYOUT_TCL) flow/write_def.tcl > $(REVISION_ECO)/write_def.log 2>&1 || (tail -20 $(REVISION_ECO)/write_def.log; exit 1)
+	ln -s $(abspath $(T_NETLIST)) $(REVISION_ECO)/impl/deskew_top/synth/
+	ln -s $(abspath $(P_VIEWS)) $(REVISION_ECO)/impl/deskew_partition/routed_views
+	$(SIGNOFF) run eco/revision_eco.toml -D impl=$(REVISION_ECO)/impl --only frozen,routing,antenna -v --out $(SIGNOFF_OUT)/revision_eco
+
+# Island counts that the routed registers need, at the 150 um reach
+spare-cover: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
+	python3 scripts/spare_cover.py $(P_ROUTED_DEF) $(KIT)/lef/sg13g2_stdcell.lef 150 | tee $(IMPL)/spare_cover_partition.txt
+	python3 scripts/spare_cover.py $(CHECKED_TOP_DEF) $(KIT)/lef/sg13g2_stdcell.lef 150 | tee $(IMPL)/spare_cover_top.txt
 
 pictures: $(P_DEF) $(T_DEF) $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 	mkdir -p runs $(IMPL)/pictures
