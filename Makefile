@@ -44,7 +44,7 @@ TOP_RTL ?= $(call design_files,design.json)
 	scan-shift reset-check bist-gate gate-sim-test check-layout check-layout-test shift-ir shift-ir-test \
 	flat-timing flat-timing-signoff flat-timing-test cell-classes cell-classes-test added-cells added-cells-test release-compare-test \
 	correlation ir-map ir-map-test identification-test spef-coupling-test released-count-bench released-count-bench-test \
-	spare-map spare-map-test spare-pictures spare-cover revision-eco
+	spare-map spare-map-test spare-pictures spare-cover revision-eco strict-antenna strict-antenna-test
 
 all: place-partition place-top
 
@@ -435,6 +435,7 @@ signoff: views
 	  added-cells worst-paths
 	$(MAKE) check-floorplan check-floorplan-test gate-sim-test check-layout-test shift-ir-test flat-timing-test \
 	  handoff-test cell-classes-test added-cells-test release-compare-test ir-map-test worst-paths-test identification-test
+	$(MAKE) strict-antenna strict-antenna-test
 
 # The released-set counter alone through its wrap, which the top bench
 # can't reach, and its bad input: one counter bit stuck
@@ -631,10 +632,23 @@ revision-eco: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 	ln -s $(abspath $(P_VIEWS)) $(REVISION_ECO)/impl/deskew_partition/routed_views
 	$(SIGNOFF) run eco/revision_eco.toml -D impl=$(REVISION_ECO)/impl --only frozen,routing,antenna -v --out $(SIGNOFF_OUT)/revision_eco
 
+# The kit's antenna deck, made stricter, on the partition and on the top with
+# its partitions merged, and its bad inputs
+KIT_LIBS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2
+ANTENNA_DECK := $(KIT_LIBS)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+strict-antenna: $(P_GDS) $(T_GDS)
+	python3 scripts/strict_antenna.py $(ANTENNA_DECK) $(P_GDS) deskew_partition $(IMPL)/strict_antenna/deskew_partition
+	python3 scripts/strict_antenna.py $(ANTENNA_DECK) $(T_GDS) deskew_top $(IMPL)/strict_antenna/deskew_top
+
+strict-antenna-test:
+	PYTHON_EXE=$(or $(PYTHON_EXE),python3) sh tests/cases/strict_antenna/run.sh $(ANTENNA_DECK) \
+	  $(KIT_LIBS)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(IMPL)/strict_antenna_test
+
 # Island counts that the routed registers need, at the 150 um reach
 spare-cover: $(P_ROUTED_DEF) $(CHECKED_TOP_DEF)
-	python3 scripts/spare_cover.py $(P_ROUTED_DEF) $(KIT)/lef/sg13g2_stdcell.lef 150 | tee $(IMPL)/spare_cover_partition.txt
-	python3 scripts/spare_cover.py $(CHECKED_TOP_DEF) $(KIT)/lef/sg13g2_stdcell.lef 150 | tee $(IMPL)/spare_cover_top.txt
+	python3 scripts/spare_cover.py $(P_ROUTED_DEF) $(KIT)/lef/sg13g2_stdcell.lef 150 > $(IMPL)/spare_cover_partition.txt
+	python3 scripts/spare_cover.py $(CHECKED_TOP_DEF) $(KIT)/lef/sg13g2_stdcell.lef 150 > $(IMPL)/spare_cover_top.txt
+	cat $(IMPL)/spare_cover_partition.txt $(IMPL)/spare_cover_top.txt
 
 pictures: $(P_DEF) $(T_DEF) $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 	mkdir -p runs $(IMPL)/pictures
