@@ -11,6 +11,8 @@ work=$3
 python_exe=${PYTHON_EXE:-python3}
 rm -rf "$work"
 mkdir -p "$work"
+# KLayout reads a relative report path from the input's folder
+work=$(cd "$work" && pwd)
 
 passed=0
 failed=0
