@@ -434,7 +434,35 @@ in run r15.
        Dont_touch cells).
      - check of the routed layout: each revision bit's net has exactly one
        tie driver, with its partner beside it; floorplan and scan check:
-       dont_touch and tied inputs
+       dont_touch and tied inputs; ``make revision-eco`` (run r16): bit 2
+       changed in metal alone, base layers unchanged by sign-off's frozen
+       check
+
+The layout of release 1.3 then showed one more fault of the plan, in its
+size row. It is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC5
+     - The top's registers lie along the 5.8 mm hub strip, 257 um deep,
+       and in the west column. Every one within 150 um of an island took
+       53 islands, 3.44% of the top's cells, where 2% allows 30. For the
+       registers' final places 38 of the 53 would do, and the best fresh
+       cover found takes 35 (2.3%). No cover of 30 was found, and none is
+       ruled out.
+     - minor
+     - None in release 1.3. The reach is kept over the budget, since it
+       decides whether a fix can be made in metal at all (specification,
+       Size and outline).
+     - floorplan and scan check: the contents item reports the share;
+       ``make spare-cover`` (run r16)
 
 Fourth-slot margin
 ------------------

@@ -47,10 +47,14 @@ the routed databases). Each row gives a spare cell's instance, cell, place
 in um and island, and for a flop its clock domain, its chain and its
 position on the chain. The spare ports of the partitions, with their port
 cells and diodes, and the four revision tie pairs are listed there too. A
-fix changes the version by moving each changed bit's Metal1 connection to
-the bit's other tie cell, which stands beside the used one. A fix that
-takes a spare scan flop keeps it on its chain and leaves the chain files
-unchanged; one that changes the chains writes them again.
+fix changes the version by moving each changed bit's connection to the
+bit's other tie cell, which stands beside the used one. A fix that takes a
+spare scan flop keeps it on its chain and leaves the chain files unchanged,
+and one that changes the chains writes them again. The spare cells and
+their nets are dont_touch in the routed databases, so a fix clears the mark
+on what it rewires and sets it again. ``make revision-eco`` changes the
+version that way on the routed top, and sign-off's frozen check finds no
+change in the base layers (run r16).
 
 Outline and neighbours
 ----------------------

@@ -1138,6 +1138,11 @@ left without its partner, and a version change would need a new cell. On an
 island the repair would turn three ties into 21, and the gates with open
 outputs would go as dead logic.
 
+The database refuses to rewire a dont_touch cell or net, so a fix clears
+the mark on the cells and nets it rewires, makes the change and sets the
+mark again. ``eco/revision_eco.tcl`` does this for a revision bit (see
+"A metal-only trial" below).
+
 Size and outline
 ~~~~~~~~~~~~~~~~
 
@@ -1170,10 +1175,23 @@ The partition's 32 islands stay inside the budget. At the top the reach
 sets the count. Its registers lie along the 5.8 mm hub strip, 257 um deep,
 and in the west column, and the second global placement moves them again,
 so the first pass's 40 islands and the late pass's 13 come to 3.44% of the
-top's cells, above the aim of 2%. Staying under 2% would take islands
-without some of the cells above or a reach beyond 150 um, and we took
-neither, since the reach decides whether a fix can be made in metal at
-all. The figures are those of run r15.
+top's cells, above the aim of 2%. The figures are those of run r15.
+
+The aim of 2% allows 30 islands at the top. ``make spare-cover`` counts
+what the routed registers need (``scripts/spare_cover.py``). Of the 53
+placed islands, 38 still reach every register at its final place, and the
+other 15 are left over from the registers' moves. A fresh cover of the
+final places, from a greedy search with pruning and exchanges on a 10 um
+grid, takes 35 islands, about 2.3%. No cover of 30 was found. Registers
+that lie pairwise more than 372.9 um apart need an island each, which gives
+a lower bound of only 21, so 30 is not ruled out either. A pass that placed
+the islands after the second global placement could come near 35, but the
+spare flops would then miss the stitch. Under 2% would otherwise take
+islands without some of the cells above or a reach beyond 150 um, and we
+took neither, since the reach decides whether a fix can be made in metal
+at all. The partition's 32 lattice islands could be 28 for its final
+places (29 from a fresh search), and the lattice keeps its reach whatever
+the second placement moves.
 
 The top's rows outside the partitions are about 22% cells, so its spares
 need no room of their own. The partition is sized again, as for release 1.1,
@@ -1215,6 +1233,19 @@ has a bad input that must fail. The hand-off adds a spare map for each
 level, written from the routed database: every spare cell with its cell, x,
 y and clock domain, each scan flop's chain and position, the spare ports
 and the revision cells' names and places.
+
+A metal-only trial
+~~~~~~~~~~~~~~~~~~
+
+``make revision-eco`` tries the base layers on the routed top. It moves
+revision bit 2 from its tie-low cell to the tie-high beside it (version 3
+to 7), which is the smallest fix that a later release can make, and routes
+that net alone again (``eco/revision_eco.tcl``). Sign-off's frozen check
+then compares the result with the routed top, with the base layers, ports,
+pins, outline and clock tree held (``eco/revision_eco.toml``), and its
+routing and antenna checks run on it. The function and the equivalence
+change with the version on purpose, so the trial is not a release and the
+other checks are not run. Run r16 gives its results.
 
 RTL freeze
 ----------

@@ -250,3 +250,22 @@ produce the figure.
      - 0
      - 0
      - 413,378
+   * - `r16 release 1.3 clean <r16_release_1_3_clean.rst>`_
+     - partition
+     - clean build, whole make signoff with exit 0, release sign-off
+     - +0.053
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 483,089
+   * - `r16 release 1.3 clean <r16_release_1_3_clean.rst>`_
+     - top
+     - clean build, whole make signoff with exit 0, release sign-off,
+       metal-only trial (top)
+     - +0.127
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 413,378

@@ -187,7 +187,7 @@ Its routed DEFs are byte for byte those of the build before it from
      - 32 islands, 8,361 um2, 1.73%; 53 islands, 14,239 um2, 3.44%
 
 The kit's stricter antenna deck, which passed on release 1.2's top, was not
-run on release 1.3.
+run in this record; run r16 ran it on this run's GDS.
 
 Runs before this one failed in three places that are mended: sign-off's
 ``constrained`` check found ``spare_in`` without an input delay (the spare

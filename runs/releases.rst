@@ -28,8 +28,8 @@ empty build folder and the locked folder beside the checkout::
      - r14
      - ECO 1 on release 1.1's routed top: RELEASED at 0x020, version 2
    * - 1.3
-     - see the README
-     - r15
+     - ba5420c
+     - r15, r16
      - base-layer respin of release 1.2 with ECO 1 in the RTL, version 3
        from metal-programmable revision cells, spare ports on each
        partition and spare-cell islands at both levels
