@@ -123,7 +123,6 @@ module cfg_shadow (
       cnt_sel <= 2'd0;
       count_partition <= 2'd0;
       count_delay <= 3'd0;
-      count_value <= 16'd0;
     end else begin
       if (count_request) begin
         count_partition <= count_address[6:5];
@@ -133,14 +132,19 @@ module cfg_shadow (
       end else if (count_delay != 3'd0) begin
         count_delay <= count_delay - 3'd1;
       end
-      // The bus side holds count_released, like count_address, until it has
-      // taken the acknowledge, so it is read here without a register.
-      if (count_answer) begin
-        if (count_released) begin
-          count_value <= released_count;
-        end else begin
-          count_value <= cnt_data[count_partition];
-        end
+    end
+  end
+
+  // The bus side holds count_released, like count_address, until it has
+  // taken the acknowledge, so it is read here without a register. The value
+  // has no reset, so a track reset that comes after the acknowledge has left
+  // still leaves the bus side this value.
+  always_ff @(posedge clk) begin
+    if (count_answer) begin
+      if (count_released) begin
+        count_value <= released_count;
+      end else begin
+        count_value <= cnt_data[count_partition];
       end
     end
   end

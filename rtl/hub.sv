@@ -64,6 +64,9 @@ module hub #(
   logic [15:0] next_count;
   logic advance;
   logic drop_enable;
+  logic drop_far_enable;
+  logic [31:0] sync_older;
+  logic slots_busy;
   logic scan_active;
   logic scan_clear;
 
@@ -170,8 +173,11 @@ module hub #(
     .track_enable(track_enable),
     .track_live(track_live),
     .track_passed(track_passed),
+    .datapath_run(part_run),
+    .releasing(releasing),
     .advance(advance),
     .drop_enable(drop_enable),
+    .drop_far_enable(drop_far_enable),
     .record_valid(record_valid),
     .record_track(record_track),
     .record_index(record_index),
@@ -201,6 +207,8 @@ module hub #(
     .waiting(waiting),
     .complete(complete),
     .length_missing(length_missing),
+    .sync_older(sync_older),
+    .slots_busy(slots_busy),
     .triggered(triggered),
     .track_length(track_length),
     .track_flags(track_flags)
@@ -222,6 +230,8 @@ module hub #(
     .waiting(waiting),
     .complete(complete),
     .length_missing(length_missing),
+    .sync_older(sync_older),
+    .slots_busy(slots_busy),
     .triggered(triggered),
     .track_length(track_length),
     .scan_found(scan_found),
@@ -231,6 +241,7 @@ module hub #(
     .next_count(next_count),
     .advance(advance),
     .drop_enable(drop_enable),
+    .drop_far_enable(drop_far_enable),
     .release_start(release_start),
     .release_read(release_read),
     .release_erase(release_erase),

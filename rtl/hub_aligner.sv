@@ -6,7 +6,9 @@
 // aligner decides from a register that holds the reductions of the copy's
 // per-track summary, and hands the read and erase lists to the scheduler.
 // When the release has sent its last word we free the slots for N that are
-// left, which belong to the erased tracks, and advance N by one.
+// left, which belong to the erased tracks, and advance N by one. A disable
+// stops the receivers at once, while the aligner runs on until the release in
+// progress is done and every slot is free again.
 module hub_aligner (
   input  logic clk_track,
   input  logic rst_n,
@@ -26,6 +28,8 @@ module hub_aligner (
   input  logic [31:0] waiting,
   input  logic [31:0] complete,
   input  logic [31:0] length_missing,
+  input  logic [31:0] sync_older,
+  input  logic slots_busy,
   input  logic triggered,
   input  logic [31:0][5:0] track_length,
 
@@ -37,6 +41,7 @@ module hub_aligner (
   output logic [15:0] next_count,
   output logic advance,
   output logic drop_enable,
+  output logic drop_far_enable,
 
   output logic release_start,
   output logic [31:0] release_read,
@@ -61,6 +66,10 @@ module hub_aligner (
   localparam logic [5:0] FRESH_CYCLES = 6'd36;
   localparam logic [5:0] REFRESH_CYCLES = 6'd40;
 
+  // A disable waits this long for the records of the last writes before it
+  // trusts that every slot is free
+  localparam logic [5:0] STOP_CYCLES = 6'd40;
+
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
@@ -74,8 +83,13 @@ module hub_aligner (
   aligner_state_t state;
   logic run_request;
   logic flush_request;
-  logic part_run_next;
+  logic aligner_run;
+  logic aligner_run_next;
   logic part_run_delayed;
+  logic part_run_next;
+  logic stopping;
+  logic stopping_next;
+  logic [5:0] stop_count;
   logic next_valid;
   logic flush_active;
   logic [5:0] phase;
@@ -97,6 +111,8 @@ module hub_aligner (
   logic trigger_reduced;
   logic complete_reduced;
   logic length_missing_reduced;
+  logic hold_any_reduced;
+  logic sync_older_reduced;
   logic [31:0] read_reduced;
   logic [5:0] reference_reduced;
   logic [31:0] hold_covered;
@@ -104,9 +120,11 @@ module hub_aligner (
   logic [5:0] reference_next;
 
   logic decide;
+  logic force_release;
   logic reload;
   logic flush_done;
   logic start;
+  logic skip;
   logic finish;
 
   // Configuration input register
@@ -121,13 +139,19 @@ module hub_aligner (
   end
 
   // Run control
+  // The receivers (part_run) stop as soon as the datapath is disabled. The
+  // aligner stays on through the release in progress, and then until the
+  // copy has freed every slot.
   always_comb begin
-    part_run_next = part_run;
-    if (!part_run) begin
-      part_run_next = run_request;
-    end else if (!run_request && (state != RELEASE)) begin
-      part_run_next = 1'b0;
+    stopping_next = aligner_run
+                    && (stopping || (!run_request && (state != RELEASE) && (state != FINISH)));
+    aligner_run_next = aligner_run;
+    if (!aligner_run) begin
+      aligner_run_next = run_request;
+    end else if (stopping && (stop_count == STOP_CYCLES) && !slots_busy) begin
+      aligner_run_next = 1'b0;
     end
+    part_run_next = aligner_run_next && run_request && !stopping_next;
   end
 
   // The track enables are registered beside part_run, from the same next
@@ -135,14 +159,24 @@ module hub_aligner (
   // fanout of part_run.
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
-      part_run <= 1'b0;
+      aligner_run <= 1'b0;
       part_run_delayed <= 1'b0;
+      part_run <= 1'b0;
+      stopping <= 1'b0;
+      stop_count <= '0;
       hub_idle <= 1'b0;
       track_enable <= '0;
     end else begin
-      part_run <= part_run_next;
+      aligner_run <= aligner_run_next;
       part_run_delayed <= part_run;
-      hub_idle <= !part_run && !part_run_delayed && (state != RELEASE);
+      part_run <= part_run_next;
+      stopping <= stopping_next && aligner_run_next;
+      if (!stopping) begin
+        stop_count <= '0;
+      end else if (stop_count != STOP_CYCLES) begin
+        stop_count <= stop_count + 6'd1;
+      end
+      hub_idle <= !part_run && !part_run_delayed && (state != RELEASE) && (state != FINISH);
       track_enable <= cfg_track_en & {32{part_run_next}};
     end
   end
@@ -193,6 +227,8 @@ module hub_aligner (
       trigger_reduced <= 1'b0;
       complete_reduced <= 1'b0;
       length_missing_reduced <= 1'b0;
+      hold_any_reduced <= 1'b0;
+      sync_older_reduced <= 1'b0;
       read_reduced <= '0;
       reference_reduced <= '0;
     end else begin
@@ -201,6 +237,8 @@ module hub_aligner (
       trigger_reduced <= triggered;
       complete_reduced <= (complete != 32'd0);
       length_missing_reduced <= (length_missing != 32'd0);
+      hold_any_reduced <= (hold != 32'd0);
+      sync_older_reduced <= (sync_older != 32'd0);
       read_reduced <= hold;
       reference_reduced <= reference_next;
     end
@@ -212,22 +250,29 @@ module hub_aligner (
   assign candidate_older = !candidate_distance[15] && (candidate_distance != 16'd0);
 
   // Decision
-  assign decide = (state == DECIDE) && run_request && !settling && start_ready;
-  assign reload = decide && !any_next_reduced;
+  // N is kept while a track in sync still owes it, so one track's older count
+  // cannot pull N back. A trigger or a flush skips an N that no track holds
+  // complete, and the sets of it still being written fall out of range.
+  assign decide = (state == DECIDE) && run_request && !settling && start_ready && !stopping;
   assign flush_done = flush_active && !complete_reduced && !settling
                       && (state != RELEASE) && (state != FINISH);
+  assign force_release = trigger_reduced || (flush_active && !flush_done);
+  assign reload = decide && !any_next_reduced && (!sync_older_reduced || force_release);
   // A set N whose length has not come in yet would be erased, so even a
   // flush or a trigger waits for it
-  assign start = decide && any_next_reduced && !length_missing_reduced
-                 && (all_waited_reduced || trigger_reduced || (flush_active && !flush_done));
+  assign start = decide && hold_any_reduced && !length_missing_reduced
+                 && (all_waited_reduced || force_release);
+  assign skip = decide && force_release && any_next_reduced && !hold_any_reduced
+                && !length_missing_reduced && (fresh == FRESH_CYCLES);
   // The copy's erase flag is taken through a register for timing, and the
   // first cycle of FINISH sees it as it was at the end of the release.
   assign finish = (state == FINISH) && (fresh == FRESH_CYCLES) && !erase_busy_q;
 
-  assign advance = finish;
+  assign advance = finish || skip;
   assign erase_active = (state == FINISH);
-  assign trigger_clear = start || !part_run;
+  assign trigger_clear = start || !aligner_run;
   assign drop_enable = next_valid && ((state == DECIDE) || (state == RELEASE));
+  assign drop_far_enable = any_next_reduced;
 
   assign release_start = start;
   assign release_read = read_reduced;
@@ -249,7 +294,7 @@ module hub_aligner (
       erase_busy_q <= 1'b0;
       scan_active <= 1'b0;
       scan_clear <= 1'b0;
-    end else if (!part_run) begin
+    end else if (!aligner_run) begin
       state <= IDLE;
       next_valid <= 1'b0;
       flush_active <= 1'b0;
@@ -331,6 +376,10 @@ module hub_aligner (
             scan_clear <= 1'b1;
           end else if (start) begin
             state <= RELEASE;
+          end else if (skip) begin
+            next_count <= next_count + 16'd1;
+            fresh <= '0;
+            settling <= 1'b1;
           end
         end
 

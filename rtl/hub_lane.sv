@@ -140,7 +140,7 @@ module hub_lane (
       record_equal <= '0;
       record_far <= 1'b0;
     end else begin
-      record_valid <= input_live;
+      record_valid <= 1'b1;
       record_track <= input_track;
       record_index <= input_index;
       record_state <= input_state;

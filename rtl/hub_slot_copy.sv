@@ -4,10 +4,11 @@
 // count equals N or N+1, so an advance of N only shifts flags. A slot that the
 // hub frees is marked with the extra state RELEASED at once, and records of it
 // that still carry the same epoch and a state other than free are ignored.
-// Each track keeps one length register, which holds the length and flags of
-// its set N until the scheduler has taken them and then those of N+1. At the
-// end of a release the slots for N that are left are freed through the
-// command ports, one per partition per cycle.
+// Each track keeps one length register, which holds the length, flags and
+// slot of its set N until the scheduler has taken them and then those of N+1.
+// At the end of a release the slots for N that are left are freed through the
+// command ports, one per partition per cycle, and so are the slots of disabled
+// tracks whenever no release is in progress.
 module hub_slot_copy (
   input  logic clk_track,
   input  logic rst_n,
@@ -15,8 +16,11 @@ module hub_slot_copy (
   input  logic [31:0] track_enable,
   input  logic [31:0] track_live,
   input  logic [31:0] track_passed,
+  input  logic datapath_run,
+  input  logic releasing,
   input  logic advance,
   input  logic drop_enable,
+  input  logic drop_far_enable,
 
   input  logic [3:0] record_valid,
   input  logic [3:0][2:0] record_track,
@@ -50,6 +54,8 @@ module hub_slot_copy (
   output logic [31:0] waiting,
   output logic [31:0] complete,
   output logic [31:0] length_missing,
+  output logic [31:0] sync_older,
+  output logic slots_busy,
   output logic triggered,
   output logic [31:0][5:0] track_length,
   output logic [31:0][1:0] track_flags
@@ -71,13 +77,15 @@ module hub_slot_copy (
   logic [31:0][3:0] epoch;
   logic [31:0][3:0] equal_n;
   logic [31:0][3:0] equal_n1;
-  logic [31:0][1:0] newest_index;
   logic [31:0] newest_older;
+  logic [31:0] newest_at_n;
+  logic [31:0] newest_at_n1;
   logic trigger_seen;
   logic [31:0] in_sync;
   logic [31:0] header_seen;
   logic [31:0] length_valid;
   logic [31:0] length_ahead;
+  logic [31:0][1:0] length_slot;
   logic [3:0] guard;
   logic freed_last;
 
@@ -85,8 +93,9 @@ module hub_slot_copy (
   logic [31:0][3:0] epoch_next;
   logic [31:0][3:0] equal_n_next;
   logic [31:0][3:0] equal_n1_next;
-  logic [31:0][1:0] newest_index_next;
   logic [31:0] newest_older_next;
+  logic [31:0] newest_at_n_next;
+  logic [31:0] newest_at_n1_next;
   logic trigger_seen_next;
   logic [31:0] in_sync_next;
   logic [31:0] header_seen_next;
@@ -94,6 +103,7 @@ module hub_slot_copy (
   logic [31:0][1:0] track_flags_next;
   logic [31:0] length_valid_next;
   logic [31:0] length_ahead_next;
+  logic [31:0][1:0] length_slot_next;
   logic [3:0] guard_next;
 
   logic [31:0][1:0] next_slot;
@@ -101,6 +111,11 @@ module hub_slot_copy (
   logic [3:0] drop_request;
   logic [3:0] erase_select_valid;
   logic [3:0][2:0] erase_select;
+  logic [31:0] cleanup_track;
+  logic [31:0][1:0] cleanup_slot;
+  logic [3:0] cleanup_valid;
+  logic [3:0][2:0] cleanup_select;
+  logic [31:0] busy_track;
   logic [3:0] trigger_record;
   logic [3:0] equal_now;
   logic [3:0] equal_soon;
@@ -113,32 +128,39 @@ module hub_slot_copy (
       automatic logic [3:0] writing_slots;
       automatic logic [3:0] hold_slots;
       automatic logic [3:0] next_slots;
+      automatic logic [3:0] busy_slots;
       for (int s = 0; s < 4; s++) begin
         complete_slots[s] = (state[t][s] == SLOT_COMPLETE);
         writing_slots[s] = (state[t][s] == SLOT_WRITING);
       end
       hold_slots = equal_n[t] & complete_slots;
       next_slots = equal_n[t] & (complete_slots | writing_slots);
+      busy_slots = complete_slots | writing_slots;
 
-      hold[t] = track_enable[t] && length_valid[t] && (hold_slots != 4'd0);
+      // With two complete sets of N the one whose length was taken is read
+      hold[t] = track_enable[t] && length_valid[t] && hold_slots[length_slot[t]];
       has_next[t] = track_enable[t] && (next_slots != 4'd0);
       complete[t] = track_enable[t] && (complete_slots != 4'd0);
       length_missing[t] = track_enable[t] && !length_valid[t] && (hold_slots != 4'd0);
 
       // A set N whose length is not in yet is waited for like one being written
+      sync_older[t] = track_enable[t] && in_sync[t] && newest_older[t];
       waiting[t] = track_enable[t]
                    && ((next_slots != 4'd0 && !hold[t])
-                       || (in_sync[t] && newest_older[t])
+                       || sync_older[t]
                        || !header_seen[t]);
 
-      hold_slot[t] = 2'd0;
+      hold_slot[t] = length_slot[t];
+      busy_track[t] = (busy_slots != 4'd0);
+      cleanup_track[t] = !track_enable[t] && !releasing && busy_track[t];
       next_slot[t] = 2'd0;
+      cleanup_slot[t] = 2'd0;
       for (int s = 3; s >= 0; s--) begin
-        if (hold_slots[s]) begin
-          hold_slot[t] = 2'(s);
-        end
         if (next_slots[s]) begin
           next_slot[t] = 2'(s);
+        end
+        if (busy_slots[s]) begin
+          cleanup_slot[t] = 2'(s);
         end
       end
     end
@@ -152,8 +174,8 @@ module hub_slot_copy (
       automatic logic stale = (state[t][s] == SLOT_RELEASED) && (epoch[t][s] == record_epoch[p])
                               && (record_state[p] != SLOT_FREE);
       accepted[p] = record_valid[p] && !stale;
-      drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE)
-                        && (record_older[p] || record_far[p]) && drop_enable;
+      drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE) && track_enable[t] && drop_enable
+                        && (record_older[p] || (record_far[p] && drop_far_enable));
       trigger_record[p] = accepted[p] && record_newest[p] && record_trigger[p]
                           && track_enable[{2'(p), record_track[p]}];
       equal_now[p] = advance ? record_equal[p][1] : record_equal[p][0];
@@ -178,8 +200,24 @@ module hub_slot_copy (
     end
   end
 
+  // Slots of disabled tracks, freed when the port has nothing else to do
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      automatic logic found = 1'b0;
+      cleanup_select[p] = 3'd0;
+      for (int k = 7; k >= 0; k--) begin
+        if (cleanup_track[8*p + k]) begin
+          found = 1'b1;
+          cleanup_select[p] = 3'(k);
+        end
+      end
+      cleanup_valid[p] = found && !erase_select_valid[p] && !drop_request[p];
+    end
+  end
+
   // Slot and track next state
-  assign any_free = free_valid || (erase_select_valid != 4'd0) || (drop_request != 4'd0);
+  assign any_free = free_valid || (erase_select_valid != 4'd0) || (drop_request != 4'd0)
+                    || (cleanup_valid != 4'd0);
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
@@ -188,6 +226,7 @@ module hub_slot_copy (
       automatic logic record_here = record_valid[p] && (record_track[p] == local_track);
       automatic logic accepted_here = accepted[p] && (record_track[p] == local_track);
       automatic logic erase_here = erase_select_valid[p] && (erase_select[p] == local_track);
+      automatic logic cleanup_here = cleanup_valid[p] && (cleanup_select[p] == local_track);
       automatic logic length_take = 1'b0;
 
       // Slots
@@ -197,7 +236,8 @@ module hub_slot_copy (
         automatic logic erase_free = erase_here && (next_slot[t] == 2'(s));
         automatic logic drop_free = drop_request[p] && (record_track[p] == local_track)
                                     && (record_index[p] == 2'(s));
-        automatic logic hub_free = read_free || erase_free || drop_free;
+        automatic logic cleanup_free = cleanup_here && (cleanup_slot[t] == 2'(s));
+        automatic logic hub_free = read_free || erase_free || drop_free || cleanup_free;
 
         state_next[t][s] = state[t][s];
         epoch_next[t][s] = epoch[t][s];
@@ -217,21 +257,26 @@ module hub_slot_copy (
         if (hub_free) begin
           state_next[t][s] = SLOT_RELEASED;
         end
-        if (!track_live[t]) begin
-          state_next[t][s] = SLOT_FREE;
-        end
       end
 
-      // Sync, first header and newest set
+      // Sync, first header since the datapath was enabled, and the newest
+      // set, which stays judged against N after its slot is freed
       in_sync_next[t] = record_here ? record_sync[p] : in_sync[t];
-      header_seen_next[t] = header_seen[t] || (accepted_here && (record_state[p] != SLOT_FREE));
-      newest_index_next[t] = newest_index[t];
-      newest_older_next[t] = newest_older[t] || (advance && equal_n[t][newest_index[t]]);
-      if (accepted_here && record_newest[p]) begin
-        newest_index_next[t] = record_index[p];
-        if (record_state[p] != SLOT_FREE) begin
-          newest_older_next[t] = record_older[p] || (advance && record_equal[p][0]);
-        end
+      header_seen_next[t] = datapath_run
+                            && (header_seen[t] || (accepted_here && track_live[t]
+                                                   && (record_state[p] == SLOT_WRITING)));
+      if (record_here && record_newest[p]) begin
+        newest_older_next[t] = record_older[p] || (advance && record_equal[p][0]);
+        newest_at_n_next[t] = equal_now[p];
+        newest_at_n1_next[t] = equal_soon[p];
+      end else if (advance) begin
+        newest_older_next[t] = newest_older[t] || newest_at_n[t];
+        newest_at_n_next[t] = newest_at_n1[t];
+        newest_at_n1_next[t] = 1'b0;
+      end else begin
+        newest_older_next[t] = newest_older[t];
+        newest_at_n_next[t] = newest_at_n[t];
+        newest_at_n1_next[t] = newest_at_n1[t];
       end
 
       // Length and flags of N, or of N+1 once the scheduler has taken those of N
@@ -250,11 +295,10 @@ module hub_slot_copy (
       end
       track_length_next[t] = length_take ? record_length[p] : track_length[t];
       track_flags_next[t] = length_take ? record_flags[p] : track_flags[t];
+      length_slot_next[t] = length_take ? record_index[p] : length_slot[t];
 
       if (!track_live[t]) begin
         in_sync_next[t] = 1'b0;
-        header_seen_next[t] = 1'b0;
-        newest_older_next[t] = 1'b0;
         length_valid_next[t] = 1'b0;
         length_ahead_next[t] = 1'b0;
       end
@@ -284,8 +328,9 @@ module hub_slot_copy (
       epoch <= '0;
       equal_n <= '0;
       equal_n1 <= '0;
-      newest_index <= '0;
       newest_older <= '0;
+      newest_at_n <= '0;
+      newest_at_n1 <= '0;
       trigger_seen <= '0;
       in_sync <= '0;
       header_seen <= '0;
@@ -293,15 +338,18 @@ module hub_slot_copy (
       track_flags <= '0;
       length_valid <= '0;
       length_ahead <= '0;
+      length_slot <= '0;
       guard <= '0;
       freed_last <= 1'b0;
+      slots_busy <= 1'b0;
     end else begin
       state <= state_next;
       epoch <= epoch_next;
       equal_n <= equal_n_next;
       equal_n1 <= equal_n1_next;
-      newest_index <= newest_index_next;
       newest_older <= newest_older_next;
+      newest_at_n <= newest_at_n_next;
+      newest_at_n1 <= newest_at_n1_next;
       trigger_seen <= trigger_seen_next;
       in_sync <= in_sync_next;
       header_seen <= header_seen_next;
@@ -309,8 +357,10 @@ module hub_slot_copy (
       track_flags <= track_flags_next;
       length_valid <= length_valid_next;
       length_ahead <= length_ahead_next;
+      length_slot <= length_slot_next;
       guard <= guard_next;
       freed_last <= any_free;
+      slots_busy <= (busy_track != 32'd0);
     end
   end
 
@@ -333,6 +383,11 @@ module hub_slot_copy (
           cmd_track[p] <= record_track[p];
           cmd_slot[p] <= record_index[p];
           cmd_drop[p] <= 1'b1;
+        end else if (cleanup_valid[p]) begin
+          cmd_valid[p] <= 1'b1;
+          cmd_track[p] <= cleanup_select[p];
+          cmd_slot[p] <= cleanup_slot[{2'(p), cleanup_select[p]}];
+          cmd_drop[p] <= 1'b0;
         end else begin
           cmd_valid[p] <= 1'b0;
         end

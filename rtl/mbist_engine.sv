@@ -128,8 +128,6 @@ module mbist_engine (
       wait_count <= 4'd0;
       bist_hold <= 1'b0;
       run_fail <= 16'd0;
-      fabric_answer <= 18'd0;
-      jtag_answer <= 18'd0;
     end else begin
       if (fabric_request) begin
         fabric_pending <= 1'b1;
@@ -186,14 +184,18 @@ module mbist_engine (
           end
         end
       endcase
+    end
+  end
 
-      // Answers, held while the acknowledge is high
-      if (fabric_answer_now) begin
-        fabric_answer <= run_complete ? {1'b0, run_fail == 16'd0, run_fail} : REFUSED;
-      end
-      if (jtag_answer_now) begin
-        jtag_answer <= run_complete ? {1'b0, run_fail == 16'd0, run_fail} : REFUSED;
-      end
+  // Answers, held while the acknowledge is high. They have no reset, so a
+  // track reset that comes after the acknowledge has left still leaves the
+  // requester this answer.
+  always_ff @(posedge clk) begin
+    if (fabric_answer_now) begin
+      fabric_answer <= run_complete ? {1'b0, run_fail == 16'd0, run_fail} : REFUSED;
+    end
+    if (jtag_answer_now) begin
+      jtag_answer <= run_complete ? {1'b0, run_fail == 16'd0, run_fail} : REFUSED;
     end
   end
 

@@ -81,6 +81,7 @@ module track_slice
   logic [3:0][1:0] slot_flags;
   logic [3:0] slot_epoch;
   logic [1:0] newest_slot;
+  logic newest_valid;
   logic in_sync;
   logic [1:0] report_slot;
   logic [5:0] newest_length;
@@ -241,7 +242,8 @@ module track_slice
     .slot_length(slot_length),
     .slot_flags(slot_flags),
     .slot_epoch(slot_epoch),
-    .newest_slot(newest_slot)
+    .newest_slot(newest_slot),
+    .newest_valid(newest_valid)
   );
 
   track_counters u_counters (
@@ -286,7 +288,7 @@ module track_slice
       record_flags <= slot_flags[report_slot];
       record_epoch <= slot_epoch[report_slot];
       record_trigger <= trigger && newest_slot == report_slot;
-      record_newest <= newest_slot == report_slot && slot_state[report_slot] != SLOT_FREE;
+      record_newest <= newest_valid && newest_slot == report_slot;
       record_sync <= in_sync;
     end
   end

@@ -1,6 +1,7 @@
 // Slot records of one track. An accepted header takes the lowest free slot,
-// the framer marks it complete, and the hub's frees or a disable return
-// slots to free.
+// the framer marks it complete, and the hub's frees return slots to free. A
+// disable abandons the slot being written and keeps the complete ones, which
+// the hub frees once no release reads them.
 module track_slot_table
   import deskew_pkg::*;
 (
@@ -23,7 +24,8 @@ module track_slot_table
   output logic [3:0][5:0] slot_length,
   output logic [3:0][1:0] slot_flags,
   output logic [3:0] slot_epoch,
-  output logic [1:0] newest_slot
+  output logic [1:0] newest_slot,
+  output logic newest_valid
 );
 
   // Lowest free slot
@@ -46,8 +48,10 @@ module track_slot_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_slot <= '0;
+      newest_valid <= 1'b0;
     end else if (allocate && free_found) begin
       newest_slot <= free_slot;
+      newest_valid <= 1'b1;
     end
   end
 
@@ -91,7 +95,9 @@ module track_slot_table
         slot_state[s] <= SLOT_FREE;
         slot_flags[s] <= '0;
       end else if (!enabled) begin
-        slot_state[s] <= SLOT_FREE;
+        if (free_mask[s] || slot_state[s] == SLOT_WRITING) begin
+          slot_state[s] <= SLOT_FREE;
+        end
       end else if (take) begin
         slot_state[s] <= SLOT_WRITING;
         slot_flags[s] <= '0;

@@ -51,6 +51,8 @@ module track_sync_control
   logic late_hit;
   logic moved_early;
   logic moved_late;
+  logic header_ended;
+  logic hunt_hit;
 
   // Field limits, in bits already taken
   assign field_end = 7'(WINDOW - 1);
@@ -94,6 +96,19 @@ module track_sync_control
   assign resync_moved = enabled && bit_valid && (moved_early || moved_late);
   assign tail_missed = enabled && bit_valid && state == TAIL && !hit_bsync && {1'b0, bit_count} == tail_limit;
 
+  // The header check answers two cycles after the header's last bit, so we
+  // note an FSYNC hit on the bit in between and hunt on from there when the
+  // header is rejected.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_ended <= 1'b0;
+      hunt_hit <= 1'b0;
+    end else begin
+      header_ended <= enabled && bit_valid && state == HEADER && codeword_end;
+      hunt_hit <= header_ended && bit_valid && hit_fsync;
+    end
+  end
+
   // Framing state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,10 +123,20 @@ module track_sync_control
       late_open <= 1'b0;
       in_sync <= 1'b0;
     end else if (header_reject) begin
-      state <= HUNT;
-      bit_count <= '0;
       late_open <= 1'b0;
-      in_sync <= 1'b0;
+      if (hunt_hit) begin
+        state <= HEADER;
+        bit_count <= bit_valid ? 6'd1 : 6'd0;
+        in_sync <= 1'b1;
+      end else if (bit_valid && hit_fsync) begin
+        state <= HEADER;
+        bit_count <= '0;
+        in_sync <= 1'b1;
+      end else begin
+        state <= HUNT;
+        bit_count <= '0;
+        in_sync <= 1'b0;
+      end
     end else if (bit_valid) begin
       case (state)
         HUNT: begin
