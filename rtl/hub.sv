@@ -64,8 +64,8 @@ module hub #(
   logic [15:0] next_count;
   logic advance;
   logic drop_enable;
-  logic drop_far_enable;
-  logic [31:0] sync_older;
+  logic drop_range_enable;
+  logic [31:0] sync_owes;
   logic slots_busy;
   logic scan_active;
   logic scan_clear;
@@ -82,6 +82,7 @@ module hub #(
   logic [3:0] record_newest;
   logic [3:0] record_sync;
   logic [3:0] record_older;
+  logic [3:0] record_previous;
   logic [3:0][3:0] record_equal;
   logic [3:0] record_far;
   logic [3:0] scan_found;
@@ -160,6 +161,7 @@ module hub #(
       .record_newest(record_newest[p]),
       .record_sync(record_sync[p]),
       .record_older(record_older[p]),
+      .record_previous(record_previous[p]),
       .record_equal(record_equal[p]),
       .record_far(record_far[p]),
       .scan_found(scan_found[p]),
@@ -177,7 +179,7 @@ module hub #(
     .releasing(releasing),
     .advance(advance),
     .drop_enable(drop_enable),
-    .drop_far_enable(drop_far_enable),
+    .drop_range_enable(drop_range_enable),
     .record_valid(record_valid),
     .record_track(record_track),
     .record_index(record_index),
@@ -189,6 +191,7 @@ module hub #(
     .record_newest(record_newest),
     .record_sync(record_sync),
     .record_older(record_older),
+    .record_previous(record_previous),
     .record_equal(record_equal),
     .record_far(record_far),
     .free_valid(free_valid),
@@ -207,7 +210,7 @@ module hub #(
     .waiting(waiting),
     .complete(complete),
     .length_missing(length_missing),
-    .sync_older(sync_older),
+    .sync_owes(sync_owes),
     .slots_busy(slots_busy),
     .triggered(triggered),
     .track_length(track_length),
@@ -230,7 +233,7 @@ module hub #(
     .waiting(waiting),
     .complete(complete),
     .length_missing(length_missing),
-    .sync_older(sync_older),
+    .sync_owes(sync_owes),
     .slots_busy(slots_busy),
     .triggered(triggered),
     .track_length(track_length),
@@ -241,7 +244,7 @@ module hub #(
     .next_count(next_count),
     .advance(advance),
     .drop_enable(drop_enable),
-    .drop_far_enable(drop_far_enable),
+    .drop_range_enable(drop_range_enable),
     .release_start(release_start),
     .release_read(release_read),
     .release_erase(release_erase),

@@ -28,7 +28,7 @@ module hub_aligner (
   input  logic [31:0] waiting,
   input  logic [31:0] complete,
   input  logic [31:0] length_missing,
-  input  logic [31:0] sync_older,
+  input  logic [31:0] sync_owes,
   input  logic slots_busy,
   input  logic triggered,
   input  logic [31:0][5:0] track_length,
@@ -41,7 +41,7 @@ module hub_aligner (
   output logic [15:0] next_count,
   output logic advance,
   output logic drop_enable,
-  output logic drop_far_enable,
+  output logic drop_range_enable,
 
   output logic release_start,
   output logic [31:0] release_read,
@@ -112,7 +112,7 @@ module hub_aligner (
   logic complete_reduced;
   logic length_missing_reduced;
   logic hold_any_reduced;
-  logic sync_older_reduced;
+  logic sync_owes_reduced;
   logic [31:0] read_reduced;
   logic [5:0] reference_reduced;
   logic [31:0] hold_covered;
@@ -228,7 +228,7 @@ module hub_aligner (
       complete_reduced <= 1'b0;
       length_missing_reduced <= 1'b0;
       hold_any_reduced <= 1'b0;
-      sync_older_reduced <= 1'b0;
+      sync_owes_reduced <= 1'b0;
       read_reduced <= '0;
       reference_reduced <= '0;
     end else begin
@@ -238,7 +238,7 @@ module hub_aligner (
       complete_reduced <= (complete != 32'd0);
       length_missing_reduced <= (length_missing != 32'd0);
       hold_any_reduced <= (hold != 32'd0);
-      sync_older_reduced <= (sync_older != 32'd0);
+      sync_owes_reduced <= (sync_owes != 32'd0);
       read_reduced <= hold;
       reference_reduced <= reference_next;
     end
@@ -250,14 +250,15 @@ module hub_aligner (
   assign candidate_older = !candidate_distance[15] && (candidate_distance != 16'd0);
 
   // Decision
-  // N is kept while a track in sync still owes it, so one track's older count
-  // cannot pull N back. A trigger or a flush skips an N that no track holds
-  // complete, and the sets of it still being written fall out of range.
+  // N is kept while a track in sync still owes it (its newest set is N-1), so
+  // one track's older count cannot pull N back. A trigger or a flush skips an
+  // N that no track holds complete, and the sets of it still being written
+  // fall out of range.
   assign decide = (state == DECIDE) && run_request && !settling && start_ready && !stopping;
   assign flush_done = flush_active && !complete_reduced && !settling
                       && (state != RELEASE) && (state != FINISH);
   assign force_release = trigger_reduced || (flush_active && !flush_done);
-  assign reload = decide && !any_next_reduced && (!sync_older_reduced || force_release);
+  assign reload = decide && !any_next_reduced && (!sync_owes_reduced || force_release);
   // A set N whose length has not come in yet would be erased, so even a
   // flush or a trigger waits for it
   assign start = decide && hold_any_reduced && !length_missing_reduced
@@ -272,7 +273,7 @@ module hub_aligner (
   assign erase_active = (state == FINISH);
   assign trigger_clear = start || !aligner_run;
   assign drop_enable = next_valid && ((state == DECIDE) || (state == RELEASE));
-  assign drop_far_enable = any_next_reduced;
+  assign drop_range_enable = any_next_reduced;
 
   assign release_start = start;
   assign release_read = read_reduced;

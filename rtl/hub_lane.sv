@@ -38,6 +38,7 @@ module hub_lane (
   output logic record_newest,
   output logic record_sync,
   output logic record_older,
+  output logic record_previous,
   output logic [3:0] record_equal,
   output logic record_far,
 
@@ -62,6 +63,7 @@ module hub_lane (
   logic [15:0] difference;
   logic [15:0] scan_difference;
   logic older;
+  logic previous;
   logic [3:0] equal;
   logic far;
   logic scan_take;
@@ -98,6 +100,7 @@ module hub_lane (
   assign difference = input_count - next_count;
   assign older = difference[15] && (difference[14:0] != 15'd0);
   assign far = !older && (difference[15:2] != 14'd0);
+  assign previous = (difference == 16'hFFFF);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -137,6 +140,7 @@ module hub_lane (
       record_newest <= 1'b0;
       record_sync <= 1'b0;
       record_older <= 1'b0;
+      record_previous <= 1'b0;
       record_equal <= '0;
       record_far <= 1'b0;
     end else begin
@@ -152,10 +156,12 @@ module hub_lane (
       record_sync <= input_sync;
       if (advance) begin
         record_older <= older || equal[0];
+        record_previous <= equal[0];
         record_equal <= {1'b0, equal[3:1]};
         record_far <= 1'b0;
       end else begin
         record_older <= older;
+        record_previous <= previous;
         record_equal <= equal;
         record_far <= far;
       end

@@ -20,7 +20,7 @@ module hub_slot_copy (
   input  logic releasing,
   input  logic advance,
   input  logic drop_enable,
-  input  logic drop_far_enable,
+  input  logic drop_range_enable,
 
   input  logic [3:0] record_valid,
   input  logic [3:0][2:0] record_track,
@@ -33,6 +33,7 @@ module hub_slot_copy (
   input  logic [3:0] record_newest,
   input  logic [3:0] record_sync,
   input  logic [3:0] record_older,
+  input  logic [3:0] record_previous,
   input  logic [3:0][3:0] record_equal,
   input  logic [3:0] record_far,
 
@@ -54,7 +55,7 @@ module hub_slot_copy (
   output logic [31:0] waiting,
   output logic [31:0] complete,
   output logic [31:0] length_missing,
-  output logic [31:0] sync_older,
+  output logic [31:0] sync_owes,
   output logic slots_busy,
   output logic triggered,
   output logic [31:0][5:0] track_length,
@@ -78,6 +79,7 @@ module hub_slot_copy (
   logic [31:0][3:0] equal_n;
   logic [31:0][3:0] equal_n1;
   logic [31:0] newest_older;
+  logic [31:0] newest_previous;
   logic [31:0] newest_at_n;
   logic [31:0] newest_at_n1;
   logic trigger_seen;
@@ -94,6 +96,7 @@ module hub_slot_copy (
   logic [31:0][3:0] equal_n_next;
   logic [31:0][3:0] equal_n1_next;
   logic [31:0] newest_older_next;
+  logic [31:0] newest_previous_next;
   logic [31:0] newest_at_n_next;
   logic [31:0] newest_at_n1_next;
   logic trigger_seen_next;
@@ -116,6 +119,7 @@ module hub_slot_copy (
   logic [3:0] cleanup_valid;
   logic [3:0][2:0] cleanup_select;
   logic [31:0] busy_track;
+  logic [31:0] sync_older;
   logic [3:0] trigger_record;
   logic [3:0] equal_now;
   logic [3:0] equal_soon;
@@ -145,6 +149,7 @@ module hub_slot_copy (
 
       // A set N whose length is not in yet is waited for like one being written
       sync_older[t] = track_enable[t] && in_sync[t] && newest_older[t];
+      sync_owes[t] = track_enable[t] && in_sync[t] && newest_previous[t];
       waiting[t] = track_enable[t]
                    && ((next_slots != 4'd0 && !hold[t])
                        || sync_older[t]
@@ -175,7 +180,7 @@ module hub_slot_copy (
                               && (record_state[p] != SLOT_FREE);
       accepted[p] = record_valid[p] && !stale;
       drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE) && track_enable[t] && drop_enable
-                        && (record_older[p] || (record_far[p] && drop_far_enable));
+                        && drop_range_enable && (record_older[p] || record_far[p]);
       trigger_record[p] = accepted[p] && record_newest[p] && record_trigger[p]
                           && track_enable[{2'(p), record_track[p]}];
       equal_now[p] = advance ? record_equal[p][1] : record_equal[p][0];
@@ -267,14 +272,17 @@ module hub_slot_copy (
                                                    && (record_state[p] == SLOT_WRITING)));
       if (record_here && record_newest[p]) begin
         newest_older_next[t] = record_older[p] || (advance && record_equal[p][0]);
+        newest_previous_next[t] = advance ? record_equal[p][0] : record_previous[p];
         newest_at_n_next[t] = equal_now[p];
         newest_at_n1_next[t] = equal_soon[p];
       end else if (advance) begin
         newest_older_next[t] = newest_older[t] || newest_at_n[t];
+        newest_previous_next[t] = newest_at_n[t];
         newest_at_n_next[t] = newest_at_n1[t];
         newest_at_n1_next[t] = 1'b0;
       end else begin
         newest_older_next[t] = newest_older[t];
+        newest_previous_next[t] = newest_previous[t];
         newest_at_n_next[t] = newest_at_n[t];
         newest_at_n1_next[t] = newest_at_n1[t];
       end
@@ -329,6 +337,7 @@ module hub_slot_copy (
       equal_n <= '0;
       equal_n1 <= '0;
       newest_older <= '0;
+      newest_previous <= '0;
       newest_at_n <= '0;
       newest_at_n1 <= '0;
       trigger_seen <= '0;
@@ -348,6 +357,7 @@ module hub_slot_copy (
       equal_n <= equal_n_next;
       equal_n1 <= equal_n1_next;
       newest_older <= newest_older_next;
+      newest_previous <= newest_previous_next;
       newest_at_n <= newest_at_n_next;
       newest_at_n1 <= newest_at_n1_next;
       trigger_seen <= trigger_seen_next;

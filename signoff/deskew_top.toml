@@ -113,9 +113,9 @@ reason = "counter address and the RELEASED select held while the count handshake
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_shadow.count_value"]
-reason = "counter value held until the bus side has taken the synchronized acknowledge"
+reason = "counter value, a register without reset, held from the acknowledge until the bus side has taken it, a track reset in between included"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_engine.fabric_answer", "u_mbist_engine.jtag_answer"]
-reason = "BIST result held until the requester has taken the synchronized acknowledge"
+reason = "BIST answers, registers without reset, held from the acknowledge until the requester has taken it, a track reset in between included"
