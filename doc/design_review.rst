@@ -474,8 +474,9 @@ the fastest, and then the CRC codeword, BSYNC, the next FSYNC and the next
 header (122 cycles at ``WINDOW`` = 28) before it needs another slot. In the
 worst case its slot for ``N`` is read last, so the whole release has to fit. A
 release takes one cycle per word on each of the 32 tracks plus the skipped
-macro cycles, and we add 32 cycles for the age of the slot copy and 8 for the
-read path. The table gives a few lengths, with ``ecc_ready`` held at 1.
+macro cycles, and we add the 115 cycles within which its first word follows
+the rule (interface, Read latency). The table gives a few lengths, with
+``ecc_ready`` held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -487,20 +488,20 @@ read path. The table gives a few lengths, with ``ecc_ready`` held at 1.
    * - 1
      - 0 (at the header)
      - 188
-     - 72
+     - 147
    * - 8
      - 3
      - 452
-     - 296
+     - 371
    * - 20
      - 7
      - 980
-     - 680
+     - 755
    * - 64
      - 24
      - 2,762
-     - 2,152
+     - 2,227
 
-The smallest margin over every length from 1 to 64 is 116 cycles, at ``L`` = 1.
+The smallest margin over every length from 1 to 64 is 41 cycles, at ``L`` = 1.
 With ``ecc_ready`` low for long, a track can still run out of slots. It then
 drops the set whole, as R4 describes.

@@ -314,8 +314,11 @@ top. A scan test goes as follows:
 The TAP's own flops are not on the chains, which keeps test mode set while the
 chains shift. In test mode each SRAM's read data is replaced by a register that
 holds the last word written to it, so the macros put no unknown value on a
-chain. The chains are stitched after placement. The chain description, with
-the length and lockup latches of every chain, is not built yet.
+chain. The chains are stitched after placement. The test description lists
+the length and lockup latches of every chain in its chain tables, and the
+hand-off holds a file for each chain with its cells in shift order
+(``build/handoff/chains/chain_NN.txt`` and ``summary.rst``, written by
+``make chain-files``).
 
 Memory BIST
 -----------

@@ -154,7 +154,9 @@ Reception rules
 
 A track hunts for FSYNC. A pattern is found when the Hamming distance between
 the last ``WINDOW`` valid bits and the pattern is at or below that pattern's
-threshold. After FSYNC the track frames the header on the next 33 valid bits.
+threshold. After a track reset the window holds zeros, and across a disable
+it keeps the bits taken before. After FSYNC the track frames the header on the
+next 33 valid bits.
 
 - An untrusted header counts one sync loss, and the track hunts again.
 - A trusted header allocates a slot in the track's buffer (the lowest free one
@@ -235,8 +237,8 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
 - ``N`` is loaded with the oldest count that the enabled tracks hold or are
   writing, after a track reset, when the datapath is enabled, and whenever no
   enabled track holds or is writing ``N``.
-- A set whose count lies outside ``N`` to ``N+3`` is dropped and counted as a
-  dropped set on its track.
+- A set whose count lies outside ``N`` to ``N+3``, when its header comes or at
+  any later time, is dropped and counted as a dropped set on its track.
 - The aligner waits for every enabled track that is writing ``N``, that is in
   sync with its newest set older than ``N``, or that has not accepted a
   header since the datapath was enabled. It releases ``N`` when every track it
@@ -244,6 +246,10 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
 - It stops waiting, and erases the tracks still missing, when an enabled track
   has all four slots allocated and has written ``floor(3L/8)`` words into the
   newest, or at once for a newest set under eight words.
+- A release ends once the aligner has issued the read of its last word, or
+  that word's zeros for an erased track. With ``ecc_ready`` 1 from then on,
+  the ECC block takes the word 6 cycles later, or up to 9 cycles later while
+  earlier words still wait in the output queue.
 - When a release ends, the slot for ``N`` of every erased track is freed and
   any write still going into it is abandoned. ``N`` then advances by one.
 - A flush releases every held set in count order without waiting, erasing the
@@ -259,8 +265,21 @@ Read latency
 ~~~~~~~~~~~~
 
 A word reaches ``ecc_data`` at most 8 cycles after the aligner's read request
-when no output back-pressure is present. The steady drain is about 965 words
-per 1,000 cycles while released words wait and ``ecc_ready`` is 1.
+when no output back-pressure is present. Once ``N`` is loaded, the first word
+of a release is on ``ecc_data`` at most 115 cycles after the header,
+completion, trigger or flush that decides it, while ``ecc_ready`` is 1. The
+cycles are counted from the one that presents the last bit of the header, of
+the CRC codeword or of the word that meets the trigger, and for a flush from
+the end of its CTRL write. For 15 cycles after the aligner frees a slot, in a
+release or for a dropped set, it does not see the trigger, so each such free
+can delay a release by the trigger by up to 32 cycles more.
+
+The steady drain is about 965 words per 1,000 cycles while released words
+wait and ``ecc_ready`` is 1, for 64-word sets on all 32 tracks (968 measured
+at the ports). Each release adds about 6 cycles and ``N`` advances at most
+once in 36 cycles, so releases of few words, from short sets on few tracks,
+drain more slowly. Sets of 16 to 27 words on all 32 tracks skip no macro
+cycle and drain at 991 to 996 words per 1,000 cycles.
 
 AHB-Lite port
 -------------
@@ -305,9 +324,9 @@ AHB-Lite port
 A transfer is taken in its address phase when ``ahb_sel``, ``ahb_trans[1]`` and
 ``ahb_ready`` are 1. Register reads and writes complete with zero wait states,
 with one exception: a read whose address phase falls in the data phase of a
-write gets one wait state, so that it returns the value after the write,
-status bits included. A transfer with a size other than 32 bits, or an
-address that is not in the map, gets the two-cycle ERROR response
+write that is answered OKAY gets one wait state, so that it returns the value
+after the write, status bits included. A transfer with a size other than 32
+bits, or an address that is not in the map, gets the two-cycle ERROR response
 (``ahb_readyout`` 0 and ``ahb_resp`` 1, then both 1) and changes nothing. While
 ``rst_fabric_n`` is low ``ahb_readyout`` is 1, ``ahb_resp`` is 0 and no transfer
 is taken. The first transfer after the release is taken normally.
@@ -392,14 +411,14 @@ track reset ends, so that the TAP's slower clock always sees the reset. A
 COUNT or RELEASED read in that time ends with ERROR, and a BIST start is
 answered with DONE and ABORTED. A COUNT or RELEASED read waits
 (``ahb_readyout`` 0) until the track domain answers, which takes a few
-``clk_track`` cycles. If the track domain is in reset when the read starts or
-while it waits, the read ends with the ERROR response.
+``clk_track`` cycles. The value read is the count at a cycle between the
+start of the read and its end. If the track domain is in reset when the read
+starts or while it waits, the read ends with the ERROR response.
 
 RELEASED counts a released set once, when the ECC block takes the set's last
 word (the word with ``ecc_last`` of the highest enabled track in the set),
 releases of a flush included. A count that is skipped without output is not
-counted. The value read is the count at a cycle between the start of the read
-and its end. RELEASED reads 0 from the end of a track reset until the first
+counted. RELEASED reads 0 from the end of a track reset until the first
 set is sent, wraps from 0xFFFF to 0, and is cleared only by a track reset. For
 example, after 70,000 sets it reads 4,464.
 
@@ -423,7 +442,11 @@ no fail bit is set. A run takes under 6,000 ``clk_track`` cycles. When starts
 from both domains meet, the engine takes the fabric's first and refuses the
 other if it is still running when the second is seen. A track reset during a
 run, or while a request waits, ends it with DONE and ABORTED in the asking
-domain. During a run the datapath is held off whatever CTRL says.
+domain. With TCK stopped, or too slow to see the 32 ``clk_track`` cycles for
+which STATUS bit 0 stays 1 after a track reset, the TAP may not see the
+reset. Its request is then taken again when the track domain leaves reset and
+run whole, with the datapath held off as in any run, and MBIST_STATUS shows
+that run's result. During a run the datapath is held off whatever CTRL says.
 
 The CTRL write that clears ENABLE and a BIST start cross to the track domain by
 separate handshakes. Software clears ENABLE, waits until STATUS bit 1 reads 0,

@@ -364,16 +364,36 @@ Slot copy and aligner
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each partition sends one slot record a cycle, so the hub's copy of all 128
-slots is at most 32 cycles old. The copy is conservative for release: a
-complete slot stays complete until the hub frees it. When the hub frees a slot
-(by the last read or by a command) it marks its copy free at once and ignores
-later records of that slot that still carry the same epoch and a state other
-than free, since those were sent before the free took effect.
+slots is refreshed every 32 cycles and is at most 36 cycles old. The copy is
+conservative for release: a complete slot stays complete until the hub frees
+it. When the hub frees a slot (by the last read or by a command) it marks its
+copy free at once and ignores later records of that slot that still carry the
+same epoch and a state other than free, since those were sent before the free
+took effect.
 
 The rules for ``N``, waiting, erasure, dropping, flush and disable are in the
 interface document. A release fixes its read and erase lists at the decision.
 The hub then issues one read a cycle, in track order, against credits from
 the output queue, and skips a cycle on a macro after 31 reads of it in a row.
+
+The first word of a release follows the event that decides it by at most
+115 cycles (interface, Read latency), and the trigger is the longest case.
+Counted in edges from the one that takes the word's last bit at the pin, the
+track needs 4 to put the word in its pending-write register and up to 64 to
+write it, since a pending write waits at most 63 cycles. The slot's record
+then reaches the hub's copy within 36 (2 to the partition's port, up to 31
+for the slot's turn and 3 through the lane). The reduction register, the
+scheduler's lists, its first track and the request register take 4, and the
+read path 6 more to the output register::
+
+    4 + 64 + 36 + 4 + 6 = 114 edges
+
+The word is then on ``ecc_data`` in the 115th cycle after the one that
+presents the bit. A header is in its slot 5 edges after its last bit and a
+CRC codeword is checked after 6, and the last word's write holds a
+completion back by at most 30 more, so both stay inside the bound. A flush
+reaches the track domain within 22 cycles of its CTRL write, even behind a
+copy in progress, and its first word follows 11 edges later.
 
 Read path
 ~~~~~~~~~
@@ -416,11 +436,12 @@ Crossings
 
 A four-phase handshake raises the request, waits for the acknowledge, lowers
 the request and waits for the acknowledge to fall. Each side clears its own
-half on its own reset. A receiver takes a new request only after it has seen
-the request low. A requester that sees the other domain in reset withdraws
-(lowers its request) and ends the transfer: a counter read with ERROR, a BIST
-request with DONE and ABORTED. Every crossing has a ``set_max_delay`` of at
-most 8 ns.
+half on its own reset. A receiver takes a new request only after its
+synchronizer has shown the request low, and the synchronizer's reset value
+counts as low, so a request still high after the receiver's reset is taken. A
+requester that sees the other domain in reset withdraws (lowers its request)
+and ends the transfer: a counter read with ERROR, a BIST request with DONE and
+ABORTED. Every crossing has a ``set_max_delay`` of at most 8 ns.
 
 Test
 ----
@@ -710,7 +731,8 @@ These follow from the RTL and its unit benches. They are invisible at the
 ports except through timing.
 
 - A slot record on the partition's port shows its slot as it was two edges
-  earlier, so the hub's copy is at most 34 cycles old. A free by
+  earlier, and the hub's lane takes three more edges into the copy, so the
+  copy is at most 36 cycles old. A free by
   ``cmd_*`` or ``rd_last`` changes the slot's state at the third edge after
   the command is on the port.
 - The hub stores for each slot its state, its epoch and whether its count is
