@@ -158,7 +158,8 @@ threshold. After a track reset the window holds zeros, and across a disable
 it keeps the bits taken before. After FSYNC the track frames the header on the
 next 33 valid bits.
 
-- An untrusted header counts one sync loss, and the track hunts again.
+- An untrusted header counts one sync loss, and the track hunts again from the
+  bit after the header.
 - A trusted header allocates a slot in the track's buffer (the lowest free one
   of four). With no free slot the set is dropped whole and counted as a
   dropped set. Framing goes on either way, so resync and BSYNC are still
@@ -223,7 +224,9 @@ Output stream
 
 While ``ecc_valid`` is 1 and ``ecc_ready`` is 0 every output is held. A released
 set carries every enabled track in ascending track order. A track that holds
-the set sends its ``L`` words with its flags. A track that does not (an erased
+the set sends its ``L`` words with its flags. A track that holds two sets of
+the count sends one of them whole, with its own length and flags (which one
+is free), and both are freed. A track that does not (an erased
 track) sends ``L`` words of zero with only ``erased`` set, where ``L`` is the
 length of the lowest-numbered track that holds the set. Disabled tracks send
 nothing.
@@ -234,15 +237,21 @@ Release rules
 The aligner keeps the next count to release, ``N``, compared modulo 2^16
 (count ``a`` is older than ``b`` when ``(b - a) mod 2^16`` lies in 1 to 32767).
 
+- A track's newest set is the count of its last trusted header that took a
+  slot, whether the set was then kept or dropped.
 - ``N`` is loaded with the oldest count that the enabled tracks hold or are
-  writing, after a track reset, when the datapath is enabled, and whenever no
-  enabled track holds or is writing ``N``.
-- A set whose count lies outside ``N`` to ``N+3``, when its header comes or at
-  any later time, is dropped and counted as a dropped set on its track.
+  writing: after a track reset, when the datapath is enabled, and whenever no
+  enabled track holds or is writing ``N`` and either no enabled track in sync
+  has ``N-1`` as its newest set, or the trigger or a flush stands.
+- While some enabled track holds or is writing ``N``, a set whose count lies
+  outside ``N`` to ``N+3``, when its header comes or at any later time, is
+  dropped and counted as a dropped set on its track. While none does, such a
+  set is kept, so that a count jump on every track loads ``N`` with the new
+  count.
 - The aligner waits for every enabled track that is writing ``N``, that is in
-  sync with its newest set older than ``N``, or that has not accepted a
-  header since the datapath was enabled. It releases ``N`` when every track it
-  waits for holds ``N`` complete.
+  sync with its newest set older than ``N`` (judged against ``N`` as it
+  moves), or that has not accepted a header since the datapath was enabled.
+  It releases ``N`` when every track it waits for holds ``N`` complete.
 - It stops waiting, and erases the tracks still missing, when an enabled track
   has all four slots allocated and has written ``floor(3L/8)`` words into the
   newest, or at once for a newest set under eight words.
@@ -255,11 +264,21 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
 - A flush releases every held set in count order without waiting, erasing the
   missing tracks, until no enabled track holds a complete set. A flush while
   the datapath is disabled does nothing.
-- A count that no enabled track holds when its release is decided (by the
-  trigger or a flush) is skipped without output. A count exactly
-  ``N + 32768`` counts as out of range.
-- When the datapath is disabled, the release in progress completes, and then
-  every slot of every track is freed.
+- A count that no enabled track holds complete when its release is decided
+  (by the trigger or a flush) is skipped without output, and ``N`` advances by
+  one. Sets of that count still being written are then out of range and
+  dropped. A count exactly ``N + 32768`` counts as out of range.
+- When the datapath is disabled, the track inputs are ignored at once, every
+  track hunts again and a set being written is abandoned. The release in
+  progress completes, and then every slot of every track is freed. If ENABLE
+  is set again before that release has completed, the sets held complete at
+  the disable stay held, every other slot is freed, and every track hunts
+  afresh from the disable.
+- A track's own disable acts on that track in the same way. Its complete sets
+  are freed once no release is in progress, and a release in progress still
+  sends its part of the set. Enabled again before that, the track keeps them
+  and its new sets take other slots. A track's disable and enable do not
+  count as a datapath enable for the first-header rule.
 
 Read latency
 ~~~~~~~~~~~~
@@ -413,7 +432,9 @@ answered with DONE and ABORTED. A COUNT or RELEASED read waits
 (``ahb_readyout`` 0) until the track domain answers, which takes a few
 ``clk_track`` cycles. The value read is the count at a cycle between the
 start of the read and its end. If the track domain is in reset when the read
-starts or while it waits, the read ends with the ERROR response.
+starts or while it waits, the read ends with the ERROR response. A track reset
+that comes just after the track domain has answered ends the read either with
+ERROR or OKAY with the value read before the reset.
 
 RELEASED counts a released set once, when the ECC block takes the set's last
 word (the word with ``ecc_last`` of the highest enabled track in the set),
@@ -442,11 +463,13 @@ no fail bit is set. A run takes under 6,000 ``clk_track`` cycles. When starts
 from both domains meet, the engine takes the fabric's first and refuses the
 other if it is still running when the second is seen. A track reset during a
 run, or while a request waits, ends it with DONE and ABORTED in the asking
-domain. With TCK stopped, or too slow to see the 32 ``clk_track`` cycles for
-which STATUS bit 0 stays 1 after a track reset, the TAP may not see the
-reset. Its request is then taken again when the track domain leaves reset and
-run whole, with the datapath held off as in any run, and MBIST_STATUS shows
-that run's result. During a run the datapath is held off whatever CTRL says.
+domain. A track reset just after the engine has answered leaves the asking
+domain either that answer or DONE and ABORTED. With TCK stopped, or too slow
+to see the 32 ``clk_track`` cycles for which STATUS bit 0 stays 1 after a
+track reset, the TAP may not see the reset. Its request is then taken again
+when the track domain leaves reset and run whole, with the datapath held off
+as in any run, and MBIST_STATUS shows that run's result. During a run the
+datapath is held off whatever CTRL says.
 
 The CTRL write that clears ENABLE and a BIST start cross to the track domain by
 separate handshakes. Software clears ENABLE, waits until STATUS bit 1 reads 0,

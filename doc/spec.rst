@@ -254,8 +254,9 @@ All are on ``clk_track``. Every output but ``spare_out`` leaves a flop.
      - local tracks 0 to 7, straight from the top's pins
    * - ``cfg_run``
      - in
-     - datapath running; while 0 every slice hunts, no slot is allocated,
-       and every slot is free
+     - receivers running; while 0 every slice hunts and takes no bits, no
+       slot is allocated, the slot being written is freed, and complete slots
+       stay until a command or the last read frees them
    * - ``cfg_track_en[7:0]``
      - in
      - a disabled track behaves as with ``cfg_run`` 0
@@ -286,7 +287,9 @@ All are on ``clk_track``. Every output but ``spare_out`` leaves a flop.
        ``words_written >= floor(3L/8)`` or ``L < 8``
    * - ``slot_newest``
      - out
-     - this slot is the track's most recent allocation
+     - this slot is the track's most recent allocation, shown once a header
+       has taken a slot since reset and also after the slot is freed, when
+       ``slot_count`` still holds the count it last held
    * - ``slot_sync``
      - out
      - the track is in sync: from an accepted FSYNC until a sync loss
@@ -395,6 +398,23 @@ completion back by at most 30 more, so both stay inside the bound. A flush
 reaches the track domain within 22 cycles of its CTRL write, even behind a
 copy in progress, and its first word follows 11 edges later.
 
+The copy takes the records of every track, enabled or not. Each track's
+length register holds the length, flags and slot of its set ``N``, and then
+of ``N+1`` once the scheduler has taken them, so a track with two complete
+sets of ``N`` sends the one whose length the register holds. The newest slot
+keeps sending its record after it is freed, and the lanes give for it whether
+its count is older than ``N`` and whether it is exactly ``N-1``. An advance
+shifts these flags between records. A skip advances ``N`` as the end of a
+release does, without reading anything.
+
+The receivers stop (``cfg_run`` to 0) in the cycle after the datapath's
+enable falls. The aligner runs on through the release in progress. Whenever
+no release is in progress the copy frees every busy slot of a disabled track
+by a command, one per partition per cycle, and after a datapath disable the
+aligner stops once none is left and 40 cycles have passed, which covers the
+records of the last writes. The engine's BIST may start as soon as the
+receivers are stopped and no release is in progress.
+
 Read path
 ~~~~~~~~~
 
@@ -438,10 +458,13 @@ A four-phase handshake raises the request, waits for the acknowledge, lowers
 the request and waits for the acknowledge to fall. Each side clears its own
 half on its own reset. A receiver takes a new request only after its
 synchronizer has shown the request low, and the synchronizer's reset value
-counts as low, so a request still high after the receiver's reset is taken. A
-requester that sees the other domain in reset withdraws (lowers its request)
-and ends the transfer: a counter read with ERROR, a BIST request with DONE and
-ABORTED. Every crossing has a ``set_max_delay`` of at most 8 ns.
+counts as low, so a request still high after the receiver's reset is taken.
+The counter value and the BIST answers are registers without reset, so a
+track reset that comes after the acknowledge has left still leaves the
+requester the answer. A requester that sees the other domain in reset
+withdraws (lowers its request) and ends the transfer: a counter read with
+ERROR, a BIST request with DONE and ABORTED. Every crossing has a
+``set_max_delay`` of at most 8 ns.
 
 Test
 ----
