@@ -1311,3 +1311,12 @@ Release 1.3 changes ``rtl/`` for the metal-only fix that it prepares (see
 "Spare cells"). ECO 1's patch is folded into the sources, so they carry
 release 1.2's function, and the revision cells and the spare ports are
 added.
+
+Release 1.4 changes ``rtl/`` to repair nine faults that release 1.3 showed at
+its ports: the two bits after an untrusted header in the FSYNC search, the
+newest set's age as ``N`` moves, two sets of one count on a track, the reload
+of ``N`` by one track's count, a forced release of a count that no track holds
+complete, the datapath's and a track's disable during a release, a track's
+first header after its own enable, and the answer registers behind the
+counter and BIST handshakes. The version field stays 3, since the repair was
+to change nothing else, and a new layout carries it.

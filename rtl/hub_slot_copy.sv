@@ -233,6 +233,8 @@ module hub_slot_copy (
       automatic logic erase_here = erase_select_valid[p] && (erase_select[p] == local_track);
       automatic logic cleanup_here = cleanup_valid[p] && (cleanup_select[p] == local_track);
       automatic logic length_take = 1'b0;
+      automatic logic length_complete;
+      automatic logic length_kept;
 
       // Slots
       for (int s = 0; s < 4; s++) begin
@@ -287,10 +289,16 @@ module hub_slot_copy (
         newest_at_n1_next[t] = newest_at_n1[t];
       end
 
-      // Length and flags of N, or of N+1 once the scheduler has taken those of N
+      // Length, flags and slot of N, or of N+1 once the scheduler has taken
+      // those of N. A second complete set of one count does not displace the
+      // first.
+      length_complete = (state[t][length_slot[t]] == SLOT_COMPLETE);
+      length_kept = length_complete && (record_index[p] != length_slot[t])
+                    && ((length_valid[t] && !track_passed[t] && equal_n[t][length_slot[t]])
+                        || (length_ahead[t] && equal_n1[t][length_slot[t]]));
       length_valid_next[t] = advance ? length_ahead[t] : length_valid[t];
       length_ahead_next[t] = advance ? 1'b0 : length_ahead[t];
-      if (accepted_here && (record_state[p] == SLOT_COMPLETE)) begin
+      if (accepted_here && (record_state[p] == SLOT_COMPLETE) && (advance || !length_kept)) begin
         if (equal_now[p] && (advance || (!length_ahead[t] && !track_passed[t]))) begin
           length_take = 1'b1;
           length_valid_next[t] = 1'b1;
