@@ -7,9 +7,12 @@ module partition_record_tb;
   partition_tb bench ();
 
   // Every record shows its slot exactly as the slot table held it two edges
-  // before, erase trigger included
+  // before, erase trigger included. A freed slot keeps its newest flag, so
+  // the flag holds from the first allocation after reset. Every allocation
+  // leaves its slot writing for at least one edge, which is where we see it.
   for (genvar t = 0; t < 8; t++) begin : g_record_check
     bit [29:0] view[2][4] = '{default: '{default: '0}};
+    bit any_allocation = 1'b0;
 
     function automatic bit [29:0] slot_view(input int s);
       bit all_allocated;
@@ -25,7 +28,7 @@ module partition_record_tb;
       end
       newest_slot = int'(bench.dut.g_track[t].u_slice.newest_slot);
       length = int'(bench.dut.g_track[t].u_slice.slot_length[newest_slot]) + 1;
-      newest = newest_slot == s && bench.dut.g_track[t].u_slice.slot_state[s] != SLOT_FREE;
+      newest = newest_slot == s && any_allocation;
       trigger = newest_slot == s && all_allocated && bench.dut.g_track[t].u_slice.slot_state[s] == SLOT_WRITING
                 && (int'(bench.dut.g_track[t].u_slice.set_words) >= 3 * length / 8 || length < 8);
       return {bench.dut.g_track[t].u_slice.slot_state[s], bench.dut.g_track[t].u_slice.slot_count[s],
@@ -44,6 +47,14 @@ module partition_record_tb;
         end
       end
       view[1] = view[0];
+      if (!bench.rst_track_n) begin
+        any_allocation = 1'b0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (bench.dut.g_track[t].u_slice.slot_state[s] == SLOT_WRITING) begin
+          any_allocation = 1'b1;
+        end
+      end
       for (int s = 0; s < 4; s++) begin
         view[0][s] = slot_view(s);
       end

@@ -1,6 +1,6 @@
 // Unit bench of deskew_partition at its ports: +test=workload, sets, slip,
-// control, slots, frees, thresholds, order, bist or testmode, with +valid=N
-// the share of cycles that carry a track bit
+// control, slots, frees, thresholds, order, bist, testmode, rehunt, disable
+// or newest, with +valid=N the share of cycles that carry a track bit
 `timescale 1ns / 1ps
 
 module partition_tb;
@@ -140,6 +140,13 @@ module partition_tb;
       value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
     end
     return value;
+  endfunction
+
+  // What the framer makes of a codeword in a header's place
+  function automatic bit header_trusted(input bit [32:0] codeword);
+    bit [31:0] data;
+    data = codeword[31:0] ^ (codeword[32] ? RLL_MASK : 32'h0);
+    return has_zero_run(data) == codeword[32] && data[9:8] == HEADER_FORMAT && crc8(data[31:8]) == data[7:0];
   endfunction
 
   // Bit streams
@@ -942,6 +949,17 @@ module partition_tb;
     end
   endtask
 
+  task automatic send_command(input int track, input int slot, input bit drop);
+    @(negedge clk_track);
+    cmd_valid <= 1'b1;
+    cmd_track <= 3'(track);
+    cmd_slot <= 2'(slot);
+    cmd_drop <= drop;
+    @(negedge clk_track);
+    cmd_valid <= 1'b0;
+    cmd_drop <= 1'b0;
+  endtask
+
   // A held set freed by a command instead of its reads
   task automatic free_slot(input int track, input int slot);
     int found = -1;
@@ -964,13 +982,7 @@ module partition_tb;
     jobs.delete(found);
     job_open[track][slot] = 1'b0;
     done_valid[track][slot] = 1'b1;
-    @(negedge clk_track);
-    cmd_valid <= 1'b1;
-    cmd_track <= 3'(track);
-    cmd_slot <= 2'(slot);
-    cmd_drop <= 1'b0;
-    @(negedge clk_track);
-    cmd_valid <= 1'b0;
+    send_command(track, slot, 1'b0);
   endtask
 
   task automatic expect_cleared(input string when);
@@ -982,6 +994,31 @@ module partition_tb;
       fail($sformatf("rd_data %h and fail bits %b %s", rd_data, bist_fail, when));
     end
   endtask
+
+  // The next record of a slot in the given state must carry this count and newest flag
+  task automatic expect_record(input int track, input int slot, input logic [1:0] state, input int count,
+                               input bit newest, input string name);
+    for (int cycles = 0; cycles < 100; cycles++) begin
+      @(negedge clk_track);
+      if (int'(slot_track) == track && int'(slot_index) == slot && slot_state == state) begin
+        if (int'(slot_count) != count || slot_newest != newest) begin
+          fail($sformatf("%s: track %0d slot %0d shows count %0d newest %b, expected count %0d newest %b", name, track,
+                         slot, slot_count, slot_newest, count, newest));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: no record of track %0d slot %0d in state %0d", name, track, slot, state));
+  endtask
+
+  function automatic int held_slot(input int track, input int count);
+    foreach (jobs[i]) begin
+      if (jobs[i].track == track && jobs[i].set.count == count) begin
+        return jobs[i].slot;
+      end
+    end
+    return -1;
+  endfunction
 
   // Reset in the middle of a run, with the bench's view of the tape and of
   // the slots cleared. Every record, counter and fail bit must read zero
@@ -1092,6 +1129,229 @@ module partition_tb;
     wait_streams(20000);
     for (int t = 0; t < TRACKS; t++) begin
       expect_counters(t, 0, 0, 0, 0);
+    end
+  endtask
+
+  // An FSYNC and a header that fails its check. The header ends in the
+  // first bits of the next set's FSYNC, so that this FSYNC ends gap bits
+  // after the header's last bit.
+  task automatic push_false_header(input int track, input int gap);
+    bit [32:0] codeword;
+    push_fsync(track);
+    do begin
+      codeword = (33'($urandom) << (WINDOW - gap)) | 33'(FSYNC_PATTERN[WINDOW-1:0] >> gap);
+    end while (header_trusted(codeword));
+    push_bits(track, 44'(codeword >> (WINDOW - gap)), 33 - WINDOW + gap);
+  endtask
+
+  // After a rejected header the track hunts from the next bit on, so an
+  // FSYNC that ends one, two or three bits after the header is found and its
+  // set is read. One that ends on the header's last bit is missed. Every bit
+  // is valid here, which puts the first two bits in the cycles before the
+  // header check answers.
+  task automatic test_rehunt();
+    int gaps[4] = '{1, 2, 3, 0};
+    cfg_run = 1'b1;
+    valid_percent = 100;
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 20 + 9 * t);
+      for (int n = 0; n < 8; n++) begin
+        int gap;
+        gap = gaps[(t + n) % 4];
+        push_false_header(t, gap);
+        write_set(t, 100 * t + n, 2 + n % 3, gap > 0);
+        if (gap == 0) begin
+          sent_sets[t][$].found = 1'b0;
+        end
+        push_noise(t, 30);
+      end
+    end
+    wait_streams(40000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 8, 0, 0, 0);
+    end
+    if (sets_read != 6 * TRACKS) begin
+      fail($sformatf("%0d sets read, expected %0d", sets_read, 6 * TRACKS));
+    end
+  endtask
+
+  // A disable, by cfg_track_en and then by cfg_run, frees the slot being
+  // written and keeps the complete ones. A command and a read free two of
+  // them while the track is off, and a set sent meanwhile is not taken. The
+  // sets after the enable must fill the two freed slots and slot 3 in that
+  // order and leave the third held set alone.
+  task automatic test_disable();
+    int count[TRACKS];
+    int kept[TRACKS];
+    cfg_run = 1'b1;
+    hub_reads = 1'b0;
+    for (int t = 0; t < TRACKS; t++) begin
+      count[t] = 1000 * t + 700;
+    end
+    for (int round = 0; round < 2; round++) begin
+      // Three held sets and a fourth being written
+      for (int t = 0; t < TRACKS; t++) begin
+        push_noise(t, 20 + 5 * t);
+        for (int n = 0; n < 3; n++) begin
+          write_set(t, count[t] + n, 2, 1'b1);
+          push_noise(t, 20);
+        end
+      end
+      wait_held(3 * TRACKS, 20000);
+      for (int t = 0; t < TRACKS; t++) begin
+        write_set(t, count[t] + 3, 24, 1'b0);
+      end
+      for (int t = 0; t < TRACKS; t++) begin
+        wait_state(t, 3, SLOT_WRITING, 2000);
+      end
+      repeat (100) @(negedge clk_track);
+
+      if (round == 0) begin
+        cfg_track_en <= '0;
+      end else begin
+        cfg_run <= 1'b0;
+      end
+      for (int t = 0; t < TRACKS; t++) begin
+        clear_stream(t);
+      end
+      for (int t = 0; t < TRACKS; t++) begin
+        wait_state(t, 3, SLOT_FREE, 100);
+        if (slot_sync) begin
+          fail($sformatf("disabled track %0d still in sync", t));
+        end
+        for (int s = 0; s < 3; s++) begin
+          expect_record(t, s, SLOT_COMPLETE, count[t] + s, 1'b0, "held set after the disable");
+        end
+        expect_record(t, 3, SLOT_FREE, count[t] + 3, 1'b1, "abandoned set after the disable");
+      end
+
+      for (int t = 0; t < TRACKS; t++) begin
+        push_noise(t, 20);
+        write_set(t, count[t] + 4, 2, 1'b0);
+        sent_sets[t][$].found = 1'b0;
+      end
+      for (int t = 0; t < TRACKS; t++) begin
+        kept[t] = (t + round) % 3;
+        free_slot(t, (kept[t] + 1) % 3);
+        read_slot(t, (kept[t] + 2) % 3);
+      end
+      wait_held(TRACKS, 20000);
+      for (int t = 0; t < TRACKS; t++) begin
+        expect_record(t, (kept[t] + 1) % 3, SLOT_FREE, count[t] + (kept[t] + 1) % 3, 1'b0, "freed by a command");
+        expect_record(t, (kept[t] + 2) % 3, SLOT_FREE, count[t] + (kept[t] + 2) % 3, 1'b0, "freed by a read");
+        expect_record(t, kept[t], SLOT_COMPLETE, count[t] + kept[t], 1'b0, "kept while disabled");
+        expect_record(t, 3, SLOT_FREE, count[t] + 3, 1'b1, "set sent while disabled");
+      end
+
+      if (round == 0) begin
+        cfg_track_en <= '1;
+      end else begin
+        cfg_run <= 1'b1;
+      end
+      for (int t = 0; t < TRACKS; t++) begin
+        push_noise(t, 20 + 3 * t);
+        for (int n = 5; n < 8; n++) begin
+          write_set(t, count[t] + n, 2, 1'b1);
+          push_noise(t, 20);
+        end
+      end
+      wait_held(4 * TRACKS, 20000);
+      for (int t = 0; t < TRACKS; t++) begin
+        int order[3];
+        order = '{(kept[t] == 0) ? 1 : 0, (kept[t] == 2) ? 1 : 2, 3};
+        for (int n = 0; n < 3; n++) begin
+          if (held_slot(t, count[t] + 5 + n) != order[n]) begin
+            fail($sformatf("track %0d count %0d in slot %0d after the enable, expected slot %0d", t, count[t] + 5 + n,
+                           held_slot(t, count[t] + 5 + n), order[n]));
+          end
+        end
+        expect_record(t, kept[t], SLOT_COMPLETE, count[t] + kept[t], 1'b0, "kept slot after the enable");
+      end
+
+      hub_reads = 1'b1;
+      wait_streams(20000);
+      hub_reads = 1'b0;
+      for (int t = 0; t < TRACKS; t++) begin
+        count[t] += 8;
+      end
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 0);
+    end
+  endtask
+
+  // The newest slot stays marked once it is freed, by a read, a command or
+  // a drop, and keeps the count of its last set. No slot is marked before
+  // the first header.
+  task automatic test_newest();
+    int count[TRACKS];
+    cfg_run = 1'b1;
+    hub_reads = 1'b0;
+    repeat (40) @(negedge clk_track);
+    for (int t = 0; t < TRACKS; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        expect_record(t, s, SLOT_FREE, 0, 1'b0, "before any header");
+      end
+    end
+
+    // Two held sets, the newest freed by its read and the other by a command
+    for (int t = 0; t < TRACKS; t++) begin
+      count[t] = 1000 * t + 900;
+      push_noise(t, 20 + 7 * t);
+      write_set(t, count[t], 2, 1'b1);
+      push_noise(t, 20);
+      write_set(t, count[t] + 1, 3, 1'b1);
+      push_noise(t, 20);
+    end
+    wait_held(2 * TRACKS, 20000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_record(t, 0, SLOT_COMPLETE, count[t], 1'b0, "older held set");
+      expect_record(t, 1, SLOT_COMPLETE, count[t] + 1, 1'b1, "newest held set");
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      read_slot(t, 1);
+      free_slot(t, 0);
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_record(t, 1, SLOT_FREE, count[t] + 1, 1'b1, "newest freed by its read");
+      expect_record(t, 0, SLOT_FREE, count[t], 1'b0, "older freed by a command");
+    end
+
+    // The next set takes slot 0 and is freed by a command
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 20);
+      write_set(t, count[t] + 2, 2, 1'b1);
+      push_noise(t, 20);
+    end
+    wait_held(TRACKS, 20000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_record(t, 1, SLOT_FREE, count[t] + 1, 1'b0, "freed slot after a newer header");
+      free_slot(t, 0);
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_record(t, 0, SLOT_FREE, count[t] + 2, 1'b1, "newest freed by a command");
+    end
+
+    // A set dropped while it is written, then one read as usual
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 20);
+      write_set(t, count[t] + 3, 24, 1'b0);
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      wait_state(t, 0, SLOT_WRITING, 2000);
+      send_command(t, 0, 1'b1);
+    end
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_record(t, 0, SLOT_FREE, count[t] + 3, 1'b1, "newest dropped while written");
+    end
+    hub_reads = 1'b1;
+    for (int t = 0; t < TRACKS; t++) begin
+      push_noise(t, 20);
+      write_set(t, count[t] + 4, 2, 1'b1);
+    end
+    wait_streams(20000);
+    for (int t = 0; t < TRACKS; t++) begin
+      expect_counters(t, 0, 0, 0, 1);
     end
   endtask
 
@@ -1333,6 +1593,9 @@ module partition_tb;
       "order": test_order();
       "bist": test_bist();
       "testmode": test_testmode();
+      "rehunt": test_rehunt();
+      "disable": test_disable();
+      "newest": test_newest();
       default: fail($sformatf("unknown test %s", test));
     endcase
     for (int t = 0; t < TRACKS; t++) begin

@@ -31,7 +31,7 @@ run() {
   grep -q "^BENCH PASS" "$log" || status=1
 }
 
-for test in workload sets slip control slots frees thresholds order bist testmode; do
+for test in workload sets slip control slots frees thresholds order bist testmode rehunt disable newest; do
   run $test.1 +test=$test +seed=1
   run $test.2 +test=$test +seed=2
 done
