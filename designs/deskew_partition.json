@@ -52,9 +52,7 @@
       "+test=order +seed=1",
       "+test=bist +seed=1",
       "+test=testmode +seed=1",
-      "+test=rehunt +seed=1",
-      "+test=disable +seed=1",
-      "+test=newest +seed=1"
+      "+test=repairs +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

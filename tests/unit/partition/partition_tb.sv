@@ -1596,6 +1596,13 @@ module partition_tb;
       "rehunt": test_rehunt();
       "disable": test_disable();
       "newest": test_newest();
+      "repairs": begin
+        test_rehunt();
+        reset_partition();
+        test_disable();
+        reset_partition();
+        test_newest();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     for (int t = 0; t < TRACKS; t++) begin
