@@ -91,7 +91,8 @@
       "+test=bist",
       "+test=tap",
       "+test=short_sets",
-      "+test=restart"
+      "+test=restart",
+      "+test=repairs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -25,7 +25,7 @@ if [ "${1:-}" = "selftest" ]; then
   exit $?
 fi
 
-tests=${*:-"workload dropout skew wrap backpressure resets ahb bist tap short_sets restart"}
+tests=${*:-"workload dropout skew wrap backpressure resets ahb bist tap short_sets restart repairs"}
 rtl="rtl/deskew_pkg.sv $(ls rtl/*.sv | grep -v deskew_pkg.sv | tr '\n' ' ')"
 verilator $flags -DFUNCTIONAL --top deskew_tb -Mdir "$obj" -o deskew_tb \
   $rtl "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

@@ -609,7 +609,9 @@ module deskew_tb;
     settings.search = search;
   endtask
 
-  // Start the datapath on the given tracks from empty buffers
+  // Start the datapath on the given tracks from empty buffers. Enabled again
+  // while the release in progress at the disable is still held, the sets then
+  // held complete stay held.
   task automatic enable_datapath(bit [31:0] tracks);
     reg_write(ADDR_TRACK_EN, tracks);
     reg_write(ADDR_CTRL, 32'h1);
@@ -617,8 +619,30 @@ module deskew_tb;
     restart_receivers();
     model_tracks = tracks;
     board.enabled = tracks;
-    board.restart();
+    if (board.stopped && board.release_busy()) begin
+      board.resume();
+    end else begin
+      board.restart();
+    end
     model_run = 1'b1;
+  endtask
+
+  // TRACK_EN while the datapath runs. A disabled track hunts afresh once it
+  // is enabled again.
+  task automatic set_track_enable(bit [31:0] tracks);
+    bit [31:0] previous;
+    previous = board.enabled;
+    reg_write(ADDR_TRACK_EN, tracks);
+    wait_copy_done();
+    for (int t = 0; t < 32; t++) begin
+      if (previous[t] && !tracks[t]) begin
+        receivers[t].restart();
+        board.disable_track(t);
+      end else if (!previous[t] && tracks[t]) begin
+        board.enable_track(t);
+      end
+    end
+    model_tracks = tracks;
   endtask
 
   // Stop the datapath: a release already decided may still finish
@@ -662,7 +686,7 @@ module deskew_tb;
         if (error || value !== 32'(expected[c])) begin
           mismatches++;
           bench_log::fail(check, $sformatf("track %0d counter %0d reads %0d%s, expected %0d",
-                          t, c, value, error ? " with ERROR" : "", expected[c]));
+                          t, c, value, error_note(error), expected[c]));
         end
       end
     end
@@ -2302,6 +2326,500 @@ module deskew_tb;
     set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
   endtask
 
+  // Repairs run: short cases, each from a track reset
+
+  bit repairs_started = 1'b0;
+
+  // Track reset delays after the address-phase edge, in ns. The requester
+  // takes the cleared answer when the reset comes in the three fabric cycles
+  // from the first fabric edge after the acknowledge. That edge lies 100 or
+  // 110 ns after the address phase of a COUNT read and 50 or 60 ns after that
+  // of a refused BIST start, as the clock phases fall, so four of the five
+  // delays of each sweep lie in the window wherever it is.
+  localparam int COUNT_DELAY_FIRST = 105;
+  localparam int BIST_DELAY_FIRST = 55;
+  localparam int DELAY_STEP = 7;
+  localparam int DELAY_STEPS = 5;
+
+  // Verdict of one part of a case with more than one input
+  int part_mark;
+  string case_first;
+
+  function automatic void close_part(string part);
+    if (bench_log::failures == part_mark) begin
+      $display("  %s: PASS", part);
+    end else begin
+      $display("  %s: FAIL, first %s", part, bench_log::first_failure);
+      if (case_first == "") case_first = bench_log::first_failure;
+    end
+    bench_log::first_failure = "";
+    part_mark = bench_log::failures;
+  endfunction
+
+  // Empty buffers, counters and model, with the registers kept
+  task automatic reset_track_domain();
+    rst_track_n = 1'b0;
+    model_run = 1'b0;
+    board.abort_stream();
+    board.restart();
+    board.clear_dropped();
+    board.strict_sequence = 1'b1;
+    board.latency_with_erasures = 1'b0;
+    foreach (receivers[t]) begin
+      receivers[t].restart();
+      receivers[t].clear_counters();
+    end
+    clear_tapes();
+    ready_mode = READY_ALWAYS;
+    track_cycles(3);
+    rst_track_n = 1'b1;
+    wait_copy_done();
+    board.enabled = '1;
+    model_tracks = '1;
+    model_run = 1'b1;
+  endtask
+
+  task automatic start_case();
+    if (repairs_started) begin
+      reset_track_domain();
+    end else begin
+      repairs_started = 1'b1;
+      enable_datapath('1);
+    end
+  endtask
+
+  function automatic void send_set(int track, logic [15:0] count, int length, int filler, set_faults faults = null);
+    tape_set set;
+    set = new(count, length);
+    tapes[track].add_set(set, faults);
+    tapes[track].add_filler(filler);
+  endfunction
+
+  task automatic finish_case_stream(string check);
+    wait_tapes_done(8000);
+    wait_stream_idle(100, 3000);
+    board.check_all_released(check);
+  endtask
+
+  task automatic check_counter(string check, int track, int counter, int expected);
+    logic [31:0] value;
+    bit error;
+    count_read(track, counter, value, error);
+    if (error || value !== 32'(expected)) begin
+      bench_log::fail(check, $sformatf("track %0d counter %0d reads %0d%s, expected %0d", track, counter, value,
+                      error_note(error), expected));
+    end
+  endtask
+
+  task automatic wait_for_offer(string check, int limit);
+    for (int i = 0; i < limit && ecc_valid !== 1'b1; i++) @(negedge clk_track);
+    if (ecc_valid !== 1'b1) bench_log::fail(check, $sformatf("no word offered within %0d cycles", limit));
+  endtask
+
+  // An FSYNC that ends one or two bits after an untrusted header is found
+  task automatic case_hunt_after_header();
+    logic [15:0] first;
+    logic [32:0] false_header;
+    logic [31:0] word;
+    bit invalid;
+    int shift;
+    first = 16'h1100;
+
+    // a false FSYNC on tracks 1 and 2 mod 4, its header ending one or two bits before the real FSYNC
+    for (shift = 1; shift <= 2; shift++) begin
+      false_header = 33'(FSYNC) >> shift;
+      word = rll_decode(false_header, invalid);
+      if (!invalid && word[9:8] == HEADER_FORMAT && word[7:0] == header_check(word[31:8])) begin
+        bench_log::fail("false_header_untrusted", $sformatf("false header %09h is trusted", false_header));
+      end
+    end
+    for (int t = 0; t < 32; t++) begin
+      shift = (t % 4 == 1) ? 1 : ((t % 4 == 2) ? 2 : 0);
+      tapes[t].add_filler(40);
+      send_set(t, first, 1, 20);
+      if (shift == 0) begin
+        tapes[t].add_filler(WINDOW + 7);
+      end else begin
+        tapes[t].add_filler(2 - shift);
+        tapes[t].add_pattern(FSYNC);
+        tapes[t].add_filler(5 + shift);
+      end
+      send_set(t, first + 16'd1, 1, 30);
+    end
+    finish_case_stream("fsync_after_untrusted_header");
+    check_counter("fsync_after_untrusted_header", 1, COUNT_SYNC_LOSS, receivers[1].sync_losses);
+    check_counter("fsync_after_untrusted_header", 2, COUNT_SYNC_LOSS, receivers[2].sync_losses);
+  endtask
+
+  // The newest set of a track counts whether it was kept or dropped, and is
+  // judged against N as N moves
+  task automatic case_newest_set();
+    logic [15:0] first;
+    logic [15:0] jump;
+    int late;
+    int mark;
+    int checks_before;
+    late = 9;
+
+    // Counts jump by 5000. The late track's J comes while N is still the old
+    // count, so it is dropped, and its J+1 comes well after the others' J+1.
+    first = 16'h2200;
+    jump = first + 16'd5000;
+    board.strict_sequence = 1'b0;
+    board.expect_drop(late, jump);
+    board.allow_erase(late, jump);
+    for (int t = 0; t < 32; t++) begin
+      if (t == late) begin
+        tapes[t].add_filler(40);
+        send_set(t, first, 2, 20);
+        send_set(t, jump, 2, 0);
+      end else begin
+        tapes[t].add_filler(160);
+        send_set(t, first, 2, 30);
+        send_set(t, jump, 2, 30);
+        send_set(t, jump + 16'd1, 2, 30);
+      end
+    end
+    tapes[late].pad_to(tapes[0].length() + 60);
+    send_set(late, jump + 16'd1, 2, 30);
+    finish_case_stream("jump_waits_for_dropped_newest");
+    close_part("count jump");
+
+    // A dropped set 32768 ahead of N is not older than N, so N+1 goes at once
+    reset_track_domain();
+    first = 16'h2300;
+    board.expect_drop(late, first + 16'd32769);
+    board.allow_erase(late, first + 16'd1);
+    board.latency_with_erasures = 1'b1;
+    checks_before = board.latency_checks;
+    for (int t = 0; t < 32; t++) begin
+      if (t == late) begin
+        tapes[t].add_filler(40);
+        send_set(t, first, 2, 20);
+        send_set(t, first + 16'd32769, 2, 0);
+      end else begin
+        tapes[t].add_filler(160);
+        send_set(t, first, 2, 30);
+        send_set(t, first + 16'd1, 2, 0);
+        mark = tapes[t].length();
+        tapes[t].add_filler(30);
+        send_set(t, first + 16'd2, 2, 30);
+      end
+    end
+    tapes[late].pad_to(mark + 40);
+    send_set(late, first + 16'd2, 2, 30);
+    finish_case_stream("half_range_newest_not_waited_for");
+    if (board.latency_checks - checks_before != 3) begin
+      bench_log::fail("half_range_newest_not_waited_for", $sformatf("%0d of 3 releases timed",
+                      board.latency_checks - checks_before));
+    end
+    close_part("half range");
+  endtask
+
+  // A track that holds two sets of N sends one of them whole
+  task automatic case_twin_sets();
+    logic [15:0] first;
+    int twin;
+    first = 16'h3300;
+    twin = 20;
+    board.allow_erase(twin, first + 16'd1);
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 2, 30);
+      send_set(t, (t == twin) ? first + 16'd2 : first + 16'd1, 2, 30);
+      send_set(t, first + 16'd2, 4, 30);
+    end
+    finish_case_stream("twin_sets_one_whole");
+  endtask
+
+  // One track's count, older or newer than the others', does not load N over
+  // the sets that the other tracks hold
+  task automatic case_reload_keeps_sets();
+    logic [15:0] first;
+    set_faults spoiled;
+    int odd;
+    odd = 5;
+
+    // The odd track's middle set is 5 counts older than N, and its next FSYNC is spoiled
+    first = 16'h4400;
+    spoiled = new();
+    pattern_errors(spoiled, 0, THRESHOLD_RESET + 1, 0);
+    board.expect_drop(odd, first - 16'd4);
+    board.allow_erase(odd, first + 16'd1);
+    board.allow_erase(odd, first + 16'd2);
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 2, 120);
+      send_set(t, (t == odd) ? first - 16'd4 : first + 16'd1, 2, 30);
+      send_set(t, first + 16'd2, 2, 30, (t == odd) ? spoiled : null);
+    end
+    wait_tapes_done(4000);
+    track_cycles(80);
+    flush_held("older_count_dropped");
+    wait_stream_idle(100, 3000);
+    board.check_all_released("older_count_dropped");
+    check_counter("older_count_dropped", odd, COUNT_DROPPED, board.dropped_sets[odd]);
+    close_part("older count");
+
+    // The odd track lost N and N+1 and sends N+2 before the others send N
+    reset_track_domain();
+    first = 16'h4500;
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      if (t == odd) begin
+        send_set(t, first, 2, 120);
+        send_set(t, first + 16'd3, 2, 30);
+        board.allow_erase(t, first + 16'd1);
+        board.allow_erase(t, first + 16'd2);
+      end else begin
+        send_set(t, first, 2, 220);
+        send_set(t, first + 16'd1, 2, 30);
+        send_set(t, first + 16'd2, 2, 30);
+        board.allow_erase(t, first + 16'd3);
+      end
+    end
+    wait_tapes_done(4000);
+    track_cycles(80);
+    flush_held("newer_count_waits_its_turn");
+    wait_stream_idle(100, 3000);
+    board.check_all_released("newer_count_waits_its_turn");
+    close_part("newer count");
+  endtask
+
+  // A flush that decides a count no track holds complete skips it without output
+  task automatic case_skip_without_output();
+    logic [15:0] first;
+    int ahead;
+    first = 16'h5500;
+    ahead = 12;
+    board.allow_skip(first + 16'd1);
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 2, 30);
+      if (t == ahead) begin
+        send_set(t, first + 16'd2, 2, 30);
+      end else begin
+        send_set(t, first + 16'd1, 8, 30);
+        board.expect_drop(t, first + 16'd1);
+        board.allow_erase(t, first + 16'd2);
+      end
+    end
+
+    // flush half way through the others' N+1
+    track_cycles(40 + set_bits(2) + 30 + set_bits(8) / 2);
+    flush_held("skip_without_output");
+    finish_case_stream("skip_without_output");
+    expect_released("skipped_count_not_counted", 16'd2);
+    check_counter("skipped_sets_dropped", 0, COUNT_DROPPED, board.dropped_sets[0]);
+    check_counter("skipped_sets_dropped", ahead, COUNT_DROPPED, board.dropped_sets[ahead]);
+    check_counter("skipped_sets_dropped", 31, COUNT_DROPPED, board.dropped_sets[31]);
+  endtask
+
+  // A datapath disable while a release is held stops the receivers at once,
+  // and an enable before the release completes keeps only the complete sets
+  task automatic case_datapath_disable();
+    logic [15:0] first;
+    tape_set set;
+    first = 16'h6600;
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 2, 30);
+    end
+    wait_for_offer("release_held_over_disable", 600);
+    disable_datapath();
+    wait_copy_done();
+
+    // Header and first words of a set while disabled. Its count is out of
+    // range, so a receiver that still runs counts it as dropped.
+    for (int t = 0; t < 32; t++) begin
+      set = new(first + 16'd100, 2);
+      tapes[t].add_set_cut(set, data_position(1, 10));
+      tapes[t].add_filler(30);
+    end
+    wait_tapes_done(1000);
+    check_counters("disabled_inputs_ignored", 32'h8000_4001, board.dropped_sets);
+
+    enable_datapath('1);
+    board.allow_skip(first + 16'd1);
+    ready_mode = READY_ALWAYS;
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first + 16'd2, 2, 30);
+      send_set(t, first + 16'd3, 2, 30);
+    end
+    finish_case_stream("release_held_over_disable");
+  endtask
+
+  // A track disabled and enabled again is not waited for until its next header
+  task automatic case_track_enable_again();
+    logic [15:0] first;
+    int quiet;
+    int releases_before;
+    first = 16'h7700;
+    quiet = 17;
+    releases_before = board.releases;
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 2, 30);
+    end
+    for (int i = 0; i < 1000 && board.releases == releases_before; i++) @(negedge clk_track);
+    wait_stream_idle(60, 1000);
+
+    set_track_enable(~(32'h1 << quiet));
+    set_track_enable('1);
+    board.latency_with_erasures = 1'b1;
+    board.allow_erase(quiet, first + 16'd1);
+    board.allow_erase(quiet, first + 16'd2);
+    for (int t = 0; t < 32; t++) begin
+      if (t == quiet) continue;
+      tapes[t].add_filler(40);
+      send_set(t, first + 16'd1, 2, 30);
+      send_set(t, first + 16'd2, 2, 30);
+    end
+    finish_case_stream("enabled_track_not_waited_for");
+  endtask
+
+  // A track disabled and enabled again while a release is held still sends
+  // its own part, and its next set takes another slot
+  task automatic case_track_toggle_in_release();
+    logic [15:0] first;
+    int toggled;
+    first = 16'h8800;
+    toggled = 31;
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 8, 30);
+      send_set(t, first + 16'd1, 2, 30);
+    end
+    wait_tapes_done(3000);
+    wait_for_offer("toggled_track_keeps_its_part", 100);
+
+    set_track_enable(~(32'h1 << toggled));
+    set_track_enable('1);
+    ready_mode = READY_ALWAYS;
+    for (int t = 0; t < 32; t++) send_set(t, first + 16'd2, 4, 30);
+    finish_case_stream("toggled_track_keeps_its_part");
+  endtask
+
+  // A track reset just after the acknowledge of a COUNT read or a BIST answer
+  // must never hand the requester the cleared answer. Each read is cut at
+  // another delay after its address-phase edge.
+  task automatic case_reset_after_acknowledge();
+    logic [31:0] held;
+    logic [31:0] value;
+    bit error;
+    int errors;
+    int okays;
+    int aborted;
+    int refused;
+    int delay;
+    set_thresholds(63, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
+    model_run = 1'b0;
+
+    // sync losses counted every few dozen bits from a tape of zeros
+    errors = 0;
+    okays = 0;
+    for (int step = 0; step < DELAY_STEPS; step++) begin
+      delay = COUNT_DELAY_FIRST + step * DELAY_STEP;
+      clear_tapes();
+      foreach (tapes[t]) tapes[t].add_filler(2000);
+      held = 0;
+      for (int i = 0; i < 40 && held[15:0] == 16'h0; i++) count_read(0, COUNT_SYNC_LOSS, held, error);
+      if (held[15:0] == 16'h0) bench_log::fail("count_read_met_by_reset", "sync losses not counted on a tape of zeros");
+      fabric_sync();
+      fork
+        count_read(0, COUNT_SYNC_LOSS, value, error);
+        begin
+          #(5ns + delay * 1ns);
+          rst_track_n = 1'b0;
+        end
+      join
+      if (error) begin
+        errors++;
+      end else if (value < held || value > 32'hFFFF) begin
+        bench_log::fail("count_read_met_by_reset", $sformatf("%0d ns after the address phase: OKAY with %0d, counter held %0d",
+                        delay, value, held));
+      end else begin
+        okays++;
+      end
+      track_cycles(3);
+      rst_track_n = 1'b1;
+      wait_copy_done();
+    end
+    $display("count reads cut by a track reset: %0d ERROR, %0d OKAY", errors, okays);
+
+    // refused BIST starts, answered at once while the datapath is enabled
+    aborted = 0;
+    refused = 0;
+    for (int step = 0; step < DELAY_STEPS; step++) begin
+      logic [31:0] status;
+      delay = BIST_DELAY_FIRST + step * DELAY_STEP;
+      fabric_sync();
+      fork
+        reg_write(ADDR_BIST_CTRL, 32'h1);
+        begin
+          #(5ns + delay * 1ns);
+          rst_track_n = 1'b0;
+        end
+      join
+      track_cycles(3);
+      rst_track_n = 1'b1;
+      poll_bist_ahb(status);
+      if (status === BIST_DONE_ABORTED) begin
+        aborted++;
+      end else if (status === BIST_DONE_REFUSED) begin
+        refused++;
+      end else begin
+        bench_log::fail("bist_answer_met_by_reset", $sformatf("%0d ns after the address phase: BIST_STATUS %08h", delay, status));
+      end
+      wait_copy_done();
+    end
+    $display("BIST starts cut by a track reset: %0d ABORTED, %0d REFUSED", aborted, refused);
+    set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
+  endtask
+
+  task automatic test_repairs();
+    string names[9];
+    string only;
+    longint start;
+    int failures_before;
+    watchdog_cycles = 40000;
+    names = '{"hunt_after_header", "newest_set", "twin_sets", "reload_keeps_sets", "skip_without_output",
+              "datapath_disable", "track_enable_again", "track_toggle_in_release", "reset_after_acknowledge"};
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    foreach (names[i]) begin
+      if (only != "" && only != names[i]) continue;
+      start = cycle;
+      failures_before = bench_log::failures;
+      part_mark = bench_log::failures;
+      case_first = "";
+      bench_log::first_failure = "";
+      start_case();
+      case (i)
+        0: case_hunt_after_header();
+        1: case_newest_set();
+        2: case_twin_sets();
+        3: case_reload_keeps_sets();
+        4: case_skip_without_output();
+        5: case_datapath_disable();
+        6: case_track_enable_again();
+        7: case_track_toggle_in_release();
+        default: case_reset_after_acknowledge();
+      endcase
+      if (bench_log::failures == failures_before) begin
+        $display("case %s PASS, %0d cycles", names[i], cycle - start);
+      end else begin
+        $display("case %s FAIL, %0d cycles, %0d failed checks, first %s", names[i], cycle - start,
+                 bench_log::failures - failures_before, (case_first != "") ? case_first : bench_log::first_failure);
+      end
+    end
+  endtask
+
   // Main sequence
 
   initial begin
@@ -2330,6 +2848,7 @@ module deskew_tb;
       "tap": test_tap();
       "short_sets": test_short_sets();
       "restart": test_restart();
+      "repairs": test_repairs();
       default: bench_log::fail("test_name", $sformatf("no test called %s", test_name));
     endcase
     check_released("released_at_end", released_last);

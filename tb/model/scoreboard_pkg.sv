@@ -8,9 +8,11 @@ package scoreboard_pkg;
   class bench_log;
     static int failures = 0;
     static int passes = 0;
+    static string first_failure = "";
 
     static function void fail(string check, string message);
       failures++;
+      if (first_failure == "") first_failure = $sformatf("%s: %s", check, message);
       if (failures <= 40) $display("BENCH FAIL check %s: %s", check, message);
     endfunction
 
@@ -47,12 +49,19 @@ package scoreboard_pkg;
     bit erase_any[32];
     bit erase_keys[int];
     bit drop_keys[int];
+    bit skip_counts[int];
     bit check_latency;
+    bit latency_with_erasures;
     bit trace;
 
     // sets received and not yet released
     received_set pending[32][$];
     bit erased_keys[int];
+
+    // Sets dropped as the test expected, per track. A disabled track's held
+    // sets stay while a release is in progress and are freed when it ends.
+    int dropped_sets[32];
+    bit [31:0] leaving;
 
     // part in progress
     bit part_open;
@@ -61,10 +70,13 @@ package scoreboard_pkg;
     bit part_erased;
     int part_words;
     received_set part_set;
+    received_set part_choices[$];
     logic [2:0] part_flags;
 
     // release in progress
     bit release_open;
+    bit [31:0] release_tracks;
+    bit [31:0] offer_tracks;
     logic [15:0] release_count;
     int last_track;
     bit [31:0] tracks_seen;
@@ -111,8 +123,13 @@ package scoreboard_pkg;
       enabled = '1;
       strict_sequence = 1'b1;
       check_latency = 1'b1;
+      latency_with_erasures = 1'b0;
       trace = 1'b0;
       foreach (erase_any[t]) erase_any[t] = 1'b0;
+      foreach (dropped_sets[t]) dropped_sets[t] = 0;
+      leaving = '0;
+      release_tracks = '1;
+      offer_tracks = '1;
       part_open = 1'b0;
       release_open = 1'b0;
       have_previous = 1'b0;
@@ -148,11 +165,26 @@ package scoreboard_pkg;
       drop_keys[set_key(track, count)] = 1'b1;
     endfunction
 
-    function int highest_enabled();
+    // The count may pass without a release, when a flush or the trigger
+    // skips it or N is loaded past it
+    function void allow_skip(logic [15:0] count);
+      skip_counts[int'(count)] = 1'b1;
+    endfunction
+
+    static function int highest_of(bit [31:0] tracks);
       for (int t = 31; t >= 0; t--) begin
-        if (enabled[t]) return t;
+        if (tracks[t]) return t;
       end
       return -1;
+    endfunction
+
+    function int highest_enabled();
+      return highest_of(enabled);
+    endfunction
+
+    // A release is in progress while a word is offered or a set is part sent
+    function bit release_busy();
+      return release_open || part_open || previous_valid;
     endfunction
 
     function int pending_sets();
@@ -167,7 +199,10 @@ package scoreboard_pkg;
     function void add_set(received_set set);
       int key;
       key = set_key(set.track, set.count);
-      if (drop_keys.exists(key)) return;
+      if (drop_keys.exists(key)) begin
+        dropped_sets[set.track]++;
+        return;
+      end
       if (erased_keys.exists(key)) return;
       pending[set.track].push_back(set);
     endfunction
@@ -194,6 +229,24 @@ package scoreboard_pkg;
     // Everything held so far will never be released
     function void discard_pending();
       foreach (pending[t]) pending[t].delete();
+      leaving = '0;
+    endfunction
+
+    // Track disable and enable through TRACK_EN. The held sets of a disabled
+    // track are freed at once, or when the release in progress ends, and
+    // stay held if the track is enabled again before that.
+    function void disable_track(int track);
+      enabled[track] = 1'b0;
+      if (release_busy()) begin
+        leaving[track] = 1'b1;
+      end else begin
+        pending[track].delete();
+      end
+    endfunction
+
+    function void enable_track(int track);
+      enabled[track] = 1'b1;
+      leaving[track] = 1'b0;
     endfunction
 
     // After a track reset: cut the stream without judging the cut part
@@ -226,11 +279,22 @@ package scoreboard_pkg;
       erased_keys.delete();
       erase_keys.delete();
       drop_keys.delete();
+      skip_counts.delete();
+    endfunction
+
+    // The datapath is enabled again before the release in progress has
+    // completed, so the sets held complete at the disable stay held
+    function void resume();
+      stopped = 1'b0;
     endfunction
 
     // The track domain is in reset
     function void clear_sent();
       sent_sets = 0;
+    endfunction
+
+    function void clear_dropped();
+      foreach (dropped_sets[t]) dropped_sets[t] = 0;
     endfunction
 
     // Output stream, one call per clk_track cycle
@@ -239,10 +303,14 @@ package scoreboard_pkg;
                           bit first, bit last, logic [2:0] flags, logic [63:0] data);
       if (!ready) last_ready_low = cycle;
       if (valid && !ready) stalls++;
-      if (valid && (!previous_valid || previous_transfer)) word_offer = cycle;
+      if (valid && (!previous_valid || previous_transfer)) begin
+        word_offer = cycle;
+        // a release fixes its tracks when it is decided, before its first word
+        if (!release_open && !part_open) offer_tracks = enabled;
+      end
       previous_valid = valid;
       previous_transfer = valid && ready;
-      if (valid && ready && last && int'(track) == highest_enabled()) sent_sets++;
+      if (valid && ready && last && int'(track) == highest_of(release_open ? release_tracks : offer_tracks)) sent_sets++;
       if (valid && ready) take_word(cycle, int'(track), count, first, last, flags, data);
     endfunction
 
@@ -273,7 +341,16 @@ package scoreboard_pkg;
                           track, count, part_words, data, flags));
         end
       end else if (part_set != null) begin
-        if (part_words >= part_set.length) begin
+        // with two sets of one count the part must be one of them whole
+        for (int i = part_choices.size() - 1; i >= 0; i--) begin
+          if (part_words >= part_choices[i].length || data != part_choices[i].words[part_words]
+              || flags != part_choices[i].flags()) begin
+            part_choices.delete(i);
+          end
+        end
+        if (part_choices.size() > 0) begin
+          part_set = part_choices[0];
+        end else if (part_words >= part_set.length) begin
           bench_log::fail("part_length", $sformatf("track %0d count %04h: word %0d beyond length %0d",
                           track, count, part_words, part_set.length));
         end else if (data != part_set.words[part_words] || flags != part_set.flags()) begin
@@ -306,7 +383,7 @@ package scoreboard_pkg;
       part_set = null;
       parts++;
 
-      if (!enabled[track]) begin
+      if (!release_tracks[track]) begin
         bench_log::fail("disabled_track_silent", $sformatf("track %0d sent count %04h while disabled", track, count));
       end
       tracks_seen[track] = 1'b1;
@@ -329,12 +406,22 @@ package scoreboard_pkg;
           bench_log::fail("erase_only_missing", $sformatf("track %0d count %04h erased %0d cycles after it was complete",
                           track, count, release_first_offer - held.complete_cycle));
         end
+        while (take_set(track, count) != null) begin
+        end
       end else begin
-        part_set = take_set(track, count);
-        if (part_set == null) begin
+        // every set of the count on the track is freed by the release
+        part_choices.delete();
+        for (received_set held_set = take_set(track, count); held_set != null; held_set = take_set(track, count)) begin
+          part_choices.push_back(held_set);
+        end
+        if (part_choices.size() == 0) begin
           bench_log::fail("data_matches_model", $sformatf("track %0d released count %04h that it does not hold",
                           track, count));
         end else begin
+          part_set = part_choices[0];
+          foreach (part_choices[i]) begin
+            if (part_choices[i].complete_cycle < part_set.complete_cycle) part_set = part_choices[i];
+          end
           if (part_set.complete_cycle > latest_complete) latest_complete = part_set.complete_cycle;
           if (reference_length < 0) reference_length = part_set.length;
         end
@@ -352,11 +439,13 @@ package scoreboard_pkg;
         bench_log::fail("part_length", $sformatf("track %0d count %04h: %0d words, expected %0d",
                         part_track, part_count, part_words, part_set.length));
       end
-      if (part_track == highest_enabled()) close_release(cycle, 1'b1);
+      if (part_track == highest_of(release_tracks)) close_release(cycle, 1'b1);
     endfunction
 
     function void open_release(logic [15:0] count);
+      bit skipped;
       release_open = 1'b1;
+      release_tracks = offer_tracks;
       release_count = count;
       last_track = -1;
       tracks_seen = '0;
@@ -375,8 +464,14 @@ package scoreboard_pkg;
                         count, release_first_offer - stop_deadline));
       end
 
+      // counts passed over must have been allowed by the test
+      skipped = 1'b1;
+      for (logic [15:0] gap = previous_count + 16'd1; gap != count && skipped; gap++) begin
+        skipped = skip_counts.exists(int'(gap));
+      end
+
       if (have_previous) begin
-        if (strict_sequence && count != previous_count + 16'd1) begin
+        if (strict_sequence && count != previous_count + 16'd1 && !skipped) begin
           bench_log::fail("release_order", $sformatf("count %04h released after %04h", count, previous_count));
         end else if (!strict_sequence && !older(previous_count, count)) begin
           bench_log::fail("release_order", $sformatf("count %04h is not newer than %04h", count, previous_count));
@@ -388,9 +483,9 @@ package scoreboard_pkg;
       int latency;
 
       release_open = 1'b0;
-      if (!complete || tracks_seen != enabled) begin
+      if (!complete || tracks_seen != release_tracks) begin
         bench_log::fail("release_carries_enabled", $sformatf("count %04h carried tracks %08h, enabled %08h",
-                        release_count, tracks_seen, enabled));
+                        release_count, tracks_seen, release_tracks));
       end
 
       // erased parts take the length of the lowest track that holds the set
@@ -415,8 +510,14 @@ package scoreboard_pkg;
         end
       end
 
+      // the held sets of tracks disabled during the release are freed now
+      for (int t = 0; t < 32; t++) begin
+        if (leaving[t] && !enabled[t]) pending[t].delete();
+      end
+      leaving = '0;
+
       // latency from the last track completing, with an idle output and ready held
-      if (check_latency && !release_erased && latest_complete >= 0 && previous_last_transfer < latest_complete
+      if (check_latency && (!release_erased || latency_with_erasures) && latest_complete >= 0 && previous_last_transfer < latest_complete
           && ready_low_at_offer < latest_complete) begin
         latency = int'(release_first_offer - latest_complete);
         latency_checks++;

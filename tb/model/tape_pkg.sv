@@ -340,6 +340,14 @@ package tape_pkg;
       for (int i = 0; i < bits; i++) stream.push_back(SYMBOL_ZERO);
     endfunction
 
+    function void add_bit(bit value);
+      stream.push_back(value ? SYMBOL_ONE : SYMBOL_ZERO);
+    endfunction
+
+    function void add_pattern(logic [WINDOW-1:0] pattern);
+      for (int i = WINDOW - 1; i >= 0; i--) add_bit(pattern[i]);
+    endfunction
+
     function void add_set(tape_set set, set_faults faults = null);
       set.symbols(stream, faults);
     endfunction
