@@ -5,9 +5,10 @@
 // one slot record a cycle in turn, and answers each read with the bench's
 // word pattern READ_LATENCY cycles after the request is on its port. Records
 // can be sent RECORD_DELAY cycles after the state they show, to stand for a
-// partition whose record path is longer. Reads of a
-// slot that is not complete and runs of more than 31 reads of one macro are
-// reported as errors.
+// partition whose record path is longer. A disabled track loses the slot it
+// is writing and keeps its complete slots until a command or the last read
+// frees them. Reads of a slot that is not complete and runs of more than 31
+// reads of one macro are reported as errors.
 module hub_partition_model #(
   parameter int PARTITION = 0,
   parameter int READ_LATENCY = 4,
@@ -69,6 +70,7 @@ module hub_partition_model #(
   int timer[8][4];
   int period[8][4];
   int newest[8];
+  logic newest_valid[8];
 
   // Input registers
   logic run_q;
@@ -155,6 +157,7 @@ module hub_partition_model #(
           period[t][s] = 1;
         end
         newest[t] = 0;
+        newest_valid[t] = 1'b0;
         dropped_sets[t] = 0;
         erase_frees[t] = 0;
       end
@@ -232,6 +235,17 @@ module hub_partition_model #(
         end
       end
 
+      // Stopped or disabled tracks
+      for (int t = 0; t < 8; t++) begin
+        if (!run_q || !enable_q[t]) begin
+          for (int s = 0; s < 4; s++) begin
+            if (state[t][s] == SLOT_WRITING) begin
+              state[t][s] = SLOT_FREE;
+            end
+          end
+        end
+      end
+
       // Writing
       for (int t = 0; t < 8; t++) begin
         for (int s = 0; s < 4; s++) begin
@@ -271,15 +285,7 @@ module hub_partition_model #(
           period[t][free_slot] = (header_period == 8'd0) ? 1 : int'(header_period);
           timer[t][free_slot] = period[t][free_slot];
           newest[t] = free_slot;
-        end
-      end
-
-      // Stopped or disabled tracks
-      for (int t = 0; t < 8; t++) begin
-        if (!run_q || !enable_q[t]) begin
-          for (int s = 0; s < 4; s++) begin
-            state[t][s] = SLOT_FREE;
-          end
+          newest_valid[t] = 1'b1;
         end
       end
 
@@ -296,7 +302,7 @@ module hub_partition_model #(
         next_record.flags = flags[t][s];
         next_record.epoch = epoch[t][s];
         next_record.trigger = trigger_of(t, s);
-        next_record.newest = (newest[t] == s);
+        next_record.newest = newest_valid[t] && (newest[t] == s);
         next_record.sync = track_sync[t] && run_q && enable_q[t];
         record_pipe[0] <= next_record;
         for (int i = 1; i < RECORD_DELAY; i++) begin

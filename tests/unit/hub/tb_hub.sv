@@ -13,6 +13,9 @@ module tb_hub #(
 
   localparam logic [31:0] ALL_TRACKS = 32'hFFFF_FFFF;
 
+  // Longest wait from the last read of a stopped hub to hub_idle
+  localparam int IDLE_CYCLES = 8;
+
   logic clk_track = 1'b0;
   logic rst_n = 1'b0;
   logic cfg_enable = 1'b0;
@@ -51,6 +54,7 @@ module tb_hub #(
   logic ecc_last;
   logic [2:0] ecc_flags;
   logic ecc_ready = 1'b1;
+  logic set_sent;
 
   logic [3:0] header_valid = '0;
   logic [3:0][2:0] header_track = '0;
@@ -106,7 +110,8 @@ module tb_hub #(
     .ecc_first(ecc_first),
     .ecc_last(ecc_last),
     .ecc_flags(ecc_flags),
-    .ecc_ready(ecc_ready)
+    .ecc_ready(ecc_ready),
+    .set_sent(set_sent)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_partition
@@ -164,8 +169,10 @@ module tb_hub #(
   } header_t;
 
   header_t header_queue[4][$];
-  int set_length[int];
-  logic [1:0] set_flags[int];
+
+  // Every presentation of a set, as words * 4 + flags, since a track can
+  // hold two sets of one count and send either
+  int set_versions[int][$];
 
   function automatic int set_key(int track, int count);
     return track * 65536 + (count & 16'hFFFF);
@@ -179,9 +186,22 @@ module tb_hub #(
     header.flags = flags;
     header.period = 8'(period);
     header_queue[track / 8].push_back(header);
-    set_length[set_key(track, count)] = words;
-    set_flags[set_key(track, count)] = flags;
+    set_versions[set_key(track, count)].push_back(words * 4 + int'(flags));
   endtask
+
+  // A length below 1 matches any length
+  function automatic bit set_matches(int track, int count, int words, logic [1:0] flags);
+    int key = set_key(track, count);
+    if (!set_versions.exists(key)) begin
+      return 0;
+    end
+    foreach (set_versions[key][i]) begin
+      if ((set_versions[key][i] % 4 == int'(flags)) && ((words < 1) || (set_versions[key][i] / 4 == words))) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   always @(negedge clk_track) begin
     for (int p = 0; p < 4; p++) begin
@@ -293,9 +313,9 @@ module tb_hub #(
             end
           end else begin
             current_read[part_track] = 1'b1;
-            if (!set_length.exists(set_key(part_track, current_count))) begin
+            if (!set_versions.exists(set_key(part_track, current_count))) begin
               stream_error("read part of a set that was never presented");
-            end else if (set_flags[set_key(part_track, current_count)] != ecc_flags[1:0]) begin
+            end else if (!set_matches(part_track, current_count, 0, ecc_flags[1:0])) begin
               stream_error("flags differ from the set's");
             end
           end
@@ -321,8 +341,8 @@ module tb_hub #(
           if (part_flags[2]) begin
             erased_length[part_track] = part_word + 1;
           end else begin
-            if (set_length.exists(set_key(part_track, current_count))
-                && (set_length[set_key(part_track, current_count)] != part_word + 1)) begin
+            if (set_versions.exists(set_key(part_track, current_count))
+                && !set_matches(part_track, current_count, part_word + 1, part_flags[1:0])) begin
               stream_error($sformatf("read part of %0d words", part_word + 1));
             end
             if (current_reference == 0) begin
@@ -344,18 +364,31 @@ module tb_hub #(
     end
   end
 
-  // Request, run and unknown-value monitors
-  int rd_after_stop = 0;
+  // Request, idle, set count and unknown-value monitors
+  int reads_while_idle = 0;
+  int sets_sent = 0;
   int first_request_cycle = -1;
+  int last_request_cycle = -1;
   int first_output_cycle = -1;
   int unknown_outputs = 0;
 
+  always @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      sets_sent = 0;
+    end else if (set_sent) begin
+      sets_sent++;
+    end
+  end
+
   always @(posedge clk_track) begin
-    if (rst_n && !part_run && (rd_valid != 4'd0)) begin
-      rd_after_stop++;
+    if (rst_n && hub_idle && (rd_valid != 4'd0)) begin
+      reads_while_idle++;
     end
     if (rst_n && (first_request_cycle < 0) && (rd_valid != 4'd0)) begin
       first_request_cycle = cycle;
+    end
+    if (rst_n && (rd_valid != 4'd0)) begin
+      last_request_cycle = cycle;
     end
     if (rst_n && (first_output_cycle < 0) && ecc_valid) begin
       first_output_cycle = cycle;
@@ -437,6 +470,33 @@ module tb_hub #(
     return sum;
   endfunction
 
+  function automatic int total_reads();
+    int sum = 0;
+    for (int p = 0; p < 4; p++) begin
+      sum += reads_done[p];
+    end
+    return sum;
+  endfunction
+
+  function automatic int total_complete();
+    int sum = 0;
+    for (int p = 0; p < 4; p++) begin
+      sum += complete_slots[p];
+    end
+    return sum;
+  endfunction
+
+  // Until the partitions hold this many complete slots and the hub has read
+  // past the given count, which marks a release under way
+  task automatic wait_held(int slots, int reads);
+    int waited = 0;
+    while (((total_complete() < slots) || (total_reads() <= reads)) && (waited < 5000)) begin
+      step(1);
+      waited++;
+    end
+    expect_value("complete slots before the change", total_complete(), slots);
+  endtask
+
   task automatic expect_release(int index, int count, logic [31:0] read, logic [31:0] erased);
     if (index >= release_count.size()) begin
       $display("check: release %0d missing", index);
@@ -456,11 +516,45 @@ module tb_hub #(
     end
   endtask
 
+  task automatic expect_at_most(string what, int value, int limit);
+    if (value > limit) begin
+      $display("check: %s is %0d, expected at most %0d", what, value, limit);
+      stream_errors++;
+    end
+  endtask
+
+  // The receivers stop within two cycles of the request, while the release
+  // in progress runs to its end before hub_idle rises
+  task automatic wait_run_low(int request_cycle);
+    while (part_run && (cycle - request_cycle < 10)) begin
+      step(1);
+    end
+    expect_at_most("cycles from the stop to part_run low", cycle - request_cycle, 2);
+  endtask
+
+  task automatic wait_idle();
+    int waited = 0;
+    while (!hub_idle && (waited < 20000)) begin
+      step(1);
+      waited++;
+    end
+    expect_value("hub_idle", int'(hub_idle), 1);
+    expect_at_most("cycles from the last read to hub_idle", cycle - last_request_cycle, IDLE_CYCLES);
+  endtask
+
   task automatic show_releases();
     for (int i = 0; i < release_count.size(); i++) begin
       $display("  release %0d: count %0d read %h erased %h", i, release_count[i], release_read[i], release_erased[i]);
     end
   endtask
+
+  // Word period that keeps a set in the writing state for at least 48
+  // cycles, as a set on tape is. The hub learns of a track's first header
+  // from a record that shows the slot being written, one per slot every 32
+  // cycles, so a faster set can go unseen and the track is then waited for.
+  function automatic int tape_period(int words);
+    return 1 + 48 / (words + 1);
+  endfunction
 
   function automatic logic [1:0] flags_of(int track, int count);
     return 2'((track + count) % 4 == 3 ? 2'b01 : ((track * 3 + count) % 7 == 0 ? 2'b10 : 2'b00));
@@ -626,11 +720,18 @@ module tb_hub #(
     @(negedge clk_track);
     cfg_track_en = more_tracks;
     step(20);
+    // The oldest set of each burst reaches the hub on every track before
+    // the rest of the burst. Otherwise a track fills its four slots with a
+    // one-word newest set while the slow record loop still shows the others
+    // without it, and the trigger rightly erases them.
     for (int k = 4; k < 12; k++) begin
       for (int t = 0; t < 32; t++) begin
         if (more_tracks[t]) begin
           present(t, 1200 + k, 1, flags_of(t, 1200 + k), 1);
         end
+      end
+      if (k % 4 == 0) begin
+        step(100);
       end
       if (k % 4 == 3) begin
         wait_quiet(200);
@@ -657,20 +758,19 @@ module tb_hub #(
     end
     @(negedge clk_track);
     cfg_enable = 1'b0;
+    stop_cycle = cycle;
     for (int t = 0; t < 32; t++) begin
       present(t, 601, 8, 2'b00, 1);
     end
-    while (part_run) begin
-      step(1);
-    end
-    stop_cycle = cycle;
-    step(3);
-    expect_value("hub_idle two cycles after part_run fell", int'(hub_idle), 1);
+    wait_run_low(stop_cycle);
+    wait_idle();
     wait_quiet(100);
     expect_value("releases", release_count.size(), 1);
     expect_release(0, 600, ALL_TRACKS, '0);
     expect_value("words", words_total, 32 * 64);
-    expect_value("reads after part_run fell", rd_after_stop, 0);
+    for (int p = 0; p < 4; p++) begin
+      expect_value($sformatf("complete slots of partition %0d after the stop", p), complete_slots[p], 0);
+    end
     @(negedge clk_track);
     cfg_enable = 1'b1;
     step(20);
@@ -683,10 +783,10 @@ module tb_hub #(
     expect_value("releases", release_count.size(), 2);
     expect_value("erase frees", total_erase_frees(), 0);
     expect_value("dropped sets", total_dropped(), 0);
-    $display("part_run fell at cycle %0d", stop_cycle);
   endtask
 
   task automatic test_bist();
+    int hold_cycle;
     start_up(ALL_TRACKS);
     for (int t = 0; t < 32; t++) begin
       present(t, 900, 32, flags_of(t, 900), 1);
@@ -696,14 +796,12 @@ module tb_hub #(
     end
     @(negedge clk_track);
     bist_hold = 1'b1;
-    while (part_run) begin
-      step(1);
-    end
-    step(3);
-    expect_value("hub_idle under the BIST hold", int'(hub_idle), 1);
+    hold_cycle = cycle;
+    wait_run_low(hold_cycle);
+    wait_idle();
     step(200);
+    expect_value("hub_idle under the BIST hold", int'(hub_idle), 1);
     expect_value("words", words_total, 32 * 32);
-    expect_value("reads after part_run fell", rd_after_stop, 0);
     @(negedge clk_track);
     bist_hold = 1'b0;
     step(20);
@@ -905,6 +1003,315 @@ module tb_hub #(
     end
   endtask
 
+  // A flush that finds 1301 only half written skips it. Track 0 holds 1302,
+  // so 1302 follows with the others erased, and their 1301 sets are dropped.
+  // Once track 0 loses sync no track owes 1303 and N is loaded again from
+  // what the tracks hold, which must not bring 1301 back.
+  task automatic test_skip();
+    logic [31:0] others;
+    others = ALL_TRACKS & ~32'd1;
+    start_up(ALL_TRACKS);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1300, 2, flags_of(t, 1300), tape_period(2));
+    end
+    wait_releases(1, 5000);
+    wait_quiet(100);
+
+    present(0, 1302, 2, flags_of(0, 1302), tape_period(2));
+    for (int t = 1; t < 32; t++) begin
+      present(t, 1301, 40, flags_of(t, 1301), 20);
+    end
+    step(300);
+    expect_value("releases before the flush", release_count.size(), 1);
+    @(negedge clk_track);
+    cfg_flush = 1'b1;
+    @(negedge clk_track);
+    cfg_flush = 1'b0;
+    wait_releases(2, 3000);
+
+    // Past the end of the 1301 writes
+    step(1000);
+    wait_quiet(100);
+    expect_value("dropped sets of track 0", dropped_sets[0][0], 0);
+    expect_value("dropped sets", total_dropped(), 31);
+    expect_value("complete slots", total_complete(), 0);
+    track_sync[0] = 1'b0;
+    step(300);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 2);
+    expect_release(0, 1300, ALL_TRACKS, '0);
+    expect_release(1, 1302, 32'd1, others);
+    expect_value("erase frees", total_erase_frees(), 0);
+  endtask
+
+  // Track 20 sends a stale set older than N and later one far ahead of it.
+  // Each stays while no track holds or writes N, which the other tracks still
+  // owe, and is dropped once they write N. Then every track jumps forward and
+  // back.
+  task automatic test_reload();
+    logic [31:0] others;
+    others = ALL_TRACKS & ~(32'd1 << 20);
+    start_up(ALL_TRACKS);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1500, 2, flags_of(t, 1500), tape_period(2));
+    end
+    wait_releases(1, 5000);
+    wait_quiet(100);
+
+    // Older stale set
+    present(20, 1496, 2, flags_of(20, 1496), tape_period(2));
+    step(150);
+    expect_value("dropped sets of track 20 while 1501 is nowhere", dropped_sets[2][4], 0);
+    for (int t = 0; t < 32; t++) begin
+      if (others[t]) begin
+        present(t, 1501, 2, flags_of(t, 1501), tape_period(2));
+      end
+    end
+    step(300);
+    expect_value("dropped sets of track 20 once 1501 is written", dropped_sets[2][4], 1);
+    expect_value("releases while track 20 is in sync with 1496", release_count.size() + int'(release_open), 1);
+    track_sync[20] = 1'b0;
+    for (int t = 0; t < 32; t++) begin
+      if (others[t]) begin
+        present(t, 1502, 2, flags_of(t, 1502), tape_period(2));
+      end
+    end
+    wait_releases(3, 3000);
+    wait_quiet(100);
+
+    // Far stale set
+    track_sync[20] = 1'b1;
+    present(20, 1523, 2, flags_of(20, 1523), tape_period(2));
+    step(150);
+    expect_value("dropped sets of track 20 while 1503 is nowhere", dropped_sets[2][4], 1);
+    for (int t = 0; t < 32; t++) begin
+      if (others[t]) begin
+        present(t, 1503, 2, flags_of(t, 1503), tape_period(2));
+      end
+    end
+    wait_releases(4, 3000);
+    wait_quiet(100);
+    expect_value("dropped sets of track 20 once 1503 is written", dropped_sets[2][4], 2);
+
+    // Jumps on every track
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1504, 2, flags_of(t, 1504), tape_period(2));
+    end
+    wait_releases(5, 3000);
+    wait_quiet(100);
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        present(t, 7000 + k, 2 + k, flags_of(t, 7000 + k), tape_period(2 + k));
+      end
+    end
+    wait_releases(7, 3000);
+    wait_quiet(100);
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        present(t, 6990 + k, 2 + k, flags_of(t, 6990 + k), tape_period(2 + k));
+      end
+    end
+    wait_releases(9, 3000);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 9);
+    expect_release(0, 1500, ALL_TRACKS, '0);
+    expect_release(1, 1501, others, ~others);
+    expect_release(2, 1502, others, ~others);
+    expect_release(3, 1503, others, ~others);
+    expect_release(4, 1504, ALL_TRACKS, '0);
+    expect_release(5, 7000, ALL_TRACKS, '0);
+    expect_release(6, 7001, ALL_TRACKS, '0);
+    expect_release(7, 6990, ALL_TRACKS, '0);
+    expect_release(8, 6991, ALL_TRACKS, '0);
+    expect_value("dropped sets", total_dropped(), 2);
+    expect_value("erase frees", total_erase_frees(), 0);
+  endtask
+
+  // Track 0 takes a short 1702 while the others send 1701, then a long one
+  // beside it. Its part of 1702 is one of the two whole, and both are freed.
+  task automatic test_duplicate();
+    logic [31:0] others;
+    others = ALL_TRACKS & ~32'd1;
+    start_up(ALL_TRACKS);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1700, 2, flags_of(t, 1700), tape_period(2));
+    end
+    wait_releases(1, 5000);
+    wait_quiet(100);
+
+    present(0, 1702, 2, 2'b01, tape_period(2));
+    for (int t = 1; t < 32; t++) begin
+      present(t, 1701, 2, flags_of(t, 1701), tape_period(2));
+    end
+    wait_releases(2, 3000);
+    wait_quiet(100);
+    present(0, 1702, 7, 2'b10, tape_period(7));
+    for (int t = 1; t < 32; t++) begin
+      present(t, 1702, 7, flags_of(t, 1702), tape_period(7));
+    end
+    wait_releases(3, 3000);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 3);
+    expect_release(0, 1700, ALL_TRACKS, '0);
+    expect_release(1, 1701, others, ~others);
+    expect_release(2, 1702, ALL_TRACKS, '0);
+    expect_value("erase frees of track 0", erase_frees[0][0], 1);
+    expect_value("erase frees", total_erase_frees(), 1);
+    expect_value("dropped sets", total_dropped(), 0);
+    expect_value("complete slots", total_complete(), 0);
+  endtask
+
+  // Datapath disables during a release held by the stream. With ENABLE low to
+  // the end, 1801 (complete) and 1802 (being written) never come out and
+  // every slot is freed. With ENABLE back before the end, 1812 (complete)
+  // stays and comes out whole, and 1813 (being written) is lost.
+  task automatic test_restart();
+    int stop_cycle;
+    start_up(ALL_TRACKS);
+    ready_percent = 0;
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        present(t, 1800 + k, 8, flags_of(t, 1800 + k), tape_period(8));
+      end
+    end
+    wait_held(64, 0);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1802, 8, flags_of(t, 1802), 50);
+    end
+    step(40);
+    @(negedge clk_track);
+    cfg_enable = 1'b0;
+    stop_cycle = cycle;
+    wait_run_low(stop_cycle);
+    step(50);
+    ready_percent = 100;
+    wait_idle();
+    wait_quiet(100);
+    expect_value("releases after the stop", release_count.size(), 1);
+    expect_value("erase frees after the stop", total_erase_frees(), 32);
+    expect_value("complete slots after the stop", total_complete(), 0);
+
+    @(negedge clk_track);
+    cfg_enable = 1'b1;
+    step(20);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1810, 8, flags_of(t, 1810), tape_period(8));
+    end
+    wait_releases(2, 3000);
+    wait_quiet(100);
+
+    ready_percent = 0;
+    for (int k = 1; k < 3; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        present(t, 1810 + k, 8, flags_of(t, 1810 + k), tape_period(8));
+      end
+    end
+    wait_held(64, total_reads());
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1813, 8, flags_of(t, 1813), 50);
+    end
+    step(40);
+    @(negedge clk_track);
+    cfg_enable = 1'b0;
+    step(10);
+    expect_value("part_run while disabled", int'(part_run), 0);
+    @(negedge clk_track);
+    cfg_enable = 1'b1;
+    step(10);
+    ready_percent = 100;
+    wait_releases(4, 3000);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1814, 8, flags_of(t, 1814), tape_period(8));
+    end
+    wait_releases(5, 3000);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 5);
+    expect_release(0, 1800, ALL_TRACKS, '0);
+    expect_release(1, 1810, ALL_TRACKS, '0);
+    expect_release(2, 1811, ALL_TRACKS, '0);
+    expect_release(3, 1812, ALL_TRACKS, '0);
+    expect_release(4, 1814, ALL_TRACKS, '0);
+    expect_value("erase frees", total_erase_frees(), 32);
+    expect_value("dropped sets", total_dropped(), 0);
+    expect_value("complete slots", total_complete(), 0);
+  endtask
+
+  // Track 31 is disabled during a release held by the stream, in whose read
+  // list it stands. Enabled again before the end, it keeps 1901 and its 1902
+  // takes another slot. Left disabled, it still sends its part of 1903 and
+  // loses 1904 afterwards. Enabled again while out of sync, it is not waited
+  // for.
+  task automatic test_toggle();
+    logic [31:0] others;
+    others = ALL_TRACKS & ~(32'd1 << 31);
+    start_up(ALL_TRACKS);
+    ready_percent = 0;
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        present(t, 1900 + k, 16 - 12 * k, flags_of(t, 1900 + k), tape_period(16 - 12 * k));
+      end
+    end
+    wait_held(64, 0);
+    @(negedge clk_track);
+    cfg_track_en[31] = 1'b0;
+    step(10);
+    @(negedge clk_track);
+    cfg_track_en[31] = 1'b1;
+    step(10);
+    ready_percent = 100;
+    for (int t = 0; t < 32; t++) begin
+      present(t, 1902, 4, flags_of(t, 1902), tape_period(4));
+    end
+    wait_releases(3, 3000);
+    wait_quiet(100);
+    expect_value("erase frees after the enable", total_erase_frees(), 0);
+
+    ready_percent = 0;
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        present(t, 1903 + k, 16 - 12 * k, flags_of(t, 1903 + k), tape_period(16 - 12 * k));
+      end
+    end
+    wait_held(64, total_reads());
+    @(negedge clk_track);
+    cfg_track_en[31] = 1'b0;
+    step(10);
+    expect_value("erase frees of track 31 in the release", erase_frees[3][7], 0);
+    ready_percent = 100;
+    wait_releases(5, 3000);
+    wait_quiet(100);
+    expect_value("erase frees of track 31 after the release", erase_frees[3][7], 1);
+    expect_value("complete slots of partition 3", complete_slots[3], 0);
+
+    @(negedge clk_track);
+    track_sync[31] = 1'b0;
+    cfg_track_en[31] = 1'b1;
+    step(20);
+    for (int t = 0; t < 31; t++) begin
+      present(t, 1905, 4, flags_of(t, 1905), tape_period(4));
+    end
+    wait_releases(6, 1000);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 6);
+    for (int k = 0; k < 4; k++) begin
+      expect_release(k, 1900 + k, ALL_TRACKS, '0);
+    end
+    expect_release(4, 1904, others, '0);
+    expect_release(5, 1905, others, ~others);
+    expect_value("erase frees", total_erase_frees(), 1);
+    expect_value("dropped sets", total_dropped(), 0);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -924,6 +1331,11 @@ module tb_hub #(
       "random": test_random();
       "jump": test_jump();
       "tiny": test_tiny();
+      "skip": test_skip();
+      "reload": test_reload();
+      "duplicate": test_duplicate();
+      "restart": test_restart();
+      "toggle": test_toggle();
       default: begin
         $display("unknown test %s", test);
         stream_errors++;
@@ -934,6 +1346,8 @@ module tb_hub #(
       expect_value($sformatf("read errors of partition %0d", p), read_errors[p], 0);
     end
     expect_value("cycles with an unknown output", unknown_outputs, 0);
+    expect_value("reads while hub_idle", reads_while_idle, 0);
+    expect_value("set_sent pulses", sets_sent, release_count.size());
     if (stream_errors == 0) begin
       $display("hub %s: PASS (%0d words, %0d releases)", test, words_total, release_count.size());
     end else begin
