@@ -51,8 +51,7 @@
       "+test=thresholds +seed=1",
       "+test=order +seed=1",
       "+test=bist +seed=1",
-      "+test=testmode +seed=1",
-      "+test=repairs +seed=1"
+      "+test=testmode +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -243,11 +243,11 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
   writing: after a track reset, when the datapath is enabled, and whenever no
   enabled track holds or is writing ``N`` and either no enabled track in sync
   has ``N-1`` as its newest set, or the trigger or a flush stands.
-- While some enabled track holds or is writing ``N``, a set whose count lies
-  outside ``N`` to ``N+3``, when its header comes or at any later time, is
-  dropped and counted as a dropped set on its track. While none does, such a
-  set is kept, so that a count jump on every track loads ``N`` with the new
-  count.
+- A set whose count is one to four older than ``N``, when its header comes or
+  at any later time, is dropped and counted as a dropped set on its track. So
+  is any other set whose count lies outside ``N`` to ``N+3``, while some
+  enabled track holds or is writing ``N``. While none does, such a set is
+  kept, so that a count jump on every track loads ``N`` with the new count.
 - The aligner waits for every enabled track that is writing ``N``, that is in
   sync with its newest set older than ``N`` (judged against ``N`` as it
   moves), or that has not accepted a header since the datapath was enabled.

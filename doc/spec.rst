@@ -403,7 +403,10 @@ length register holds the length, flags and slot of its set ``N``, and then
 of ``N+1`` once the scheduler has taken them, so a track with two complete
 sets of ``N`` sends the one whose length the register holds. The newest slot
 keeps sending its record after it is freed, and the lanes give for it whether
-its count is older than ``N`` and whether it is exactly ``N-1``. An advance
+its count is older than ``N`` and whether it is exactly ``N-1``. For every
+record they also say whether the count is one to four older than ``N``, which
+decides whether an out-of-range set is dropped at once or only while some
+track holds or writes ``N``. An advance
 shifts these flags between records. A skip advances ``N`` as the end of a
 release does, without reading anything.
 

@@ -83,6 +83,7 @@ module hub #(
   logic [3:0] record_sync;
   logic [3:0] record_older;
   logic [3:0] record_previous;
+  logic [3:0] record_recent;
   logic [3:0][3:0] record_equal;
   logic [3:0] record_far;
   logic [3:0] scan_found;
@@ -162,6 +163,7 @@ module hub #(
       .record_sync(record_sync[p]),
       .record_older(record_older[p]),
       .record_previous(record_previous[p]),
+      .record_recent(record_recent[p]),
       .record_equal(record_equal[p]),
       .record_far(record_far[p]),
       .scan_found(scan_found[p]),
@@ -192,6 +194,7 @@ module hub #(
     .record_sync(record_sync),
     .record_older(record_older),
     .record_previous(record_previous),
+    .record_recent(record_recent),
     .record_equal(record_equal),
     .record_far(record_far),
     .free_valid(free_valid),

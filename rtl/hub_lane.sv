@@ -39,6 +39,7 @@ module hub_lane (
   output logic record_sync,
   output logic record_older,
   output logic record_previous,
+  output logic record_recent,
   output logic [3:0] record_equal,
   output logic record_far,
 
@@ -64,6 +65,7 @@ module hub_lane (
   logic [15:0] scan_difference;
   logic older;
   logic previous;
+  logic recent;
   logic [3:0] equal;
   logic far;
   logic scan_take;
@@ -101,6 +103,7 @@ module hub_lane (
   assign older = difference[15] && (difference[14:0] != 15'd0);
   assign far = !older && (difference[15:2] != 14'd0);
   assign previous = (difference == 16'hFFFF);
+  assign recent = (difference[15:2] == 14'h3FFF);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -141,6 +144,7 @@ module hub_lane (
       record_sync <= 1'b0;
       record_older <= 1'b0;
       record_previous <= 1'b0;
+      record_recent <= 1'b0;
       record_equal <= '0;
       record_far <= 1'b0;
     end else begin
@@ -157,11 +161,13 @@ module hub_lane (
       if (advance) begin
         record_older <= older || equal[0];
         record_previous <= equal[0];
+        record_recent <= (recent && (difference[1:0] != 2'd0)) || equal[0];
         record_equal <= {1'b0, equal[3:1]};
         record_far <= 1'b0;
       end else begin
         record_older <= older;
         record_previous <= previous;
+        record_recent <= recent;
         record_equal <= equal;
         record_far <= far;
       end

@@ -34,6 +34,7 @@ module hub_slot_copy (
   input  logic [3:0] record_sync,
   input  logic [3:0] record_older,
   input  logic [3:0] record_previous,
+  input  logic [3:0] record_recent,
   input  logic [3:0][3:0] record_equal,
   input  logic [3:0] record_far,
 
@@ -179,8 +180,12 @@ module hub_slot_copy (
       automatic logic stale = (state[t][s] == SLOT_RELEASED) && (epoch[t][s] == record_epoch[p])
                               && (record_state[p] != SLOT_FREE);
       accepted[p] = record_valid[p] && !stale;
+      // A count up to four older than N is always dropped, the sets of a
+      // skipped count among them. Other counts out of range wait while no
+      // track holds or writes N, so that a jump on every track reloads N.
       drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE) && track_enable[t] && drop_enable
-                        && drop_range_enable && (record_older[p] || record_far[p]);
+                        && ((record_older[p] && record_recent[p]) || (drop_range_enable
+                            && (record_older[p] || record_far[p])));
       trigger_record[p] = accepted[p] && record_newest[p] && record_trigger[p]
                           && track_enable[{2'(p), record_track[p]}];
       equal_now[p] = advance ? record_equal[p][1] : record_equal[p][0];

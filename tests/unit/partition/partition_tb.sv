@@ -1149,8 +1149,19 @@ module partition_tb;
   // set is read. One that ends on the header's last bit is missed. Every bit
   // is valid here, which puts the first two bits in the cycles before the
   // header check answers.
+  // The re-hunt after a rejected header, complete slots kept over a disable
+  // and the newest flag on a freed slot, in turn
+  task automatic test_repairs();
+    test_rehunt();
+    reset_partition();
+    test_disable();
+    reset_partition();
+    test_newest();
+  endtask
+
   task automatic test_rehunt();
     int gaps[4] = '{1, 2, 3, 0};
+    int read_before = sets_read;
     cfg_run = 1'b1;
     valid_percent = 100;
     for (int t = 0; t < TRACKS; t++) begin
@@ -1170,8 +1181,8 @@ module partition_tb;
     for (int t = 0; t < TRACKS; t++) begin
       expect_counters(t, 8, 0, 0, 0);
     end
-    if (sets_read != 6 * TRACKS) begin
-      fail($sformatf("%0d sets read, expected %0d", sets_read, 6 * TRACKS));
+    if (sets_read - read_before != 6 * TRACKS) begin
+      fail($sformatf("%0d sets read, expected %0d", sets_read - read_before, 6 * TRACKS));
     end
   endtask
 
@@ -1586,7 +1597,11 @@ module partition_tb;
       "workload": test_workload();
       "sets": test_sets();
       "slip": test_slip();
-      "control": test_control();
+      "control": begin
+        test_control();
+        reset_partition();
+        test_repairs();
+      end
       "slots": test_slots();
       "frees": test_frees();
       "thresholds": test_thresholds();
@@ -1596,13 +1611,7 @@ module partition_tb;
       "rehunt": test_rehunt();
       "disable": test_disable();
       "newest": test_newest();
-      "repairs": begin
-        test_rehunt();
-        reset_partition();
-        test_disable();
-        reset_partition();
-        test_newest();
-      end
+      "repairs": test_repairs();
       default: fail($sformatf("unknown test %s", test));
     endcase
     for (int t = 0; t < TRACKS; t++) begin
