@@ -64,6 +64,11 @@ repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin $::env(ECO_MARG
   -match_cell_footprint
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+
+# Hold buffers come after the first repair, so the nets into them get their
+# load and slew checked again
+repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN) \
+  -match_cell_footprint
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
