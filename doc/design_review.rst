@@ -505,3 +505,92 @@ the rule (interface, Read latency). The table gives a few lengths, with
 The smallest margin over every length from 1 to 64 is 41 cycles, at ``L`` = 1.
 With ``ecc_ready`` low for long, a track can still run out of slots. It then
 drops the set whole, as R4 describes.
+
+Faults of release 1.3 at its ports
+----------------------------------
+
+Release 1.3 was driven at its ports against the interface document and the
+requirements, and nine faults came out, all in the RTL. Release 1.4 repairs
+them (specification, RTL freeze). Each has a case in the top bench's run
+``+test=repairs`` that fails on release 1.3's RTL and passes on release
+1.4's. The faults inside a partition also have cases in the partition bench
+(``rehunt``, ``disable`` and ``newest``, run after ``control``), and the
+hub's unit bench has cases for F2 to F8 (``skip``, ``reload``, ``duplicate``,
+``restart`` and ``toggle``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An FSYNC that ends on the first or second bit after an untrusted
+       header is missed, because the header check answers two cycles after
+       the header's last bit and the framing ignores hits until then.
+     - minor
+     - The sync control notes a hit on the bit in between and starts the
+       next header from it when the header is rejected.
+     - ``hunt_after_header``; partition ``rehunt``
+   * - F2
+     - A track's newest set is judged against ``N`` only when its record
+       comes, and a dropped set's slot sends none, so after a count jump a
+       live track is not waited for and its set is lost, or a release waits
+       for a track whose newest set is not older.
+     - serious
+     - The partition keeps sending the newest slot's record after the slot
+       is freed, and the copy judges it at every record and at every
+       advance.
+     - ``newest_set``; partition ``newest``; hub ``reload``
+   * - F3
+     - With two complete sets of one count a track sends one set's length
+       and flags with the other's words, marked good.
+     - serious
+     - The length register also holds the slot it came from, the scheduler
+       reads that slot, and a second set of the count does not displace it.
+     - ``twin_sets``; hub ``duplicate``
+   * - F4
+     - One track's stale or early count reloads ``N``, and the sets that the
+       other tracks hold or are about to write fall out of range.
+     - serious
+     - ``N`` is kept while a track in sync still owes it, and sets outside
+       the range wait, unless one to four older than ``N``, while no track
+       holds or writes ``N``.
+     - ``reload_keeps_sets``; hub ``reload`` and ``jump``
+   * - F5
+     - A flush or the trigger that decides a count no track holds complete
+       sends an all-erased release.
+     - minor
+     - The count is skipped without output, and its sets still being
+       written are dropped as one older than ``N``.
+     - ``skip_without_output``; hub ``skip``
+   * - F6
+     - After a datapath disable the receivers run until the release in
+       progress completes, and a new enable before that keeps them running
+       with no slot freed.
+     - serious
+     - The receivers stop at once. Complete slots stay, and the copy frees
+       them by command once no release is in progress.
+     - ``datapath_disable``; partition ``disable``; hub ``restart``
+   * - F7
+     - A track enabled again through TRACK_EN is waited for until its first
+       header.
+     - serious
+     - The first-header flag is cleared only while the datapath is disabled.
+     - ``track_enable_again``; hub ``toggle``
+   * - F8
+     - A track's own disable and enable during a release lets its next set
+       overwrite the slot that the release still reads.
+     - serious
+     - As F6: a disabled track keeps its complete slots until no release is
+       in progress.
+     - ``track_toggle_in_release``; partition ``disable``; hub ``toggle``
+   * - F9
+     - A track reset just after the acknowledge of a COUNT read or a BIST
+       answer gives the requester the reset value of the answer register.
+     - minor
+     - The counter value and the BIST answers are registers without reset.
+     - ``reset_after_acknowledge``

@@ -542,7 +542,8 @@ Resets of one domain
   counters, holds ``ecc_valid`` low and ignores the track inputs. The fabric
   registers keep their values and are copied again when it ends.
 - A fabric reset returns the registers to their reset values. The copy that
-  follows stops the datapath through ENABLE, which frees every slot.
+  follows disables the datapath through ENABLE, as a CTRL write does
+  (Release rules).
 - A JTAG reset puts the TAP in Test-Logic-Reset with IDCODE selected and test
   mode off.
 
