@@ -1,17 +1,17 @@
 name,figure,value
 deskew_partition,bench_cycles,24524
-deskew_partition,cell_area_um2,483089
+deskew_partition,cell_area_um2,480889
 deskew_partition,core_area_um2,1.55839e+06
 deskew_partition,die_area_um2,1.6175e+06
 deskew_partition,excepted_endpoints,18
 deskew_partition,exceptions,12
-deskew_partition,hold_slack_ns,0.089588
+deskew_partition,hold_slack_ns,0.085236
 deskew_partition,period_ns,8.696
-deskew_partition,power_mw,15.8439
-deskew_partition,setup_slack_ns,0.053291
-deskew_partition,synth_cells,18674
-deskew_partition,timed_endpoints,48983
-deskew_partition,wire_length_um,2.11604e+06
+deskew_partition,power_mw,15.3807
+deskew_partition,setup_slack_ns,0.638829
+deskew_partition,synth_cells,18908
+deskew_partition,timed_endpoints,49247
+deskew_partition,wire_length_um,1.95398e+06
 deskew_top,bench_cycles,27091
 deskew_top,bench_drain_words_per_kcycle,969
 deskew_top,bench_stream_end_ns,212905
