@@ -2782,14 +2782,116 @@ module deskew_tb;
     set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
   endtask
 
+  // Tracks of the owed-count case. An enabled set of a given size holds the
+  // owing track, the far-count track and the next tracks above the owing one.
+  localparam int OWING_TRACK = 8;
+  localparam int FAR_TRACK = 16;
+
+  function automatic bit [31:0] owed_tracks(int size);
+    bit [31:0] tracks;
+    tracks = (32'h1 << OWING_TRACK) | (32'h1 << FAR_TRACK);
+    for (int i = 1; i < 32 && $countones(tracks) < size; i++) tracks[(OWING_TRACK + i) % 32] = 1'b1;
+    return tracks;
+  endfunction
+
+  // A track in sync whose newest set is N-1 holds N, so a far count kept on
+  // another track must not load N. The hub lane shifts the owing flag when N
+  // advances in the cycle it registers that track's newest record. The
+  // advance comes a fixed time after the last read of a release, and the
+  // releases are 32 down to 2 words long (a word from each enabled track) and
+  // then 33 words (11 tracks of three), so the advances meet each of the 32
+  // record phases once.
+  //
+  // The far set must not reach the hub before the release has freed the
+  // owing track's slot, or it is dropped at once. Its FSYNC and header up to
+  // the last bit are sent ahead, so the header completes a few cycles after
+  // the first word comes out. The owing track's next header follows about 90
+  // cycles later, because a reload scan that finds both sets loads the older
+  // count.
+  task automatic case_owed_count_kept();
+    localparam int HEAD_BITS = WINDOW + CODEWORD_BITS - 1;
+    logic [15:0] first;
+    logic [15:0] count;
+    tape_set far;
+    set_faults lost;
+    int sizes[34];
+    int lengths[34];
+    int releases_before;
+    int failures_before;
+    string failed_steps;
+    first = 16'hB000;
+
+    // Step r releases first + r with lengths[r] words on each of sizes[r] tracks
+    sizes[0] = 32;
+    lengths[0] = 1;
+    for (int r = 1; r < 32; r++) begin
+      sizes[r] = 33 - r;
+      lengths[r] = 1;
+    end
+    sizes[32] = 11;
+    lengths[32] = 3;
+    sizes[33] = 11;
+    lengths[33] = 1;
+
+    // Every track but the owing one misses its BSYNC, so none is waited for
+    lost = new();
+    for (int i = 0; i < WINDOW; i += 4) lost.flip(bsync_position(1, i));
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].add_filler(40);
+      send_set(t, first, 1, 10, (t == OWING_TRACK) ? null : lost);
+      if (t == OWING_TRACK) continue;
+      for (int r = 1; r < 34; r++) board.allow_erase(t, first + 16'(r));
+    end
+    far = new(first + 16'd100, 1);
+    tapes[FAR_TRACK].add_set_cut(far, HEAD_BITS);
+
+    // A failure is put down to the advance after the release before it
+    failed_steps = "";
+    failures_before = bench_log::failures;
+    for (int r = 0; r < 34; r++) begin
+      count = first + 16'(r);
+      releases_before = board.releases;
+      for (int i = 0; i < 800 && board.releases == releases_before; i++) @(negedge clk_track);
+      if (board.releases == releases_before) begin
+        bench_log::fail("owed_count_kept", $sformatf("no release of %04h", count));
+      end else if (board.release_count != count) begin
+        bench_log::fail("owed_count_kept", $sformatf("count %04h released in place of %04h", board.release_count, count));
+      end
+      if (r > 0 && bench_log::failures != failures_before) begin
+        failed_steps = {failed_steps, $sformatf(" %0d (%0d words)", r - 1, sizes[r - 1] * lengths[r - 1])};
+      end
+      if (board.releases == releases_before || r == 33) break;
+
+      // Far set, then the owing track's next set
+      board.expect_drop(FAR_TRACK, far.count);
+      tapes[FAR_TRACK].add_gap(6);
+      tapes[FAR_TRACK].add_set_rest(far, HEAD_BITS);
+      if (r < 32) begin
+        far = new(count + 16'd101, 1);
+        tapes[FAR_TRACK].add_set_cut(far, HEAD_BITS);
+      end
+      tapes[OWING_TRACK].add_filler(36);
+      send_set(OWING_TRACK, count + 16'd1, lengths[r + 1], 0);
+
+      failures_before = bench_log::failures;
+      for (int i = 0; i < 200 && board.release_open; i++) @(negedge clk_track);
+      if (sizes[r + 1] != sizes[r]) set_track_enable(owed_tracks(sizes[r + 1]));
+    end
+
+    finish_case_stream("owed_count_kept");
+    check_counter("owed_count_kept", FAR_TRACK, COUNT_DROPPED, board.dropped_sets[FAR_TRACK]);
+    if (failed_steps != "") $display("  owed count: failed after the release of step%s", failed_steps);
+  endtask
+
   task automatic test_repairs();
-    string names[9];
+    string names[10];
     string only;
     longint start;
     int failures_before;
     watchdog_cycles = 40000;
     names = '{"hunt_after_header", "newest_set", "twin_sets", "reload_keeps_sets", "skip_without_output",
-              "datapath_disable", "track_enable_again", "track_toggle_in_release", "reset_after_acknowledge"};
+              "datapath_disable", "track_enable_again", "track_toggle_in_release", "reset_after_acknowledge",
+              "owed_count_kept"};
     only = "";
     void'($value$plusargs("case=%s", only));
     foreach (names[i]) begin
@@ -2809,7 +2911,8 @@ module deskew_tb;
         5: case_datapath_disable();
         6: case_track_enable_again();
         7: case_track_toggle_in_release();
-        default: case_reset_after_acknowledge();
+        8: case_reset_after_acknowledge();
+        default: case_owed_count_kept();
       endcase
       if (bench_log::failures == failures_before) begin
         $display("case %s PASS, %0d cycles", names[i], cycle - start);

@@ -359,6 +359,13 @@ package tape_pkg;
       for (int i = 0; i < keep_bits && i < symbols.size(); i++) stream.push_back(symbols[i]);
     endfunction
 
+    // The rest of a set whose start went out with add_set_cut
+    function void add_set_rest(tape_set set, int skip_bits, set_faults faults = null);
+      byte unsigned symbols[$];
+      set.symbols(symbols, faults);
+      for (int i = skip_bits; i < symbols.size(); i++) stream.push_back(symbols[i]);
+    endfunction
+
     function bit empty();
       return read_index >= stream.size();
     endfunction
