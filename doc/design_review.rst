@@ -91,8 +91,8 @@ Verilator runs and in CI, unless the row says open.
        cleared data with OKAY, or waits out the whole reset.
      - serious
      - Every crossing uses a four-phase handshake. Each side clears its own
-       half on its own reset, a receiver arms only after it has seen the
-       request low, and a requester that sees the other side in reset
+       half on its own reset, a receiver arms once its synchronizer shows
+       the request low (its reset value counts as low), and a requester that sees the other side in reset
        withdraws. A waiting counter read then ends with ERROR (specification,
        Crossings).
      - ``+test=resets``
@@ -126,7 +126,7 @@ Verilator runs and in CI, unless the row says open.
        breaks the 4:1 outline.
      - serious
      - Each partition sends one slot record a cycle with its track and slot
-       index, and the hub keeps a copy of all 128 slots at most 32 cycles old.
+       index, and the hub keeps a copy of all 128 slots at most 36 cycles old.
        The busiest cut falls to about 220 wires (specification, Partition ports
        and Slot copy and aligner).
      - Slot-record ports of the partition, and the top placed with them (runs r02 and r04)

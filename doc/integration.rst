@@ -328,7 +328,9 @@ at 115 MHz, and finishes in under 6,000 cycles (about 52 us). It is started by
 MBIST_RUN from the TAP or by START in BIST_CTRL from AHB, and the result is read
 from MBIST_STATUS or BIST_STATUS. The engine refuses a start while the datapath
 is enabled or a release is in progress, and a track reset during a run ends it
-with DONE and ABORTED. A run from AHB looks like this:
+with DONE and ABORTED (with TCK stopped the TAP's request may instead run again
+after the reset, as the interface document says). A run from AHB looks like
+this:
 
 1. Write 0 to CTRL (0x004) to stop the datapath.
 2. Write 1 to BIST_CTRL (0x014).

@@ -366,7 +366,9 @@ cycles from acceptance to the answer (specification, Details of the
 implementation), and the limit is 6,000.
 
 A start is refused while the datapath is enabled or a release is in
-progress, and a track reset during a run ends it with ABORTED. So the track
+progress, and a track reset during a run ends it with ABORTED, unless TCK
+is stopped or too slow to see the reset, when the request is run again after
+it (interface, Memory BIST). So the track
 domain must be out of reset (STATUS bit 0 reads 0, which it does 32
 ``clk_track`` cycles after a track reset ends) and CTRL.ENABLE must be 0 with
 the copy finished (STATUS bit 1 reads 0). Both hold once the three resets
