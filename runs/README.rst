@@ -269,3 +269,21 @@ produce the figure.
      - 0
      - 0
      - 413,378
+   * - `r17 release 1.4 <r17_release_1_4.rst>`_
+     - partition
+     - the repaired RTL laid out, whole sign-off on the release's build
+     - +0.639
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 480,889
+   * - `r17 release 1.4 <r17_release_1_4.rst>`_
+     - top
+     - the repaired RTL laid out, whole sign-off on the release's build
+     - +0.282
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 438,452

@@ -33,6 +33,11 @@ empty build folder and the locked folder beside the checkout::
      - base-layer respin of release 1.2 with ECO 1 in the RTL, version 3
        from metal-programmable revision cells, spare ports on each
        partition and spare-cell islands at both levels
+   * - 1.4
+     - 3bc2cf6
+     - r17
+     - nine faults of release 1.3's RTL repaired and both levels laid out
+       again, version 3 unchanged
 
 Release 1.2 and ECO 1
 ---------------------
