@@ -69,6 +69,8 @@ module hub #(
   logic slots_busy;
   logic scan_active;
   logic scan_clear;
+  logic vote_active;
+  logic stopping;
 
   // Lanes
   logic [3:0] record_valid;
@@ -88,6 +90,8 @@ module hub #(
   logic [3:0] record_far;
   logic [3:0] scan_found;
   logic [3:0][15:0] scan_oldest;
+  logic [3:0][3:0] vote_support;
+  logic [3:0][3:0] vote_present;
 
   // Per-track summary
   logic [31:0] hold;
@@ -151,6 +155,7 @@ module hub #(
       .advance(advance),
       .scan_active(scan_active),
       .scan_clear(scan_clear),
+      .vote_active(vote_active),
       .record_valid(record_valid[p]),
       .record_track(record_track[p]),
       .record_index(record_index[p]),
@@ -167,7 +172,9 @@ module hub #(
       .record_equal(record_equal[p]),
       .record_far(record_far[p]),
       .scan_found(scan_found[p]),
-      .scan_oldest(scan_oldest[p])
+      .scan_oldest(scan_oldest[p]),
+      .vote_support(vote_support[p]),
+      .vote_present(vote_present[p])
     );
   end
 
@@ -179,6 +186,7 @@ module hub #(
     .track_passed(track_passed),
     .datapath_run(part_run),
     .releasing(releasing),
+    .stopping(stopping),
     .advance(advance),
     .drop_enable(drop_enable),
     .drop_range_enable(drop_range_enable),
@@ -231,6 +239,7 @@ module hub #(
     .hub_idle(hub_idle),
     .track_enable(track_enable),
     .track_live(track_live),
+    .stopping(stopping),
     .hold(hold),
     .has_next(has_next),
     .waiting(waiting),
@@ -242,8 +251,11 @@ module hub #(
     .track_length(track_length),
     .scan_found(scan_found),
     .scan_oldest(scan_oldest),
+    .vote_support(vote_support),
+    .vote_present(vote_present),
     .scan_active(scan_active),
     .scan_clear(scan_clear),
+    .vote_active(vote_active),
     .next_count(next_count),
     .advance(advance),
     .drop_enable(drop_enable),

@@ -2,13 +2,17 @@
 //
 // N is loaded by a pass of the four lanes over all 128 records followed by a
 // short compare of the four lane results, and the copy's flags are then
-// refreshed by one more pass before any decision. While N is valid the
+// refreshed by one more pass before any decision. In that pass the tracks
+// vote, and an N that fewer than half of them back is replaced by the oldest
+// count beyond its range, so one track's count cannot make the sets of the
+// others fall out of range. While N is valid the
 // aligner decides from a register that holds the reductions of the copy's
 // per-track summary, and hands the read and erase lists to the scheduler.
 // When the release has sent its last word we free the slots for N that are
 // left, which belong to the erased tracks, and advance N by one. A disable
 // stops the receivers at once, while the aligner runs on until the release in
-// progress is done and every slot is free again.
+// progress is done and every slot is free again. An enable restarts the
+// receivers at once, even while that stop still frees the complete sets.
 module hub_aligner (
   input  logic clk_track,
   input  logic rst_n,
@@ -22,6 +26,7 @@ module hub_aligner (
   output logic hub_idle,
   output logic [31:0] track_enable,
   output logic [31:0] track_live,
+  output logic stopping,
 
   input  logic [31:0] hold,
   input  logic [31:0] has_next,
@@ -35,8 +40,11 @@ module hub_aligner (
 
   input  logic [3:0] scan_found,
   input  logic [3:0][15:0] scan_oldest,
+  input  logic [3:0][3:0] vote_support,
+  input  logic [3:0][3:0] vote_present,
   output logic scan_active,
   output logic scan_clear,
+  output logic vote_active,
 
   output logic [15:0] next_count,
   output logic advance,
@@ -70,6 +78,10 @@ module hub_aligner (
   // trusts that every slot is free
   localparam logic [5:0] STOP_CYCLES = 6'd40;
 
+  // Counts spread over the whole range could turn down every candidate, so
+  // after seven in a row the eighth is taken
+  localparam logic [2:0] LAST_ROUND = 3'd7;
+
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
@@ -87,8 +99,9 @@ module hub_aligner (
   logic aligner_run_next;
   logic part_run_delayed;
   logic part_run_next;
-  logic stopping;
   logic stopping_next;
+  logic stop_done;
+  logic restart;
   logic [5:0] stop_count;
   logic next_valid;
   logic flush_active;
@@ -105,6 +118,10 @@ module hub_aligner (
   logic [15:0] candidate;
   logic [15:0] candidate_distance;
   logic candidate_older;
+  logic [5:0] support_total;
+  logic [5:0] present_total;
+  logic vote_taken;
+  logic [2:0] vote_round;
 
   logic any_next_reduced;
   logic all_waited_reduced;
@@ -139,20 +156,25 @@ module hub_aligner (
   end
 
   // Run control
-  // The receivers (part_run) stop as soon as the datapath is disabled. The
+  // The receivers (part_run) follow the enable at once. After a disable the
   // aligner stays on through the release in progress, and then until the
-  // copy has freed every slot.
+  // copy has freed every slot. If the datapath is enabled again meanwhile,
+  // the stop still frees the complete sets, and it then restarts the aligner
+  // instead of stopping it.
   always_comb begin
     stopping_next = aligner_run
                     && (stopping || (!run_request && (state != RELEASE) && (state != FINISH)));
+    stop_done = stopping && (stop_count == STOP_CYCLES) && !slots_busy;
     aligner_run_next = aligner_run;
     if (!aligner_run) begin
       aligner_run_next = run_request;
-    end else if (stopping && (stop_count == STOP_CYCLES) && !slots_busy) begin
+    end else if (stop_done && !run_request) begin
       aligner_run_next = 1'b0;
     end
-    part_run_next = aligner_run_next && run_request && !stopping_next;
+    part_run_next = aligner_run_next && run_request;
   end
+
+  assign restart = stop_done && run_request;
 
   // The track enables are registered beside part_run, from the same next
   // value, so the copy's per-track masks start at a flop instead of at the
@@ -170,7 +192,7 @@ module hub_aligner (
       aligner_run <= aligner_run_next;
       part_run_delayed <= part_run;
       part_run <= part_run_next;
-      stopping <= stopping_next && aligner_run_next;
+      stopping <= stopping_next && !stop_done;
       if (!stopping) begin
         stop_count <= '0;
       end else if (stop_count != STOP_CYCLES) begin
@@ -244,6 +266,21 @@ module hub_aligner (
     end
   end
 
+  // Vote totals
+  // N is taken when at least half of the tracks that hold or write a set not
+  // older than N hold or write one from N to N+3.
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      support_total <= '0;
+      present_total <= '0;
+    end else begin
+      support_total <= 6'(vote_support[0]) + 6'(vote_support[1]) + 6'(vote_support[2]) + 6'(vote_support[3]);
+      present_total <= 6'(vote_present[0]) + 6'(vote_present[1]) + 6'(vote_present[2]) + 6'(vote_present[3]);
+    end
+  end
+
+  assign vote_taken = ({support_total, 1'b0} >= {1'b0, present_total}) || (vote_round == LAST_ROUND);
+
   // Oldest of the four lane results
   assign candidate = scan_oldest[phase[1:0]];
   assign candidate_distance = best_count - candidate;
@@ -271,8 +308,8 @@ module hub_aligner (
 
   assign advance = finish || skip;
   assign erase_active = (state == FINISH);
-  assign trigger_clear = start || !aligner_run;
-  assign drop_enable = next_valid && ((state == DECIDE) || (state == RELEASE));
+  assign trigger_clear = start || !aligner_run || restart;
+  assign drop_enable = next_valid && !stopping && ((state == DECIDE) || (state == RELEASE));
   assign drop_range_enable = any_next_reduced;
 
   assign release_start = start;
@@ -295,7 +332,9 @@ module hub_aligner (
       erase_busy_q <= 1'b0;
       scan_active <= 1'b0;
       scan_clear <= 1'b0;
-    end else if (!aligner_run) begin
+      vote_active <= 1'b0;
+      vote_round <= '0;
+    end else if (!aligner_run || restart) begin
       state <= IDLE;
       next_valid <= 1'b0;
       flush_active <= 1'b0;
@@ -304,6 +343,7 @@ module hub_aligner (
       erase_busy_q <= 1'b0;
       scan_active <= 1'b0;
       scan_clear <= 1'b0;
+      vote_active <= 1'b0;
     end else begin
       erase_busy_q <= erase_busy;
       scan_clear <= 1'b0;
@@ -320,6 +360,7 @@ module hub_aligner (
       case (state)
         IDLE: begin
           phase <= '0;
+          vote_round <= '0;
           if (run_request) begin
             state <= SCAN;
             scan_active <= 1'b1;
@@ -353,6 +394,8 @@ module hub_aligner (
               next_count <= best_count;
               fresh <= '0;
               state <= REFRESH;
+              scan_clear <= 1'b1;
+              vote_active <= 1'b1;
             end else begin
               state <= SCAN;
               scan_active <= 1'b1;
@@ -363,13 +406,22 @@ module hub_aligner (
 
         REFRESH: begin
           phase <= phase + 6'd1;
+          if (phase == 6'd31) begin
+            vote_active <= 1'b0;
+          end
           if (phase == REFRESH_CYCLES) begin
             phase <= '0;
-            state <= DECIDE;
+            if (vote_taken) begin
+              state <= DECIDE;
+            end else begin
+              vote_round <= vote_round + 3'd1;
+              state <= COMBINE;
+            end
           end
         end
 
         DECIDE: begin
+          vote_round <= '0;
           if (reload) begin
             next_valid <= 1'b0;
             state <= SCAN;

@@ -5,7 +5,8 @@
 // relation to N and never the count itself. A result that is still in the
 // lane when N advances is shifted by one, so what reaches the copy is always
 // relative to the N of the cycle in which it is written. While N is reloaded
-// a second subtractor keeps the lane's running oldest count.
+// a second subtractor keeps the lane's running oldest count, and in the pass
+// that follows a new N we note which tracks vote for it.
 module hub_lane (
   input  logic clk_track,
   input  logic rst_n,
@@ -26,6 +27,7 @@ module hub_lane (
   input  logic advance,
   input  logic scan_active,
   input  logic scan_clear,
+  input  logic vote_active,
 
   output logic record_valid,
   output logic [2:0] record_track,
@@ -44,7 +46,9 @@ module hub_lane (
   output logic record_far,
 
   output logic scan_found,
-  output logic [15:0] scan_oldest
+  output logic [15:0] scan_oldest,
+  output logic [3:0] vote_support,
+  output logic [3:0] vote_present
 );
 
   import deskew_pkg::*;
@@ -69,6 +73,13 @@ module hub_lane (
   logic [3:0] equal;
   logic far;
   logic scan_take;
+  logic input_held;
+  logic [7:0] support_tracks;
+  logic [7:0] present_tracks;
+  logic [7:0] support_next;
+  logic [7:0] present_next;
+  logic [3:0] support_sum;
+  logic [3:0] present_sum;
 
   // Input register
   always_ff @(posedge clk_track or negedge rst_n) begin
@@ -112,8 +123,11 @@ module hub_lane (
   end
 
   // Running oldest count
+  // In the vote pass only counts beyond N+3 are taken, which gives the next
+  // candidate if this N is turned down.
+  assign input_held = input_live && (input_state != SLOT_FREE);
   assign scan_difference = input_count - scan_oldest;
-  assign scan_take = scan_active && input_live && (input_state != SLOT_FREE)
+  assign scan_take = input_held && (scan_active || (vote_active && far))
                      && (scan_clear || !scan_found
                          || (scan_difference[15] && (scan_difference[14:0] != 15'd0)));
 
@@ -126,6 +140,43 @@ module hub_lane (
       scan_oldest <= input_count;
     end else if (scan_clear) begin
       scan_found <= 1'b0;
+    end
+  end
+
+  // Vote for N
+  // A track supports N when it holds or writes a set from N to N+3, and it
+  // takes part when it holds or writes a set not older than N.
+  always_comb begin
+    support_next = scan_clear ? 8'd0 : support_tracks;
+    present_next = scan_clear ? 8'd0 : present_tracks;
+    if (vote_active && input_held && !older) begin
+      present_next[input_track] = 1'b1;
+      if (!far) begin
+        support_next[input_track] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    support_sum = '0;
+    present_sum = '0;
+    for (int t = 0; t < 8; t++) begin
+      support_sum = support_sum + 4'(support_tracks[t]);
+      present_sum = present_sum + 4'(present_tracks[t]);
+    end
+  end
+
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      support_tracks <= '0;
+      present_tracks <= '0;
+      vote_support <= '0;
+      vote_present <= '0;
+    end else begin
+      support_tracks <= support_next;
+      present_tracks <= present_next;
+      vote_support <= support_sum;
+      vote_present <= present_sum;
     end
   end
 

@@ -8,7 +8,8 @@
 // slot of its set N until the scheduler has taken them and then those of N+1.
 // At the end of a release the slots for N that are left are freed through the
 // command ports, one per partition per cycle, and so are the slots of disabled
-// tracks whenever no release is in progress.
+// tracks whenever no release is in progress, and while the aligner stops after
+// a disable, the complete slots of enabled tracks too.
 module hub_slot_copy (
   input  logic clk_track,
   input  logic rst_n,
@@ -18,6 +19,7 @@ module hub_slot_copy (
   input  logic [31:0] track_passed,
   input  logic datapath_run,
   input  logic releasing,
+  input  logic stopping,
   input  logic advance,
   input  logic drop_enable,
   input  logic drop_range_enable,
@@ -134,6 +136,7 @@ module hub_slot_copy (
       automatic logic [3:0] hold_slots;
       automatic logic [3:0] next_slots;
       automatic logic [3:0] busy_slots;
+      automatic logic [3:0] clear_slots;
       for (int s = 0; s < 4; s++) begin
         complete_slots[s] = (state[t][s] == SLOT_COMPLETE);
         writing_slots[s] = (state[t][s] == SLOT_WRITING);
@@ -141,6 +144,9 @@ module hub_slot_copy (
       hold_slots = equal_n[t] & complete_slots;
       next_slots = equal_n[t] & (complete_slots | writing_slots);
       busy_slots = complete_slots | writing_slots;
+
+      // A set written since an enable cannot be complete yet when a stop ends
+      clear_slots = track_enable[t] ? (complete_slots & {4{stopping}}) : busy_slots;
 
       // With two complete sets of N the one whose length was taken is read
       hold[t] = track_enable[t] && length_valid[t] && hold_slots[length_slot[t]];
@@ -157,15 +163,15 @@ module hub_slot_copy (
                        || !header_seen[t]);
 
       hold_slot[t] = length_slot[t];
-      busy_track[t] = (busy_slots != 4'd0);
-      cleanup_track[t] = !track_enable[t] && !releasing && busy_track[t];
+      busy_track[t] = (clear_slots != 4'd0);
+      cleanup_track[t] = !releasing && busy_track[t];
       next_slot[t] = 2'd0;
       cleanup_slot[t] = 2'd0;
       for (int s = 3; s >= 0; s--) begin
         if (next_slots[s]) begin
           next_slot[t] = 2'(s);
         end
-        if (busy_slots[s]) begin
+        if (clear_slots[s]) begin
           cleanup_slot[t] = 2'(s);
         end
       end
