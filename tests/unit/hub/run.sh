@@ -18,7 +18,7 @@ sources="$rtl/deskew_pkg.sv $rtl/hub_lane.sv $rtl/hub_slot_copy.sv $rtl/hub_alig
          $rtl/hub_scheduler.sv $rtl/hub_stream.sv $rtl/hub.sv"
 bench="$here/hub_bench_pkg.sv $here/hub_partition_model.sv $here/tb_hub.sv"
 tests="normal erase flush range trigger disable bist reset jump tiny backpressure drain random
-       skip reload duplicate restart toggle"
+       skip reload duplicate restart toggle vote quick"
 
 # The common package's constants are unused here, so UNUSEDPARAM is left out
 if ! verilator --lint-only --timing -Wall -Wno-UNUSEDPARAM --top-module hub $sources \

@@ -1312,6 +1312,99 @@ module tb_hub #(
     expect_value("dropped sets", total_dropped(), 0);
   endtask
 
+  // N+1 is lost everywhere. Then track 20 sends a stale 2092 while the
+  // others send 2102: the vote turns down 2092, which one track of 32
+  // backs, and 2102 goes out with track 20 erased. Later every track but 20
+  // jumps back to 1990 while track 20 sends 2106, and 1990 is taken.
+  task automatic test_vote();
+    logic [31:0] others;
+    others = ALL_TRACKS & ~(32'd1 << 20);
+    start_up(ALL_TRACKS);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 2100, 2, flags_of(t, 2100), tape_period(2));
+    end
+    wait_releases(1, 5000);
+    wait_quiet(100);
+
+    present(20, 2092, 2, flags_of(20, 2092), tape_period(2));
+    for (int t = 0; t < 32; t++) begin
+      if (others[t]) begin
+        present(t, 2102, 2, flags_of(t, 2102), tape_period(2));
+      end
+    end
+    step(400);
+    expect_value("dropped sets of track 20 after the vote", dropped_sets[2][4], 1);
+    expect_value("dropped sets after the vote", total_dropped(), 1);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 2103, 2, flags_of(t, 2103), tape_period(2));
+    end
+    wait_releases(3, 3000);
+    wait_quiet(100);
+
+    present(20, 2106, 2, flags_of(20, 2106), tape_period(2));
+    for (int t = 0; t < 32; t++) begin
+      if (others[t]) begin
+        present(t, 1990, 2, flags_of(t, 1990), tape_period(2));
+      end
+    end
+    wait_releases(4, 3000);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 4);
+    expect_release(0, 2100, ALL_TRACKS, '0);
+    expect_release(1, 2102, others, ~others);
+    expect_release(2, 2103, ALL_TRACKS, '0);
+    expect_release(3, 1990, others, ~others);
+    expect_value("dropped sets", total_dropped(), 2);
+  endtask
+
+  // The datapath is disabled and enabled again 12 cycles later while 31
+  // tracks hold 2201 for track 5. The receivers run again at once, the stop
+  // still frees the 31 held sets, and 2205 sent right away goes out whole.
+  task automatic test_quick();
+    logic [31:0] others;
+    int enable_cycle;
+    others = ALL_TRACKS & ~(32'd1 << 5);
+    start_up(ALL_TRACKS);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 2200, 2, flags_of(t, 2200), tape_period(2));
+    end
+    wait_releases(1, 5000);
+    wait_quiet(100);
+    for (int t = 0; t < 32; t++) begin
+      if (others[t]) begin
+        present(t, 2201, 2, flags_of(t, 2201), tape_period(2));
+      end
+    end
+    wait_held(31, 0);
+    step(20);
+
+    @(negedge clk_track);
+    cfg_enable = 1'b0;
+    step(12);
+    @(negedge clk_track);
+    cfg_enable = 1'b1;
+    enable_cycle = cycle;
+    while (!part_run && (cycle - enable_cycle < 10)) begin
+      step(1);
+    end
+    expect_at_most("cycles from the enable to part_run high", cycle - enable_cycle, 2);
+    for (int t = 0; t < 32; t++) begin
+      present(t, 2205, 2, flags_of(t, 2205), tape_period(2));
+    end
+    wait_releases(2, 3000);
+    wait_quiet(100);
+
+    show_releases();
+    expect_value("releases", release_count.size(), 2);
+    expect_release(0, 2200, ALL_TRACKS, '0);
+    expect_release(1, 2205, ALL_TRACKS, '0);
+    expect_value("frees of the held sets", total_erase_frees(), 31);
+    expect_value("dropped sets", total_dropped(), 0);
+    expect_value("complete slots", total_complete(), 0);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -1336,6 +1429,8 @@ module tb_hub #(
       "duplicate": test_duplicate();
       "restart": test_restart();
       "toggle": test_toggle();
+      "vote": test_vote();
+      "quick": test_quick();
       default: begin
         $display("unknown test %s", test);
         stream_errors++;
