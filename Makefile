@@ -13,7 +13,7 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
 # Flow settings and the hooks of the stages up to placement. The later
 # stages' hooks are stamped by those stages alone.
-FLOW_FILES := flow/common.mk $(addprefix flow/,set_rc.tcl check_macros.tcl check_supplies.tcl check_timing_setup.tcl post_global_place.tcl fanout_trees.tcl \
+FLOW_FILES := flow/common.mk $(addprefix flow/,set_rc.tcl check_macros.tcl check_supplies.tcl check_timing_setup.tcl post_global_place.tcl clear_blocks.tcl fanout_trees.tcl \
 	fastroute.tcl make_tracks.tcl rows.tcl scan_stitch.tcl scan_swap.tcl clock_domain.tcl spare_cells.tcl post_global_place_skip_io.tcl keep_revision.tcl partition_spares.tcl report_placed.tcl write_def.tcl \
 	partition_plan.tcl partition_macros.tcl partition_floorplan.tcl partition_pdn.tcl \
 	top_plan.tcl top_macros.tcl top_floorplan.tcl top_pdn.tcl)

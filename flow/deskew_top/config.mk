@@ -73,6 +73,10 @@ export LEVEL_SDC = $(SDC_FILE)
 export SPARE_PLACE_REACH = 150
 export SPARE_LATE_REACH = 143
 
+# Cells that global placement leaves over a partition move beside it
+# before the late pass, past the partitions' 2 um halo
+export CLEAR_BLOCK_GAP = 5
+
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_global_route.tcl
 
 # Fill: plain fill cells only, since decap cells break Metal1 spacing (M1.b)
