@@ -2883,15 +2883,232 @@ module deskew_tb;
     if (failed_steps != "") $display("  owed count: failed after the release of step%s", failed_steps);
   endtask
 
+  // The track reset keeps the registers, and an earlier case can leave
+  // some tracks disabled
+  task automatic every_track_default_thresholds();
+    reg_write(ADDR_TRACK_EN, 32'hFFFF_FFFF);
+    set_thresholds(THRESHOLD_RESET, THRESHOLD_RESET, THRESHOLD_RESET, SEARCH_RESET);
+  endtask
+
+  // Model side of a datapath stop and of the enable after it
+  task automatic model_stop();
+    model_run = 1'b0;
+    restart_receivers();
+    board.stop(cycle + 64);
+  endtask
+
+  function automatic void model_start();
+    restart_receivers();
+    model_tracks = '1;
+    board.enabled = '1;
+    board.restart();
+    model_run = 1'b1;
+  endfunction
+
+  // The filler still to go is cut, so the set goes out after the given delay
+  function automatic void set_on_every_track(logic [15:0] count, int delay);
+    foreach (tapes[t]) begin
+      tapes[t].drop_unsent();
+      tapes[t].add_filler(delay);
+      send_set(t, count, 2, 1000);
+    end
+  endfunction
+
+  // The next release must come and end, and leave nothing held
+  task automatic expect_release(string check, int releases_before, int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (board.releases == releases_before || board.release_busy())) begin
+      @(negedge clk_track);
+      waited++;
+    end
+    if (board.releases == releases_before) bench_log::fail(check, $sformatf("no release within %0d cycles", limit));
+    board.check_all_released(check);
+  endtask
+
+  // ENABLE cleared and set again with no release in progress. The receivers
+  // must take a set that starts as soon as STATUS shows the copy done, and
+  // the sets held complete at the disable are freed all the same. The inputs
+  // carry filler with trk_valid high in every cycle.
+  task automatic case_enable_again_quickly();
+    logic [15:0] first;
+    int silent;
+    int releases_before;
+    first = 16'hC100;
+    silent = 23;
+    foreach (tapes[t]) tapes[t].add_filler(1000);
+    every_track_default_thresholds();
+    track_cycles(40);
+
+    // Clear and set in back-to-back transfers
+    model_stop();
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_copy_done();
+    model_start();
+    releases_before = board.releases;
+    set_on_every_track(first, 0);
+    expect_release("set_after_quick_enable", releases_before, 700);
+    close_part("enable in the next transfer");
+
+    // 20 cycles between the writes
+    model_stop();
+    reg_write(ADDR_CTRL, 32'h0);
+    track_cycles(20);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_copy_done();
+    model_start();
+    releases_before = board.releases;
+    set_on_every_track(first + 16'h10, 0);
+    expect_release("set_after_quick_enable", releases_before, 700);
+    close_part("enable 20 cycles later");
+
+    // Fabric reset, whose copy clears ENABLE. THRESH, SEARCH and TRACK_EN
+    // come back at the values this case runs with, so only CTRL is written.
+    // Its address phase is taken at the third edge after the release,
+    // because a write one or two edges earlier joins the reset's own copy
+    // and the datapath never sees ENABLE cleared.
+    model_stop();
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    fabric_cycles(3);
+    @(posedge clk_fabric);
+    #(2ns);
+    rst_fabric_n = 1'b1;
+    fabric_cycles(3);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_copy_done();
+    model_start();
+    releases_before = board.releases;
+    set_on_every_track(first + 16'h30, 0);
+    expect_release("set_after_fabric_reset", releases_before, 700);
+    close_part("enable after a fabric reset");
+
+    // Three sets held complete on every track but the silent one, which is
+    // in sync with N-1 as its newest set and so is waited for. Freeing 24
+    // slots a partition takes longer than ENABLE stays low in the track
+    // domain, so the frees cannot all fall in that window.
+    foreach (tapes[t]) begin
+      tapes[t].drop_unsent();
+      if (t != silent) begin
+        for (int s = 1; s <= 3; s++) send_set(t, first + 16'h30 + 16'(s), 2, 10);
+      end
+      tapes[t].add_filler(1000);
+    end
+    releases_before = board.releases;
+    track_cycles(3 * (set_bits(2) + 10) + 80);
+    if (board.releases != releases_before) bench_log::fail("held_sets_freed", "a release came without the silent track");
+
+    // The held sets are freed by the disable and must never come out
+    model_stop();
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_copy_done();
+    model_start();
+    releases_before = board.releases;
+    set_on_every_track(first + 16'h34, 0);
+    expect_release("held_sets_freed", releases_before, 700);
+    close_part("held sets freed");
+
+    check_counters("quick_enable_counters", (32'h1 << 0) | (32'h1 << silent) | (32'h1 << 31), board.dropped_sets);
+  endtask
+
+  // Wait until the release of the count has ended
+  task automatic wait_released(string check, logic [15:0] count, int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(board.have_previous && board.previous_count == count && !board.release_busy())) begin
+      @(negedge clk_track);
+      waited++;
+    end
+    if (waited >= limit) bench_log::fail(check, $sformatf("count %04h not released within %0d cycles", count, limit));
+  endtask
+
+  // One track's stale count must not load N over the set the others hold.
+  // Count C goes out on every track and C+1 is lost, so every track stays
+  // in sync with C as its newest set and the next headers reload N. The
+  // others then send C+2 and the odd track a count 6 to 300 older, its
+  // header ahead of theirs, in the same cycle or behind. C+2 must go out
+  // with the odd track erased and its stale set dropped, and C+3 whole.
+  task automatic case_one_track_older();
+    localparam int GAP = 30;
+    localparam int LATER = 900;
+    logic [15:0] base;
+    logic [15:0] stale;
+    int odd_tracks[3];
+    int older_by[3];
+    int shifts[3];
+    int odd;
+    int start;
+    base = 16'hD100;
+    odd_tracks = '{5, 18, 30};
+    older_by = '{6, 300, 150};
+    shifts = '{-250, 0, 300};
+    every_track_default_thresholds();
+    foreach (tapes[t]) begin
+      tapes[t].add_filler(40);
+      send_set(t, base, 2, 400);
+    end
+    wait_released("older_track_keeps_set", base, 800);
+
+    // Tapes stay in step, so track 0 gives the position of all
+    foreach (odd_tracks[k]) begin
+      odd = odd_tracks[k];
+      stale = base + 16'd2 - 16'(older_by[k]);
+      board.allow_skip(base + 16'd1);
+      board.allow_erase(odd, base + 16'd2);
+      board.expect_drop(odd, stale);
+      foreach (tapes[t]) tapes[t].drop_unsent();
+      start = tapes[0].length() + GAP + set_bits(2) + GAP;
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(start + ((t == odd) ? shifts[k] : 0));
+        send_set(t, (t == odd) ? stale : base + 16'd2, 2, 0);
+      end
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(start + LATER);
+        send_set(t, base + 16'd3, 2, 400);
+      end
+      wait_released("older_track_keeps_set", base + 16'd3, LATER + 1000);
+      board.check_all_released("older_track_keeps_set");
+      if (shifts[k] == 0) begin
+        close_part($sformatf("track %0d older by %0d, header in the same cycle", odd, older_by[k]));
+      end else if (shifts[k] < 0) begin
+        close_part($sformatf("track %0d older by %0d, header %0d bits ahead", odd, older_by[k], -shifts[k]));
+      end else begin
+        close_part($sformatf("track %0d older by %0d, header %0d bits behind", odd, older_by[k], shifts[k]));
+      end
+      base = base + 16'd3;
+    end
+
+    // The others jump back while the odd track moves on
+    odd = 11;
+    board.expect_jump();
+    board.allow_erase(odd, base - 16'd100);
+    board.expect_drop(odd, base + 16'd2);
+    foreach (tapes[t]) begin
+      tapes[t].drop_unsent();
+      tapes[t].add_filler(GAP);
+      send_set(t, (t == odd) ? base + 16'd2 : base - 16'd100, 2, 60);
+    end
+    wait_released("others_jump_back", base - 16'd100, 800);
+    board.check_all_released("others_jump_back");
+    close_part("others jump back");
+
+    foreach (odd_tracks[k]) check_counter("stale_set_dropped", odd_tracks[k], COUNT_DROPPED, board.dropped_sets[odd_tracks[k]]);
+    check_counter("stale_set_dropped", odd, COUNT_DROPPED, board.dropped_sets[odd]);
+    check_counter("others_keep_their_sets", 0, COUNT_DROPPED, board.dropped_sets[0]);
+    check_counter("others_keep_their_sets", 31, COUNT_DROPPED, board.dropped_sets[31]);
+  endtask
+
   task automatic test_repairs();
-    string names[10];
+    string names[12];
     string only;
     longint start;
     int failures_before;
     watchdog_cycles = 40000;
     names = '{"hunt_after_header", "newest_set", "twin_sets", "reload_keeps_sets", "skip_without_output",
               "datapath_disable", "track_enable_again", "track_toggle_in_release", "reset_after_acknowledge",
-              "owed_count_kept"};
+              "owed_count_kept", "enable_again_quickly", "one_track_older"};
     only = "";
     void'($value$plusargs("case=%s", only));
     foreach (names[i]) begin
@@ -2912,7 +3129,9 @@ module deskew_tb;
         6: case_track_enable_again();
         7: case_track_toggle_in_release();
         8: case_reset_after_acknowledge();
-        default: case_owed_count_kept();
+        9: case_owed_count_kept();
+        10: case_enable_again_quickly();
+        default: case_one_track_older();
       endcase
       if (bench_log::failures == failures_before) begin
         $display("case %s PASS, %0d cycles", names[i], cycle - start);

@@ -384,6 +384,11 @@ package tape_pkg;
       if (stream.size() < total) add_filler(total - stream.size());
     endfunction
 
+    // Symbols not yet sent are dropped, so what is added next goes out in the coming cycle
+    function void drop_unsent();
+      while (stream.size() > read_index) void'(stream.pop_back());
+    endfunction
+
     // Next symbol, a gap once the tape has run out
     function byte unsigned next();
       byte unsigned symbol;
