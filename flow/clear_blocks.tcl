@@ -1,8 +1,8 @@
 # Cells that global placement left over a hardened block move to just
-# beside its nearest edge, about where legalization puts them anyway, so
-# that the late spare pass judges their reach from there. Legalization
-# alone once took two such registers 500 um away, out of every island's
-# reach.
+# beside its nearest edge where they may stand, outside the regions of
+# other groups, about where legalization puts them anyway, so that the late
+# spare pass judges their reach from there. Legalization alone once took
+# two such registers 500 um away, out of every island's reach.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -15,6 +15,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc ::excluded {inst x y} {
+  set group [$inst getGroup]
+  set own [expr {$group eq "NULL" ? "NULL" : [$group getRegion]}]
+  foreach region [[ord::get_db_block] getRegions] {
+    if {$own ne "NULL" && [$region getName] eq [$own getName]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  foreach area $::blocks {
+    if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::blocks $blocks
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -32,17 +54,33 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Nearest edge, then clamped to the core
-    set choices [list \
-      [list [expr {$x - [$area xMin]}] [expr {[$area xMin] - $gap - $width}] $y0] \
-      [list [expr {[$area xMax] - $x}] [expr {[$area xMax] + $gap}] $y0] \
-      [list [expr {$y - [$area yMin]}] $x0 [expr {[$area yMin] - $gap - $height}]] \
-      [list [expr {[$area yMax] - $y}] $x0 [expr {[$area yMax] + $gap}]]]
-    lassign [lindex [lsort -integer -index 0 $choices] 0] distance new_x new_y
-    set new_x [expr {max([$core xMin], min($new_x, [$core xMax] - $width))}]
-    set new_y [expr {max([$core yMin], min($new_y, [$core yMax] - $height))}]
-    $inst setLocation $new_x $new_y
-    incr moved
+    # Nearest free place beside an edge: step outward past any region that
+    # keeps the cell out, then take the shortest move
+    set best ""
+    foreach {distance new_x new_y step_x step_y} [list \
+        [expr {$x - [$area xMin]}] [expr {[$area xMin] - $gap - $width}] $y0 -$height 0 \
+        [expr {[$area xMax] - $x}] [expr {[$area xMax] + $gap}] $y0 $height 0 \
+        [expr {$y - [$area yMin]}] $x0 [expr {[$area yMin] - $gap - $height}] 0 -$height \
+        [expr {[$area yMax] - $y}] $x0 [expr {[$area yMax] + $gap}] 0 $height] {
+      while {$new_x >= [$core xMin] && $new_x <= [$core xMax] - $width
+             && $new_y >= [$core yMin] && $new_y <= [$core yMax] - $height
+             && [::excluded $inst [expr {$new_x + $width / 2}] [expr {$new_y + $height / 2}]]} {
+        set new_x [expr {$new_x + $step_x}]
+        set new_y [expr {$new_y + $step_y}]
+        set distance [expr {$distance + abs($step_x) + abs($step_y)}]
+      }
+      if {$new_x < [$core xMin] || $new_x > [$core xMax] - $width
+          || $new_y < [$core yMin] || $new_y > [$core yMax] - $height} {
+        continue
+      }
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $new_x $new_y]
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
     break
   }
 }
