@@ -311,8 +311,12 @@ $(T)/route.hash: $(PLATFORM_RC) flow/fastroute.tcl flow/top_global_route.tcl flo
 	$(content_stamp)
 
 # One ECO round on a routed level: an extraction session, then a repair
-# session that routes what it touched. The top's last round times the shift
-# mode, whose hold the flow's own constraints leave unchecked across clocks.
+# session that routes what it touched. The top's third round times the
+# shift mode, whose hold the flow's own constraints leave unchecked across
+# clocks. A fourth round times func again on the wires as routed, because
+# each round judges its own repairs on estimated wires. On one layout the
+# 5.4 mm path from partition 3's BIST fail flag came out of the third round
+# 0.68 ns short, with a 3.19 ns slew that no round had seen.
 # $(call eco_round,ROUND,MORE_VARIABLES,WORK_DIR,LEVEL,MORE_LIBERTY_SLOW MORE_LIBERTY_FAST,PORT_BUFFERS)
 define eco_round
 	DB_IN=$(3)/orfs/results/ihp-sg13g2/$(4)/routed/5_route.odb SPEF_OUT=$(3)/eco/round_$(1) $(WIRE_RC) \
@@ -334,6 +338,7 @@ $(T_ROUTED)/5_route.odb: $(T_ROUTED)/4_cts.odb $(T)/route.hash flow/eco.tcl flow
 	$(call eco_round,1,,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
 	$(call eco_round,2,,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
 	$(call eco_round,3,SIGNOFF_MODE=shift,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
+	$(call eco_round,4,,$(T),deskew_top,$(P_VIEWS)/deskew_partition_slow.lib $(P_VIEWS)/deskew_partition_fast.lib,1)
 
 $(T)/final.hash: $(PLATFORM_RC) flow/final_report.tcl FORCE
 	$(content_stamp)
