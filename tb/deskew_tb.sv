@@ -3030,6 +3030,11 @@ module deskew_tb;
   // others then send C+2 and the odd track a count 6 to 300 older, its
   // header ahead of theirs, in the same cycle or behind. C+2 must go out
   // with the odd track erased and its stale set dropped, and C+3 whole.
+  // C-2, C-1 and C come first while the ECC block takes nothing, so that
+  // each takes a slot of its own on most tracks. Freed, their slots still
+  // show those counts, and C-1 lies in the range of the first stale count
+  // C-4 when it is voted on, while only slots held or being written may
+  // back a candidate.
   task automatic case_one_track_older();
     localparam int GAP = 30;
     localparam int LATER = 900;
@@ -3045,10 +3050,16 @@ module deskew_tb;
     older_by = '{6, 300, 150};
     shifts = '{-250, 0, 300};
     every_track_default_thresholds();
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
     foreach (tapes[t]) begin
       tapes[t].add_filler(40);
+      send_set(t, base - 16'd2, 2, GAP);
+      send_set(t, base - 16'd1, 2, GAP);
       send_set(t, base, 2, 400);
     end
+    wait_tapes_done(1500);
+    ready_mode = READY_ALWAYS;
     wait_released("older_track_keeps_set", base, 800);
 
     // Tapes stay in step, so track 0 gives the position of all
