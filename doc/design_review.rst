@@ -53,9 +53,10 @@ Verilator runs and in CI, unless the row says open.
        while the real sets overflow. A header with a bit error can hold a slot
        with a count far ahead.
      - serious
-     - ``N`` is loaded from the oldest count held or being written, after
-       reset, at enable and whenever no enabled track holds or writes ``N``.
-       Sets outside ``N`` to ``N+3`` are dropped and counted. Headers carry a
+     - ``N`` is loaded from the counts held or being written, by a vote of
+       the tracks, after reset, at enable and whenever no enabled track
+       holds or writes ``N``. Sets outside ``N`` to ``N+3`` are dropped and
+       counted. Headers carry a
        CRC-8 (interface, Header codeword and Release rules).
      - ``+test=wrap`` and ``+test=restart``
    * - R4
@@ -558,7 +559,7 @@ hub's unit bench has cases for F2 to F8 (``skip``, ``reload``, ``duplicate``,
      - serious
      - ``N`` is kept while a track in sync still owes it, and sets outside
        the range wait, unless one to four older than ``N``, while no track
-       holds or writes ``N``.
+       holds or writes ``N``. A reload is voted on (F11).
      - ``reload_keeps_sets``; hub ``reload`` and ``jump``
    * - F5
      - A flush or the trigger that decides a count no track holds complete
@@ -573,7 +574,8 @@ hub's unit bench has cases for F2 to F8 (``skip``, ``reload``, ``duplicate``,
        with no slot freed.
      - serious
      - The receivers stop at once. Complete slots stay, and the copy frees
-       them by command once no release is in progress.
+       them by command once no release is in progress. The receivers start
+       again with the enable (F10).
      - ``datapath_disable``; partition ``disable``; hub ``restart``
    * - F7
      - A track enabled again through TRACK_EN is waited for until its first
@@ -594,3 +596,38 @@ hub's unit bench has cases for F2 to F8 (``skip``, ``reload``, ``duplicate``,
      - minor
      - The counter value and the BIST answers are registers without reset.
      - ``reset_after_acknowledge``
+
+Faults of release 1.4 at its ports
+----------------------------------
+
+Release 1.4 was driven at its ports in the same way, and two more faults
+came out, both in the aligner and both losing a whole codeword set. Release
+1.5 repairs them, and each has a case in ``+test=repairs`` that fails on
+release 1.4's RTL and passes on release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F10
+     - ENABLE cleared and set again within about 40 cycles, or a fabric
+       reset followed by a CTRL write that sets it. The receivers stay off
+       until the stop after the disable has ended, and a set that starts as
+       soon as STATUS bit 1 reads 0 is lost on every track.
+     - serious
+     - The receivers follow the enable at once. The stop still frees the
+       sets held at the disable and then restarts the aligner.
+     - ``enable_again_quickly``
+   * - F11
+     - With no track owing ``N``, one track's stale count is the oldest
+       held or written and reloads ``N``, and the set that the other 31
+       tracks write falls out of range and is dropped.
+     - serious
+     - The tracks vote on each loaded ``N``, and a count that fewer than
+       half of them back gives way to the oldest count beyond its range.
+     - ``one_track_older``

@@ -2,8 +2,8 @@ Integration notes
 =================
 
 ``deskew_top`` is placed as one hard block of 5,839.28 by 1,464.06 um (3.99:1,
-8.55 mm2) in release 1.3; releases 1.1 and 1.2 were 5,762.48 um wide and
-release 1.0 5,822 um.
+8.55 mm2) since release 1.3; releases 1.1 and 1.2 were 5,762.48 um wide
+and release 1.0 5,822 um.
 The four partitions sit in a row, and a column about 150 um wide at the west
 end holds the AHB-Lite slave, the TAP, test control and the memory BIST
 engine. The aligner and its crossbar run along the south edge, centred over
@@ -39,6 +39,20 @@ and what software sees are release 1.2's but for the version.
 Software can tell the releases apart by either ID. Release 1.2 added
 RELEASED at 0x020 (interface, Register map), and release 1.1 reads ERROR
 there.
+
+Release 1.5
+-----------
+
+Release 1.5 (commit named in the README) has the outline, the pins and the
+port budgets of release 1.3, laid out again from repaired RTL. Release 1.4
+repaired nine faults of release 1.3 and kept its version. Release 1.5
+changes two release rules of release 1.4 and carries version 4, so ID
+reads 0x4453_4B04 and IDCODE ``32'h4DE5_A001``. When a driver clears
+ENABLE and sets it again, or sets it after a fabric reset, the track inputs
+are taken again by the time STATUS bit 1 reads 0, and the sets held at the
+disable are freed as before. ``N`` is loaded by a vote of the tracks, so a stale count on one
+track no longer discards the set that the others hold (interface, Release
+rules). The chain lengths are in the test description.
 
 A metal fix uses the spares that the hand-off's spare maps list
 (``build/handoff/deskew_partition/spare_map.csv`` and
@@ -283,7 +297,7 @@ and is driven 0 outside Shift-IR and Shift-DR.
      - Data register
    * - IDCODE
      - ``4'b0001``, selected after reset
-     - 32 bits, ``32'h3DE5_A001`` in release 1.3 (``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
+     - 32 bits, ``32'h4DE5_A001`` in release 1.5 (``32'h3DE5_A001`` in 1.3 and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
    * - SCAN_MODE
      - ``4'b0100``
      - bypass. Test mode is on from Update-IR until another instruction is

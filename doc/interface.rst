@@ -2,10 +2,10 @@ Interface of the track deskew aligner
 =====================================
 
 This document gives what is seen at the ports and registers of ``deskew_top``.
-A testbench can be written from it alone. It describes release 1.3, which
-has the function of release 1.2 (release 1.1 with ECO 1) and carries
-version 3. The values that differ between releases are in "Releases" at the
-end. The internal organisation is in the
+A testbench can be written from it alone. It describes release 1.5, which
+carries version 4. Release 1.5 takes the track inputs again as soon as
+ENABLE is set after a disable, and loads ``N`` by a vote of the tracks.
+What changed from release to release is in "Releases" at the end. The internal organisation is in the
 design specification, and the derivation of sizes and margins in the plan.
 
 Clocks and resets
@@ -239,10 +239,18 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
 
 - A track's newest set is the count of its last trusted header that took a
   slot, whether the set was then kept or dropped.
-- ``N`` is loaded with the oldest count that the enabled tracks hold or are
-  writing: after a track reset, when the datapath is enabled, and whenever no
-  enabled track holds or is writing ``N`` and either no enabled track in sync
-  has ``N-1`` as its newest set, or the trigger or a flush stands.
+- ``N`` is loaded after a track reset, when the datapath is enabled, and
+  whenever no enabled track holds or is writing ``N`` and either no enabled
+  track in sync has ``N-1`` as its newest set, or the trigger or a flush
+  stands. The enabled tracks then vote on candidates. The first is the oldest
+  count that they hold or are writing. A candidate ``c`` is loaded when the
+  tracks that hold or write a set from ``c`` to ``c+3`` are at least half of
+  the tracks that hold or write a set not older than ``c``. Otherwise the
+  next candidate is the oldest count held or written that is more than three
+  ahead of ``c``. The eighth candidate in a row is loaded in any case. For
+  example, with 31 tracks writing ``C`` and one track a stale ``C-10``, the
+  candidate ``C-10`` has one track of 32 and ``C`` is loaded, while a count
+  jump on every track loads the new count at once.
 - A set whose count is one to four older than ``N``, when its header comes or
   at any later time, is dropped and counted as a dropped set on its track. So
   is any other set whose count lies outside ``N`` to ``N+3``, while some
@@ -270,10 +278,13 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
   dropped. A count exactly ``N + 32768`` counts as out of range.
 - When the datapath is disabled, the track inputs are ignored at once, every
   track hunts again and a set being written is abandoned. The release in
-  progress completes, and then every slot of every track is freed. If ENABLE
-  is set again before that release has completed, the sets held complete at
-  the disable stay held, every other slot is freed, and every track hunts
-  afresh from the disable.
+  progress completes, and then every slot of every track is freed and ``N``
+  is loaded again. If ENABLE is set again before that release has completed,
+  the sets held complete at the disable stay held, every other slot is
+  freed, and every track hunts afresh from the disable. If it is set again
+  later, the sets held at the disable are still freed, and the track inputs
+  are taken from the copy that sets ENABLE on, so a set that starts once
+  STATUS bit 1 reads 0 after that write is received.
 - A track's own disable acts on that track in the same way. Its complete sets
   are freed once no release is in progress, and a release in progress still
   sends its part of the set. Enabled again before that, the track keeps them
@@ -364,7 +375,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4453_4B03
+     - 0x4453_4B04
      - identification, bits 3:0 the version
    * - 0x004
      - CTRL
@@ -514,7 +525,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
      - Data register
    * - IDCODE
      - ``4'b0001`` (after reset)
-     - 32 bits, ``32'h3DE5_A001``, bits 31:28 the version (see
+     - 32 bits, ``32'h4DE5_A001``, bits 31:28 the version (see
        "Register map")
    * - SCAN_MODE
      - ``4'b0100``
@@ -543,7 +554,9 @@ Resets of one domain
   registers keep their values and are copied again when it ends.
 - A fabric reset returns the registers to their reset values. The copy that
   follows disables the datapath through ENABLE, as a CTRL write does
-  (Release rules).
+  (Release rules). A CTRL write whose address phase is at the first or
+  second rising edge of ``clk_fabric`` after the release is carried by that
+  copy, so the copy does not disable the datapath.
 - A JTAG reset puts the TAP in Test-Logic-Reset with IDCODE selected and test
   mode off.
 
@@ -555,7 +568,13 @@ identification values. Nothing else at the ports or registers differs.
 Release 1.3 has release 1.2's function, built again from the RTL with spare
 cells in its base layers for a later fix in metal alone. At the ports and
 registers it differs from release 1.2 only in the version, and its scan
-chains also hold the spare flops.
+chains also hold the spare flops. Release 1.4 repairs nine faults of release
+1.3 in the release rules, the FSYNC search and the crossings (design review,
+"Faults of release 1.3 at its ports") and keeps version 3. Release 1.5
+changes two release rules of release 1.4: the track inputs are taken again as
+soon as ENABLE is set after a disable, where release 1.4 ignored them until
+about 40 cycles after the disable, and ``N`` is loaded by the vote, where
+release 1.4 loaded the oldest count. It carries version 4.
 
 .. list-table::
    :header-rows: 1
@@ -564,20 +583,30 @@ chains also hold the spare flops.
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 1.4
+     - Release 1.5
    * - Commit of the repository
      - e495e85
      - c1b7066
+     - ba5420c
+     - 3bc2cf6
      - named in the README
    * - ID register
      - 0x4453_4B01
      - 0x4453_4B02
      - 0x4453_4B03
+     - 0x4453_4B03
+     - 0x4453_4B04
    * - IDCODE
      - ``32'h1DE5_A001`` (version 1)
      - ``32'h2DE5_A001`` (version 2)
      - ``32'h3DE5_A001`` (version 3)
+     - ``32'h3DE5_A001`` (version 3)
+     - ``32'h4DE5_A001`` (version 4)
    * - Offset 0x020
      - not in the map (ERROR)
+     - RELEASED
+     - RELEASED
      - RELEASED
      - RELEASED
    * - Scan chains
@@ -586,3 +615,5 @@ chains also hold the spare flops.
        1.2
      - all 32 stitched again with the spare flops, lengths in the test
        description of release 1.3
+     - laid out again, lengths in the README of release 1.4
+     - laid out again, lengths in the test description

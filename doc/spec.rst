@@ -410,12 +410,26 @@ track holds or writes ``N``. An advance
 shifts these flags between records. A skip advances ``N`` as the end of a
 release does, without reading anything.
 
-The receivers stop (``cfg_run`` to 0) in the cycle after the datapath's
-enable falls. The aligner runs on through the release in progress. Whenever
-no release is in progress the copy frees every busy slot of a disabled track
-by a command, one per partition per cycle, and after a datapath disable the
-aligner stops once none is left and 40 cycles have passed, which covers the
-records of the last writes. The engine's BIST may start as soon as the
+A new ``N`` is voted on in the pass that refreshes the copy after it is
+loaded, so the vote costs no cycle when the first candidate is taken. Each
+lane notes in two 8-bit masks which of its tracks hold or write a set from
+``N`` to ``N+3`` and which hold or write one not older than ``N``, and keeps
+the oldest count beyond ``N+3`` as the next candidate. The aligner adds the
+lanes' counts of set bits at the end of the pass. A candidate that is turned
+down costs one compare of the lane results and one more pass, about 46
+cycles.
+
+The receivers follow the datapath's enable, in the cycle after it changes
+(``cfg_run``). After a disable the aligner runs on through the release in
+progress and then stops. Whenever no release is in progress the copy frees
+every busy slot of a disabled track by a command, one per partition per
+cycle, and while the aligner stops it frees the complete slots of enabled
+tracks as well. The stop ends once no such slot is left and 40 cycles have
+passed, which covers the records of the last writes. If the datapath has
+been enabled again by then, the stop restarts the aligner, which loads
+``N`` afresh. The stop ends within about 45 cycles of its start, and a set
+is complete at the earliest 160 cycles after its FSYNC starts, so the stop
+frees only the sets held at the disable. The engine's BIST may start as soon as the
 receivers are stopped and no release is in progress.
 
 Read path
@@ -970,8 +984,8 @@ bit's net is driven by the one that gives its value, and the other's output
 is left open. The layout places each pair abutted near the register block
 and the TAP, which hold the bit's two loads. A fix changes a bit by moving
 the net's Metal1 connection from one tie to its partner, and ID and IDCODE
-change together. For version 3, bits 0 and 1 take their tie-high cells and
-bits 2 and 3 their tie-low cells.
+change together. For version 4, bit 2 takes its tie-high cell and bits 0,
+1 and 3 their tie-low cells.
 
 Spare partition ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1286,14 +1300,15 @@ A metal-only trial
 ~~~~~~~~~~~~~~~~~~
 
 ``make revision-eco`` tries the base layers on the routed top. It moves
-revision bit 2 from its tie-low cell to the tie-high beside it (version 3
-to 7), which is the smallest fix that a later release can make, and routes
+revision bit 0 from its tie-low cell to the tie-high beside it (version 4
+to 5), which is the smallest fix that a later release can make, and routes
 that net alone again (``eco/revision_eco.tcl``). Sign-off's frozen check
 then compares the result with the routed top, with the base layers, ports,
 pins, outline and clock tree held (``eco/revision_eco.toml``), and its
 routing and antenna checks run on it. The function and the equivalence
 change with the version on purpose, so the trial is not a release and the
-other checks are not run. Run r16 gives its results.
+other checks are not run. Runs r16 and r17 moved bit 2 of version 3, and
+run r18 gives the results on version 4.
 
 RTL freeze
 ----------
@@ -1323,3 +1338,7 @@ complete, the datapath's and a track's disable during a release, a track's
 first header after its own enable, and the answer registers behind the
 counter and BIST handshakes. The version field stays 3, since the repair was
 to change nothing else, and a new layout carries it.
+
+Release 1.5 changes ``rtl/`` so that the receivers start again as soon as the
+datapath is enabled after a disable, and so that a newly loaded ``N`` is
+voted on by the tracks. Its version field is 4.

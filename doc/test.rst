@@ -64,8 +64,8 @@ shifted least significant first on TDI and TDO.
      - Effect
    * - IDCODE
      - ``0001``
-     - 32 bits, ``32'h3DE5_A001`` in release 1.3 (``32'h2DE5_A001`` in 1.2,
-       ``32'h1DE5_A001`` in 1.1). Bits 31:28 are the version, which a fix in
+     - 32 bits, ``32'h4DE5_A001`` in release 1.5 (``32'h3DE5_A001`` in 1.3
+       and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1). Bits 31:28 are the version, which a fix in
        metal alone can change.
      - selected after a TAP reset
    * - SCAN_MODE
@@ -193,14 +193,14 @@ released. The spare map of each level, which comes with the hand-off views,
 lists every spare cell with its cell, place and clock domain, and each
 spare scan flop's chain and position in it.
 
-Both levels of release 1.3 are stitched again with the spare flops in. The
-lengths below are from the stitch reports (``scan_chains.rpt``) of the
-partition and the top of release 1.3, and the
-scan shift simulation (see "Gate-level checks") measures every one of them.
+The layout of release 1.5 is stitched with the spare flops in, as every
+layout since release 1.3. The lengths below are from its stitch reports
+(``scan_chains.rpt``) of the partition and the top, and the scan shift
+simulation (see "Gate-level checks") measures every one of them (run r18).
 A shift length counts the clock cycles from a bit at ``scan_in`` to the
 same bit at ``scan_out``. Lockup latches add no cycle.
 
-.. list-table:: Chains through the partitions, release 1.3 (release 1.2 in brackets)
+.. list-table:: Chains through the partitions, release 1.5
    :header-rows: 1
 
    * - Partition chain k
@@ -209,30 +209,30 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - Shift length
    * - 0
      - 0, 6, 12, 18
-     - 766 (755)
-     - 767 (756)
+     - 770
+     - 771
    * - 1
      - 1, 7, 13, 19
-     - 765 (755)
-     - 766 (756)
+     - 770
+     - 771
    * - 2
      - 2, 8, 14, 20
-     - 765 (755)
-     - 766 (756)
+     - 770
+     - 771
    * - 3
      - 3, 9, 15, 21
-     - 766 (754)
-     - 767 (755)
+     - 769
+     - 770
    * - 4
      - 4, 10, 16, 22
-     - 766 (755)
-     - 767 (756)
+     - 772
+     - 773
    * - 5
      - 5, 11, 17, 23
-     - 765 (755)
-     - 766 (756)
+     - 770
+     - 771
 
-.. list-table:: Chains of the top's own flops, release 1.3 (release 1.2 in brackets)
+.. list-table:: Chains of the top's own flops, release 1.5
    :header-rows: 1
 
    * - Chain
@@ -241,45 +241,45 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - Lockup latches
      - Shift length
    * - 24
-     - ``clk_fabric`` (218 flops), then ``clk_track`` (225)
-     - 443 (427)
+     - ``clk_fabric`` (226 flops), then ``clk_track`` (253)
+     - 479
      - 1
-     - 443 (427)
+     - 479
    * - 25
      - ``clk_track``
-     - 441 (427)
+     - 468
      - 0
-     - 441 (427)
+     - 468
    * - 26
      - ``clk_track``
-     - 439 (426)
+     - 468
      - 0
-     - 439 (426)
+     - 468
    * - 27
      - ``clk_track``
-     - 443 (430)
+     - 470
      - 0
-     - 443 (430)
+     - 470
    * - 28
      - ``clk_track``
-     - 441 (434)
+     - 469
      - 0
-     - 441 (434)
+     - 469
    * - 29
      - ``clk_track``
-     - 441 (426)
+     - 474
      - 0
-     - 441 (426)
+     - 474
    * - 30
      - ``clk_track``
-     - 444 (433)
+     - 473
      - 0
-     - 444 (433)
+     - 473
    * - 31
      - ``clk_track``
-     - 445 (428)
+     - 475
      - 0
-     - 445 (428)
+     - 475
 
 A file for each chain, written for building patterns, comes with the
 hand-off views (``make chain-files``, into ``build/handoff/chains/``). It
@@ -468,7 +468,9 @@ r12) they gave the same results with the chain lengths of the ECO's chain
 report, IDCODE ``32'h2DE5_A001``, and ID read as 0x4453_4B02 over AHB
 before the BIST runs. On release 1.3 (run r15) every chain flushed at its
 length with the spare flops in, IDCODE read ``32'h3DE5_A001`` and ID
-0x4453_4B03, and BIST took 5,308 cycles from the TAP and 5,153 from AHB.
+0x4453_4B03, and BIST took 5,308 cycles from the TAP and 5,153 from AHB. On
+release 1.5 (run r18) the same checks gave the same results with IDCODE
+``32'h4DE5_A001`` and ID 0x4453_4B04.
 The BIST bench reads ID only when it is given the value to expect, and the
 scan bench takes the IDCODE to expect the same way; each fails on a wrong
 value (``make identification-test``).
@@ -480,7 +482,7 @@ value (``make identification-test``).
      - Result
    * - Scan shift
      - 32 of 32 chains at their reported lengths, no unknown or wrong bit.
-       IDCODE read ``32'h3DE5_A001`` (release 1.3).
+       IDCODE read ``32'h4DE5_A001`` (release 1.5).
    * - Reset
      - no output unknown after reset, and the control outputs at their reset
        values during it
