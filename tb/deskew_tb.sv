@@ -3105,9 +3105,47 @@ module deskew_tb;
     board.check_all_released("others_jump_back");
     close_part("others jump back");
 
+    // Fifteen tracks, three or four in each partition, send a stale count
+    // and the other seventeen C+2. The stale count has fifteen tracks of
+    // thirty-two and gives way, even though every partition's other tracks
+    // still show C-1 in freed slots within its range.
+    base = base + 16'h40;
+    board.expect_jump();
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    foreach (tapes[t]) begin
+      tapes[t].drop_unsent();
+      tapes[t].add_filler(GAP);
+      send_set(t, base - 16'd2, 2, GAP);
+      send_set(t, base - 16'd1, 2, GAP);
+      send_set(t, base, 2, 400);
+    end
+    wait_tapes_done(1500);
+    ready_mode = READY_ALWAYS;
+    wait_released("older_minority_gives_way", base, 800);
+    stale = base - 16'd4;
+    board.allow_skip(base + 16'd1);
+    foreach (tapes[t]) tapes[t].drop_unsent();
+    start = tapes[0].length() + GAP + set_bits(2) + GAP;
+    for (int t = 0; t < 32; t++) begin
+      if (t % 8 < 4 && t != 27) begin
+        board.allow_erase(t, base + 16'd2);
+        board.expect_drop(t, stale);
+      end
+      tapes[t].pad_to(start);
+      send_set(t, (t % 8 < 4 && t != 27) ? stale : base + 16'd2, 2, 0);
+    end
+    for (int t = 0; t < 32; t++) begin
+      tapes[t].pad_to(start + LATER);
+      send_set(t, base + 16'd3, 2, 400);
+    end
+    wait_released("older_minority_gives_way", base + 16'd3, LATER + 1000);
+    board.check_all_released("older_minority_gives_way");
+    close_part("fifteen tracks older");
+
     foreach (odd_tracks[k]) check_counter("stale_set_dropped", odd_tracks[k], COUNT_DROPPED, board.dropped_sets[odd_tracks[k]]);
     check_counter("stale_set_dropped", odd, COUNT_DROPPED, board.dropped_sets[odd]);
-    check_counter("others_keep_their_sets", 0, COUNT_DROPPED, board.dropped_sets[0]);
+    check_counter("stale_set_dropped", 24, COUNT_DROPPED, board.dropped_sets[24]);
     check_counter("others_keep_their_sets", 31, COUNT_DROPPED, board.dropped_sets[31]);
   endtask
 
