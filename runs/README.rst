@@ -287,3 +287,22 @@ produce the figure.
      - 0
      - 0
      - 438,452
+   * - `r18 release 1.5 <r18_release_1_5.rst>`_
+     - partition
+     - clean build, whole make signoff with exit 0; layout byte for byte
+       r17's
+     - +0.639
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 480,889
+   * - `r18 release 1.5 <r18_release_1_5.rst>`_
+     - top
+     - clean build, whole make signoff with exit 0, metal-only trial
+     - +0.109
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 459,230

@@ -37,7 +37,16 @@ empty build folder and the locked folder beside the checkout::
      - 3bc2cf6
      - r17
      - nine faults of release 1.3's RTL repaired and both levels laid out
-       again, version 3 unchanged
+       again, version 3 unchanged; signed off level by level on one build,
+       not from a clean checkout
+   * - 1.5
+     - 7f75e54
+     - r18
+     - the receivers start again with the enable, and the tracks vote on a
+       newly loaded ``N``; version 4; the top laid out again with cells
+       cleared off the partitions and a fourth ECO round; signed off by
+       one ``make signoff`` from a clean checkout, and ``--release``
+       passed at both levels
 
 Release 1.2 and ECO 1
 ---------------------
