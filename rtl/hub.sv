@@ -65,8 +65,10 @@ module hub #(
   logic advance;
   logic drop_enable;
   logic drop_range_enable;
+  logic since_load;
   logic [31:0] sync_owes;
   logic slots_busy;
+  logic backing_short;
   logic scan_active;
   logic scan_clear;
   logic vote_active;
@@ -88,6 +90,7 @@ module hub #(
   logic [3:0] record_recent;
   logic [3:0][3:0] record_equal;
   logic [3:0] record_far;
+  logic [3:0] record_near;
   logic [3:0] scan_found;
   logic [3:0][15:0] scan_oldest;
   logic [3:0][3:0] vote_support;
@@ -171,6 +174,7 @@ module hub #(
       .record_recent(record_recent[p]),
       .record_equal(record_equal[p]),
       .record_far(record_far[p]),
+      .record_near(record_near[p]),
       .scan_found(scan_found[p]),
       .scan_oldest(scan_oldest[p]),
       .vote_support(vote_support[p]),
@@ -190,6 +194,7 @@ module hub #(
     .advance(advance),
     .drop_enable(drop_enable),
     .drop_range_enable(drop_range_enable),
+    .since_load(since_load),
     .record_valid(record_valid),
     .record_track(record_track),
     .record_index(record_index),
@@ -205,6 +210,7 @@ module hub #(
     .record_recent(record_recent),
     .record_equal(record_equal),
     .record_far(record_far),
+    .record_near(record_near),
     .free_valid(free_valid),
     .free_track(free_track),
     .free_slot(free_slot),
@@ -223,6 +229,7 @@ module hub #(
     .length_missing(length_missing),
     .sync_owes(sync_owes),
     .slots_busy(slots_busy),
+    .backing_short(backing_short),
     .triggered(triggered),
     .track_length(track_length),
     .track_flags(track_flags)
@@ -247,6 +254,7 @@ module hub #(
     .length_missing(length_missing),
     .sync_owes(sync_owes),
     .slots_busy(slots_busy),
+    .backing_short(backing_short),
     .triggered(triggered),
     .track_length(track_length),
     .scan_found(scan_found),
@@ -260,6 +268,7 @@ module hub #(
     .advance(advance),
     .drop_enable(drop_enable),
     .drop_range_enable(drop_range_enable),
+    .since_load(since_load),
     .release_start(release_start),
     .release_read(release_read),
     .release_erase(release_erase),

@@ -35,6 +35,7 @@ module hub_aligner (
   input  logic [31:0] length_missing,
   input  logic [31:0] sync_owes,
   input  logic slots_busy,
+  input  logic backing_short,
   input  logic triggered,
   input  logic [31:0][5:0] track_length,
 
@@ -50,6 +51,7 @@ module hub_aligner (
   output logic advance,
   output logic drop_enable,
   output logic drop_range_enable,
+  output logic since_load,
 
   output logic release_start,
   output logic [31:0] release_read,
@@ -122,6 +124,7 @@ module hub_aligner (
   logic [5:0] present_total;
   logic vote_taken;
   logic [2:0] vote_round;
+  logic vote_forced;
 
   logic any_next_reduced;
   logic all_waited_reduced;
@@ -290,12 +293,16 @@ module hub_aligner (
   // N is kept while a track in sync still owes it (its newest set is N-1), so
   // one track's older count cannot pull N back. A trigger or a flush skips an
   // N that no track holds complete, and the sets of it still being written
-  // fall out of range.
+  // fall out of range. Sets that come after the vote can outnumber the
+  // tracks that back N, and N is then voted on again, but not after the
+  // eighth candidate, which would only come back. The copy's totals are
+  // trusted once a pass has gone by since N last changed.
   assign decide = (state == DECIDE) && run_request && !settling && start_ready && !stopping;
   assign flush_done = flush_active && !complete_reduced && !settling
                       && (state != RELEASE) && (state != FINISH);
   assign force_release = trigger_reduced || (flush_active && !flush_done);
-  assign reload = decide && !any_next_reduced && (!sync_owes_reduced || force_release);
+  assign reload = decide && ((!any_next_reduced && (!sync_owes_reduced || force_release))
+                             || (backing_short && !vote_forced && (fresh == FRESH_CYCLES)));
   // A set N whose length has not come in yet would be erased, so even a
   // flush or a trigger waits for it
   assign start = decide && hold_any_reduced && !length_missing_reduced
@@ -334,6 +341,8 @@ module hub_aligner (
       scan_clear <= 1'b0;
       vote_active <= 1'b0;
       vote_round <= '0;
+      vote_forced <= 1'b0;
+      since_load <= 1'b0;
     end else if (!aligner_run || restart) begin
       state <= IDLE;
       next_valid <= 1'b0;
@@ -392,6 +401,7 @@ module hub_aligner (
             if (best_found) begin
               next_valid <= 1'b1;
               next_count <= best_count;
+              since_load <= 1'b1;
               fresh <= '0;
               state <= REFRESH;
               scan_clear <= 1'b1;
@@ -413,6 +423,7 @@ module hub_aligner (
             phase <= '0;
             if (vote_taken) begin
               state <= DECIDE;
+              vote_forced <= (vote_round == LAST_ROUND);
             end else begin
               vote_round <= vote_round + 3'd1;
               state <= COMBINE;
@@ -431,6 +442,7 @@ module hub_aligner (
             state <= RELEASE;
           end else if (skip) begin
             next_count <= next_count + 16'd1;
+            since_load <= 1'b0;
             fresh <= '0;
             settling <= 1'b1;
           end
@@ -446,6 +458,7 @@ module hub_aligner (
           // The reductions show the copy after the advance one cycle later
           if (finish) begin
             next_count <= next_count + 16'd1;
+            since_load <= 1'b0;
             fresh <= '0;
             settling <= 1'b1;
             state <= DECIDE;

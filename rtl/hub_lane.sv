@@ -44,6 +44,7 @@ module hub_lane (
   output logic record_recent,
   output logic [3:0] record_equal,
   output logic record_far,
+  output logic record_near,
 
   output logic scan_found,
   output logic [15:0] scan_oldest,
@@ -72,6 +73,8 @@ module hub_lane (
   logic recent;
   logic [3:0] equal;
   logic far;
+  logic near;
+  logic near_advanced;
   logic scan_take;
   logic input_held;
   logic [7:0] support_tracks;
@@ -122,6 +125,10 @@ module hub_lane (
     end
   end
 
+  // From N to N+3, and from N+1 to N+4 for a result shifted by an advance
+  assign near = (difference[15:2] == 14'd0);
+  assign near_advanced = (near && (difference[1:0] != 2'd0)) || (difference == 16'd4);
+
   // Running oldest count
   // In the vote pass only counts beyond N+3 are taken, which gives the next
   // candidate if this N is turned down.
@@ -145,13 +152,13 @@ module hub_lane (
 
   // Vote for N
   // A track supports N when it holds or writes a set from N to N+3, and it
-  // takes part when it holds or writes a set not older than N.
+  // takes part when it holds or writes any set.
   always_comb begin
     support_next = scan_clear ? 8'd0 : support_tracks;
     present_next = scan_clear ? 8'd0 : present_tracks;
-    if (vote_active && input_held && !older) begin
+    if (vote_active && input_held) begin
       present_next[input_track] = 1'b1;
-      if (!far) begin
+      if (near) begin
         support_next[input_track] = 1'b1;
       end
     end
@@ -198,6 +205,7 @@ module hub_lane (
       record_recent <= 1'b0;
       record_equal <= '0;
       record_far <= 1'b0;
+      record_near <= 1'b0;
     end else begin
       record_valid <= 1'b1;
       record_track <= input_track;
@@ -215,12 +223,14 @@ module hub_lane (
         record_recent <= (recent && (difference[1:0] != 2'd0)) || equal[0];
         record_equal <= {1'b0, equal[3:1]};
         record_far <= 1'b0;
+        record_near <= near_advanced;
       end else begin
         record_older <= older;
         record_previous <= previous;
         record_recent <= recent;
         record_equal <= equal;
         record_far <= far;
+        record_near <= near;
       end
     end
   end

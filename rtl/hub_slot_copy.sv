@@ -23,6 +23,7 @@ module hub_slot_copy (
   input  logic advance,
   input  logic drop_enable,
   input  logic drop_range_enable,
+  input  logic since_load,
 
   input  logic [3:0] record_valid,
   input  logic [3:0][2:0] record_track,
@@ -39,6 +40,7 @@ module hub_slot_copy (
   input  logic [3:0] record_recent,
   input  logic [3:0][3:0] record_equal,
   input  logic [3:0] record_far,
+  input  logic [3:0] record_near,
 
   input  logic free_valid,
   input  logic [4:0] free_track,
@@ -60,12 +62,34 @@ module hub_slot_copy (
   output logic [31:0] length_missing,
   output logic [31:0] sync_owes,
   output logic slots_busy,
+  output logic backing_short,
   output logic triggered,
   output logic [31:0][5:0] track_length,
   output logic [31:0][1:0] track_flags
 );
 
   import deskew_pkg::*;
+
+  // Ones in a track mask, added as a tree
+  function automatic logic [5:0] track_sum(logic [31:0] tracks);
+    logic [15:0][1:0] pairs;
+    logic [7:0][2:0] quads;
+    logic [3:0][3:0] octets;
+    logic [1:0][4:0] halves;
+    for (int k = 0; k < 16; k++) begin
+      pairs[k] = 2'(tracks[2 * k]) + 2'(tracks[2 * k + 1]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      quads[k] = 3'(pairs[2 * k]) + 3'(pairs[2 * k + 1]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      octets[k] = 4'(quads[2 * k]) + 4'(quads[2 * k + 1]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      halves[k] = 5'(octets[2 * k]) + 5'(octets[2 * k + 1]);
+    end
+    return 6'(halves[0]) + 6'(halves[1]);
+  endfunction
 
   // Hub-internal fourth state: freed by the hub, its records not yet free
   localparam logic [1:0] SLOT_RELEASED = 2'd3;
@@ -81,6 +105,7 @@ module hub_slot_copy (
   logic [31:0][3:0] epoch;
   logic [31:0][3:0] equal_n;
   logic [31:0][3:0] equal_n1;
+  logic [31:0][3:0] near_n;
   logic [31:0] newest_older;
   logic [31:0] newest_previous;
   logic [31:0] newest_at_n;
@@ -98,6 +123,7 @@ module hub_slot_copy (
   logic [31:0][3:0] epoch_next;
   logic [31:0][3:0] equal_n_next;
   logic [31:0][3:0] equal_n1_next;
+  logic [31:0][3:0] near_n_next;
   logic [31:0] newest_older_next;
   logic [31:0] newest_previous_next;
   logic [31:0] newest_at_n_next;
@@ -128,6 +154,20 @@ module hub_slot_copy (
   logic [3:0] equal_soon;
   logic any_free;
 
+  logic [31:0] backing;
+  logic [31:0] counted;
+  logic [31:0] taking_part;
+  logic [31:0] counted_q;
+  logic [5:0] backing_sum;
+  logic [5:0] counted_sum;
+  logic [5:0] taking_part_sum;
+  logic over_half_counted;
+  logic over_half_added;
+  logic half_counted;
+  logic half_added;
+  logic [3:0] over_half;
+  logic [3:0] half;
+
   // Per-track summary
   always_comb begin
     for (int t = 0; t < 32; t++) begin
@@ -137,6 +177,7 @@ module hub_slot_copy (
       automatic logic [3:0] next_slots;
       automatic logic [3:0] busy_slots;
       automatic logic [3:0] clear_slots;
+      automatic logic live_here;
       for (int s = 0; s < 4; s++) begin
         complete_slots[s] = (state[t][s] == SLOT_COMPLETE);
         writing_slots[s] = (state[t][s] == SLOT_WRITING);
@@ -162,6 +203,12 @@ module hub_slot_copy (
                        || sync_older[t]
                        || !header_seen[t]);
 
+      // Backing of N
+      live_here = track_live[t];
+      backing[t] = live_here && (((near_n[t] & busy_slots) != 4'd0) || (in_sync[t] && newest_previous[t]));
+      taking_part[t] = backing[t] || (live_here && (busy_slots != 4'd0));
+      counted[t] = taking_part[t] || (live_here && in_sync[t]);
+
       hold_slot[t] = length_slot[t];
       busy_track[t] = (clear_slots != 4'd0);
       cleanup_track[t] = !releasing && busy_track[t];
@@ -186,12 +233,18 @@ module hub_slot_copy (
       automatic logic stale = (state[t][s] == SLOT_RELEASED) && (epoch[t][s] == record_epoch[p])
                               && (record_state[p] != SLOT_FREE);
       accepted[p] = record_valid[p] && !stale;
-      // A count up to four older than N is always dropped, the sets of a
-      // skipped count among them. Other counts out of range wait while no
-      // track holds or writes N, so that a jump on every track reloads N.
+      // A count up to four older than N is dropped at any time, the sets of
+      // a skipped count among them. Other counts out of range wait while no
+      // track holds or writes N, so that a jump on every track reloads N, and
+      // need at least half of the counted tracks to back N, the record's own
+      // track counted. Until a newly loaded N advances, both need more than
+      // half, so that the first track to come cannot drop the others' sets.
+      over_half[p] = counted_q[t] ? over_half_counted : over_half_added;
+      half[p] = counted_q[t] ? half_counted : half_added;
       drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE) && track_enable[t] && drop_enable
-                        && ((record_older[p] && record_recent[p]) || (drop_range_enable
-                            && (record_older[p] || record_far[p])));
+                        && (since_load ? over_half[p] : 1'b1)
+                        && ((record_older[p] && record_recent[p])
+                            || (drop_range_enable && half[p] && (record_older[p] || record_far[p])));
       trigger_record[p] = accepted[p] && record_newest[p] && record_trigger[p]
                           && track_enable[{2'(p), record_track[p]}];
       equal_now[p] = advance ? record_equal[p][1] : record_equal[p][0];
@@ -261,6 +314,7 @@ module hub_slot_copy (
         epoch_next[t][s] = epoch[t][s];
         equal_n_next[t][s] = advance ? equal_n1[t][s] : equal_n[t][s];
         equal_n1_next[t][s] = advance ? 1'b0 : equal_n1[t][s];
+        near_n_next[t][s] = near_n[t][s] && !(advance && equal_n[t][s]);
 
         if (slot_hit) begin
           epoch_next[t][s] = record_epoch[p];
@@ -268,6 +322,7 @@ module hub_slot_copy (
             state_next[t][s] = record_state[p];
             equal_n_next[t][s] = equal_now[p];
             equal_n1_next[t][s] = equal_soon[p];
+            near_n_next[t][s] = record_near[p];
           end else begin
             state_next[t][s] = SLOT_FREE;
           end
@@ -355,6 +410,7 @@ module hub_slot_copy (
       epoch <= '0;
       equal_n <= '0;
       equal_n1 <= '0;
+      near_n <= '0;
       newest_older <= '0;
       newest_previous <= '0;
       newest_at_n <= '0;
@@ -375,6 +431,7 @@ module hub_slot_copy (
       epoch <= epoch_next;
       equal_n <= equal_n_next;
       equal_n1 <= equal_n1_next;
+      near_n <= near_n_next;
       newest_older <= newest_older_next;
       newest_previous <= newest_previous_next;
       newest_at_n <= newest_at_n_next;
@@ -390,6 +447,32 @@ module hub_slot_copy (
       guard <= guard_next;
       freed_last <= any_free;
       slots_busy <= (busy_track != 32'd0);
+    end
+  end
+
+  // Totals of the backing of N
+  // The drop rule takes the record's own track as counted, so it compares
+  // with and without one more track. The same register also keeps the
+  // counted tracks that the totals were made from.
+  assign backing_sum = track_sum(backing);
+  assign counted_sum = track_sum(counted);
+  assign taking_part_sum = track_sum(taking_part);
+
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      counted_q <= '0;
+      over_half_counted <= 1'b0;
+      over_half_added <= 1'b0;
+      half_counted <= 1'b0;
+      half_added <= 1'b0;
+      backing_short <= 1'b0;
+    end else begin
+      counted_q <= counted;
+      over_half_counted <= ({backing_sum, 1'b0} > {1'b0, counted_sum});
+      over_half_added <= ({backing_sum, 1'b0} > ({1'b0, counted_sum} + 7'd1));
+      half_counted <= ({backing_sum, 1'b0} >= {1'b0, counted_sum});
+      half_added <= ({backing_sum, 1'b0} >= ({1'b0, counted_sum} + 7'd1));
+      backing_short <= ({backing_sum, 1'b0} < {1'b0, taking_part_sum});
     end
   end
 
