@@ -381,8 +381,8 @@ CHECKS_OUT ?= $(IMPL)
 
 # What the TAP's IDCODE and the ID register must read. The BIST bench reads
 # ID only where CHECKED_TOP_ID is given.
-CHECKED_TOP_IDCODE ?= 4DE5A001
-CHECKED_TOP_ID ?= 44534B04
+CHECKED_TOP_IDCODE ?= 5DE5A001
+CHECKED_TOP_ID ?= 44534B05
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
 # SPEF and the constraints
@@ -622,13 +622,13 @@ spare-pictures: $(P_ROUTED_DEF) $(T_ROUTED_DEF)
 	convert $(IMPL)/pictures/partition_spares.ppm -colors 16 runs/deskew_partition_spares.png
 	convert $(IMPL)/pictures/top_spares.ppm -resize 1200x -colors 16 runs/deskew_top_spares.png
 
-# Metal-only trial on the routed top: revision bit 0 moves to its other tie
+# Metal-only trial on the routed top: revision bit 1 moves to its other tie
 # and only its net is routed again. The trial's own folder mirrors the
 # build, with the changed DEF in place of the top's.
 REVISION_ECO := $(BUILD)/revision_eco
 revision-eco: $(T_GDS) $(T_ROUTED_DEF) $(P_VIEWS)/views.done
 	rm -rf $(REVISION_ECO) && mkdir -p $(REVISION_ECO)/impl/deskew_top/synth $(REVISION_ECO)/impl/deskew_partition
-	DB_IN=$(T_ROUTED)/6_final.odb REVISION_BIT=0 DB_OUT=$(REVISION_ECO)/eco.odb DRC_OUT=$(REVISION_ECO)/route_drc.rpt \
+	DB_IN=$(T_ROUTED)/6_final.odb REVISION_BIT=1 DB_OUT=$(REVISION_ECO)/eco.odb DRC_OUT=$(REVISION_ECO)/route_drc.rpt \
 	  $(LAYOUT_TCL) eco/revision_eco.tcl > $(REVISION_ECO)/eco.log 2>&1 || (tail -20 $(REVISION_ECO)/eco.log; exit 1)
 	grep '^revision bit' $(REVISION_ECO)/eco.log
 	DB_IN=$(REVISION_ECO)/eco.odb DEF_OUT=$(REVISION_ECO)/impl/deskew_top/deskew_top_routed.def \

@@ -1,4 +1,4 @@
-# The top after a metal-only change of revision bit 0 (version 4 to 5), as a
+# The top after a metal-only change of revision bit 1 (version 5 to 7), as a
 # trial of the base layers that release 1.3 leaves for later fixes. Only
 # the frozen, routing and antenna checks apply: the function and the
 # equivalence change with the version on purpose.

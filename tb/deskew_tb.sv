@@ -17,10 +17,10 @@ module deskew_tb;
   localparam logic [11:0] ADDR_RELEASED = 12'h020;
   localparam logic [11:0] ADDR_COUNT = 12'h400;
 
-  // Release 1.5: version 4 in ID[3:0] and IDCODE[31:28], from the revision tie cells
-  localparam logic [3:0] VERSION = 4'd4;
-  localparam logic [31:0] ID_VALUE = 32'h4453_4B04;
-  localparam logic [31:0] IDCODE_VALUE = 32'h4DE5_A001;
+  // Release 1.6: version 5 in ID[3:0] and IDCODE[31:28], from the revision tie cells
+  localparam logic [3:0] VERSION = 4'd5;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4B05;
+  localparam logic [31:0] IDCODE_VALUE = 32'h5DE5_A001;
   localparam logic [31:0] THRESH_RESET = {10'h0, 6'(THRESHOLD_RESET), 2'b00, 6'(THRESHOLD_RESET), 2'b00, 6'(THRESHOLD_RESET)};
 
   localparam int COUNT_SYNC_LOSS = 0;
