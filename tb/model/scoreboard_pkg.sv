@@ -49,6 +49,7 @@ package scoreboard_pkg;
     bit erase_any[32];
     bit erase_keys[int];
     bit drop_keys[int];
+    bit alone_keys[int];
     bit skip_counts[int];
     bit check_latency;
     bit latency_with_erasures;
@@ -88,6 +89,7 @@ package scoreboard_pkg;
     longint latest_complete;
     bit release_erased;
     int erased_tracks[$];
+    bit release_alone;
 
     // history
     bit have_previous;
@@ -153,6 +155,7 @@ package scoreboard_pkg;
       stalls = 0;
       sent_sets = 0;
       part_set = null;
+      release_alone = 1'b0;
     endfunction
 
     // Policies
@@ -163,6 +166,31 @@ package scoreboard_pkg;
 
     function void expect_drop(int track, logic [15:0] count);
       drop_keys[set_key(track, count)] = 1'b1;
+    endfunction
+
+    // The set may go out on its own with every other track erased, or be
+    // dropped. Such a release stands outside the order of the others, and
+    // the set counts as dropped once another count goes out first.
+    function void allow_alone(int track, logic [15:0] count);
+      alone_keys[set_key(track, count)] = 1'b1;
+    endfunction
+
+    function bit alone_held(logic [15:0] count);
+      foreach (pending[t]) begin
+        if (alone_keys.exists(set_key(t, count)) && find_set(t, count) != null) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function void drop_alone();
+      for (int t = 0; t < 32; t++) begin
+        for (int i = pending[t].size() - 1; i >= 0; i--) begin
+          if (alone_keys.exists(set_key(t, pending[t][i].count))) begin
+            pending[t].delete(i);
+            dropped_sets[t]++;
+          end
+        end
+      end
     endfunction
 
     // The count may pass without a release, when a flush or the trigger
@@ -279,6 +307,7 @@ package scoreboard_pkg;
       erased_keys.delete();
       erase_keys.delete();
       drop_keys.delete();
+      alone_keys.delete();
       skip_counts.delete();
     endfunction
 
@@ -394,7 +423,7 @@ package scoreboard_pkg;
         erased_parts++;
         release_erased = 1'b1;
         erased_tracks.push_back(track);
-        if (!erase_any[track] && !erase_keys.exists(key)) begin
+        if (!erase_any[track] && !erase_keys.exists(key) && !release_alone) begin
           bench_log::fail("no_erasure", $sformatf("track %0d erased for count %04h", track, count));
         end
         erased_keys[key] = 1'b1;
@@ -457,6 +486,8 @@ package scoreboard_pkg;
       ready_low_at_offer = last_ready_low;
       latest_complete = -1;
       release_erased = 1'b0;
+      release_alone = alone_held(count);
+      if (!release_alone) drop_alone();
       releases++;
 
       if (stopped && release_first_offer > stop_deadline) begin
@@ -470,7 +501,7 @@ package scoreboard_pkg;
         skipped = skip_counts.exists(int'(gap));
       end
 
-      if (have_previous) begin
+      if (have_previous && !release_alone) begin
         if (strict_sequence && count != previous_count + 16'd1 && !skipped) begin
           bench_log::fail("release_order", $sformatf("count %04h released after %04h", count, previous_count));
         end else if (!strict_sequence && !older(previous_count, count)) begin
@@ -498,7 +529,7 @@ package scoreboard_pkg;
       end
 
       // a set older than the release that a track still holds was skipped
-      for (int t = 0; t < 32; t++) begin
+      for (int t = 0; t < 32 && !release_alone; t++) begin
         for (int i = pending[t].size() - 1; i >= 0; i--) begin
           if (older(pending[t][i].count, release_count)) begin
             if (!erase_any[t]) begin
@@ -536,8 +567,10 @@ package scoreboard_pkg;
         drain_sets++;
       end
 
-      have_previous = 1'b1;
-      previous_count = release_count;
+      if (!release_alone) begin
+        have_previous = 1'b1;
+        previous_count = release_count;
+      end
       previous_last_transfer = cycle;
     endfunction
 
