@@ -3149,15 +3149,141 @@ module deskew_tb;
     check_counter("others_keep_their_sets", 31, COUNT_DROPPED, board.dropped_sets[31]);
   endtask
 
+  // Dropped-set counters of the listed tracks against the model. The model
+  // then takes the values read, so that each part is judged on its own
+  // drops. Without judging we only take the values.
+  task automatic check_part_drops(string check, bit [31:0] tracks, bit judge = 1'b1);
+    logic [31:0] value;
+    bit error;
+    for (int t = 0; t < 32; t++) begin
+      if (!tracks[t]) continue;
+      count_read(t, COUNT_DROPPED, value, error);
+      if (error || (judge && value !== 32'(board.dropped_sets[t]))) begin
+        bench_log::fail(check, $sformatf("track %0d counter %0d reads %0d%s, expected %0d", t, COUNT_DROPPED, value,
+                        error_note(error), board.dropped_sets[t]));
+      end
+      if (!error) board.dropped_sets[t] = int'(value);
+    end
+  endtask
+
+  // One track's first header, alone and with a stale count, must not load N
+  // over the set that the other 31 tracks write next. Each part starts from
+  // a fresh enable with every slot free. In the parts after a lost header,
+  // C-1 goes out on every track and C follows with a header that fails its
+  // check, so no track is in sync or holds anything when the lone header
+  // comes. The lone track then sends a count d older or ahead of C+1, L bits
+  // before the others send C+1, and 900 bits later every track sends C+2.
+  // C+1 must go out with the lone track erased and C+2 whole, and no other
+  // track may drop a set. The lone set is dropped, except that after a lost
+  // header and with L of 230 or more it may complete and go out on its own
+  // before the other headers come.
+  task automatic case_first_header_alone();
+    localparam int PARTS = 5;
+    localparam int LEAD = 60;
+    localparam int GAP = 30;
+    localparam int LATER = 900;
+    localparam int ALONE_AFTER = 230;
+    logic [15:0] base;
+    logic [15:0] stale;
+    set_faults spoiled;
+    bit after_loss[PARTS];
+    int lone_tracks[PARTS];
+    int offsets[PARTS];
+    int head_starts[PARTS];
+    bit [31:0] counted;
+    bit [31:0] sampled;
+    int lone;
+    int start;
+    string history;
+    string direction;
+    after_loss = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+    lone_tracks = '{0, 13, 22, 31, 6};
+    offsets = '{-6, 150, -300, 6, -40};
+    head_starts = '{100, 400, 150, 120, 250};
+    spoiled = new();
+    spoiled.flip(header_position(CODEWORD_BITS - 1));
+    every_track_default_thresholds();
+    foreach (tapes[t]) tapes[t].add_filler(1000);
+    counted = '0;
+
+    foreach (lone_tracks[k]) begin
+      lone = lone_tracks[k];
+      counted[lone] = 1'b1;
+      base = 16'hE100 + 16'(k) * 16'h0100;
+      stale = base + 16'd1 + 16'(offsets[k]);
+      sampled = 32'h1 << lone;
+      for (int p = 0; p < 4; p++) sampled[8 * p + (lone + 1 + 2 * p) % 8] = 1'b1;
+      check_part_drops("lone_header_drop_counts", sampled, 1'b0);
+
+      // Fresh enable with every slot free
+      model_stop();
+      reg_write(ADDR_CTRL, 32'h0);
+      wait_copy_done();
+      track_cycles(40);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_copy_done();
+      model_start();
+
+      board.allow_erase(lone, base + 16'd1);
+      if (after_loss[k] && head_starts[k] >= ALONE_AFTER) begin
+        board.allow_alone(lone, stale);
+      end else begin
+        board.expect_drop(lone, stale);
+      end
+
+      // C-1 out, then C lost on every track
+      if (after_loss[k]) begin
+        set_on_every_track(base - 16'd1, GAP);
+        wait_released("lone_header_gives_way", base - 16'd1, 800);
+        board.allow_skip(base);
+        foreach (tapes[t]) begin
+          tapes[t].drop_unsent();
+          tapes[t].add_filler(GAP);
+          send_set(t, base, 2, 0, spoiled);
+        end
+      end else begin
+        foreach (tapes[t]) tapes[t].drop_unsent();
+      end
+
+      // Lone header first, C+2 on every track in the same cycle
+      start = tapes[0].length() + LEAD;
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(start + ((t == lone) ? 0 : head_starts[k]));
+        send_set(t, (t == lone) ? stale : base + 16'd1, 2, 0);
+      end
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(start + head_starts[k] + LATER);
+        send_set(t, base + 16'd2, 2, 2000);
+      end
+
+      // A flush drains what a wrong N leaves held
+      wait_released("lone_header_gives_way", base + 16'd2, head_starts[k] + LATER + 1000);
+      flush_held("lone_header_gives_way");
+      wait_stream_idle(60, 1000);
+      board.check_all_released("lone_header_gives_way");
+      check_part_drops("lone_header_drop_counts", sampled);
+
+      history = after_loss[k] ? "after a lost header" : "after an enable";
+      direction = (offsets[k] < 0) ? "older" : "ahead";
+      close_part($sformatf("%s, track %0d %s by %0d, header %0d bits ahead", history, lone, direction,
+                 (offsets[k] < 0) ? -offsets[k] : offsets[k], head_starts[k]));
+    end
+
+    // Every track once, the lone ones with all four counters
+    check_part_drops("lone_header_drop_counts", ~counted);
+    check_counters("lone_header_counters", counted, board.dropped_sets);
+    close_part("counters of every track");
+  endtask
+
   task automatic test_repairs();
-    string names[12];
+    string names[13];
     string only;
     longint start;
     int failures_before;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 55000;
     names = '{"hunt_after_header", "newest_set", "twin_sets", "reload_keeps_sets", "skip_without_output",
               "datapath_disable", "track_enable_again", "track_toggle_in_release", "reset_after_acknowledge",
-              "owed_count_kept", "enable_again_quickly", "one_track_older"};
+              "owed_count_kept", "enable_again_quickly", "one_track_older", "first_header_alone"};
     only = "";
     void'($value$plusargs("case=%s", only));
     foreach (names[i]) begin
@@ -3180,7 +3306,8 @@ module deskew_tb;
         8: case_reset_after_acknowledge();
         9: case_owed_count_kept();
         10: case_enable_again_quickly();
-        default: case_one_track_older();
+        11: case_one_track_older();
+        default: case_first_header_alone();
       endcase
       if (bench_log::failures == failures_before) begin
         $display("case %s PASS, %0d cycles", names[i], cycle - start);
