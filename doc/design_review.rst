@@ -631,3 +631,35 @@ release 1.4's RTL and passes on release 1.5's.
      - The tracks vote on each loaded ``N``, and a count that fewer than
        half of them back gives way to the oldest count beyond its range.
      - ``one_track_older``
+
+Faults of release 1.5 at its ports
+----------------------------------
+
+Release 1.5 was driven at its ports in the same way. The vote of F11 runs
+once, in the pass after a load, and counts only the sets held or written in
+that pass. Release 1.6 repairs the fault below, and its case in
+``+test=repairs`` fails on release 1.5's RTL and passes on release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F12
+     - After an enable, or after every track has lost sync, one track's
+       header comes first with a stale or early count and loads ``N``
+       alone. The other 31 tracks' headers of ``C+1`` come while that track
+       holds or writes ``N``, lie out of range and are dropped, and ``C+1``
+       (with ``C+2`` too when the lone count is ahead) never goes out with
+       their data.
+     - serious
+     - Out-of-range sets are dropped only while the tracks that back ``N``
+       are at least half of the counted tracks, and more than half from a
+       load until the first advance. ``N`` is voted on again when the
+       tracks that back it become fewer than half of those that hold a set,
+       and the vote counts every track that holds a set.
+     - ``first_header_alone``

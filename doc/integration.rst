@@ -40,19 +40,23 @@ Software can tell the releases apart by either ID. Release 1.2 added
 RELEASED at 0x020 (interface, Register map), and release 1.1 reads ERROR
 there.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 (commit named in the README) has the outline, the pins and the
+Release 1.6 (commit named in the README) has the outline, the pins and the
 port budgets of release 1.3, laid out again from repaired RTL. Release 1.4
 repaired nine faults of release 1.3 and kept its version. Release 1.5
-changes two release rules of release 1.4 and carries version 4, so ID
-reads 0x4453_4B04 and IDCODE ``32'h4DE5_A001``. When a driver clears
+changed two release rules of release 1.4 and carried version 4. Release 1.6
+changes the range rule and the reload of release 1.5 and carries version 5,
+so ID reads 0x4453_4B05 and IDCODE ``32'h5DE5_A001``. When a driver clears
 ENABLE and sets it again, or sets it after a fabric reset, the track inputs
 are taken again by the time STATUS bit 1 reads 0, and the sets held at the
-disable are freed as before. ``N`` is loaded by a vote of the tracks, so a stale count on one
-track no longer discards the set that the others hold (interface, Release
-rules). The chain lengths are in the test description.
+disable are freed as before. A stale or early count on one track no longer
+discards the set that the other tracks hold, whether its header comes
+before theirs or after. The one exception is a count that has already gone
+out alone while no other track was in sync, after which the next track to
+come with another count can lose its set (interface, Release rules). The
+chain lengths are in the test description.
 
 A metal fix uses the spares that the hand-off's spare maps list
 (``build/handoff/deskew_partition/spare_map.csv`` and
@@ -297,7 +301,7 @@ and is driven 0 outside Shift-IR and Shift-DR.
      - Data register
    * - IDCODE
      - ``4'b0001``, selected after reset
-     - 32 bits, ``32'h4DE5_A001`` in release 1.5 (``32'h3DE5_A001`` in 1.3 and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
+     - 32 bits, ``32'h5DE5_A001`` in release 1.6 (``32'h4DE5_A001`` in 1.5, ``32'h3DE5_A001`` in 1.3 and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
    * - SCAN_MODE
      - ``4'b0100``
      - bypass. Test mode is on from Update-IR until another instruction is

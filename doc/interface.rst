@@ -2,9 +2,10 @@ Interface of the track deskew aligner
 =====================================
 
 This document gives what is seen at the ports and registers of ``deskew_top``.
-A testbench can be written from it alone. It describes release 1.5, which
-carries version 4. Release 1.5 takes the track inputs again as soon as
-ENABLE is set after a disable, and loads ``N`` by a vote of the tracks.
+A testbench can be written from it alone. It describes release 1.6, which
+carries version 5. Release 1.6 keeps the sets of other tracks that come
+after one track's count has loaded ``N`` alone, and votes on ``N`` again
+when they outnumber the tracks that back it.
 What changed from release to release is in "Releases" at the end. The internal organisation is in the
 design specification, and the derivation of sizes and margins in the plan.
 
@@ -245,17 +246,35 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
   stands. The enabled tracks then vote on candidates. The first is the oldest
   count that they hold or are writing. A candidate ``c`` is loaded when the
   tracks that hold or write a set from ``c`` to ``c+3`` are at least half of
-  the tracks that hold or write a set not older than ``c``. Otherwise the
-  next candidate is the oldest count held or written that is more than three
-  ahead of ``c``. The eighth candidate in a row is loaded in any case. For
-  example, with 31 tracks writing ``C`` and one track a stale ``C-10``, the
-  candidate ``C-10`` has one track of 32 and ``C`` is loaded, while a count
-  jump on every track loads the new count at once.
+  the tracks that hold or write any set. Otherwise the next candidate is the
+  oldest count held or written that is more than three ahead of ``c``. The
+  eighth candidate in a row is loaded in any case. For example, with 31
+  tracks writing ``C`` and one track a stale ``C-10``, the candidate
+  ``C-10`` has one track of 32 and ``C`` is loaded, while a count jump on
+  every track loads the new count at once.
+- A track backs ``N`` when it holds or writes a set from ``N`` to ``N+3``, or
+  is in sync with ``N-1`` as its newest set. The counted tracks are those
+  that back ``N``, hold or write any set, or are in sync.
 - A set whose count is one to four older than ``N``, when its header comes or
-  at any later time, is dropped and counted as a dropped set on its track. So
-  is any other set whose count lies outside ``N`` to ``N+3``, while some
-  enabled track holds or is writing ``N``. While none does, such a set is
-  kept, so that a count jump on every track loads ``N`` with the new count.
+  at any later time, is dropped and counted as a dropped set on its track.
+  Any other set whose count lies outside ``N`` to ``N+3`` is dropped while
+  some enabled track holds or is writing ``N`` and the tracks that back ``N``
+  are at least half of the counted tracks, the set's own track always
+  counted. While no track holds or writes ``N``, such a set is kept, so that
+  a count jump on every track loads ``N`` with the new count.
+- From a load of ``N`` until ``N`` first advances, a set of either kind is
+  dropped only when the tracks that back ``N`` are more than half of the
+  counted tracks, the set's own track counted. A count that one track alone
+  has brought in therefore never drops another track's set.
+- When the tracks that back ``N`` are fewer than half of the tracks that back
+  ``N`` or hold or write a set, ``N`` is loaded again by the vote. This
+  waits until 36 cycles have passed since ``N`` last advanced, and does not
+  happen while a release is in progress or when ``N`` was the eighth
+  candidate. For example, when one track's header comes first after an
+  enable, or after every track has lost sync, and loads its count alone, the
+  other tracks' sets of ``C`` are kept, and ``C`` is voted in once two of
+  them hold or write it. The lone track's set is then older or newer than
+  ``N`` and is dropped.
 - The aligner waits for every enabled track that is writing ``N``, that is in
   sync with its newest set older than ``N`` (judged against ``N`` as it
   moves), or that has not accepted a header since the datapath was enabled.
@@ -375,7 +394,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4453_4B04
+     - 0x4453_4B05
      - identification, bits 3:0 the version
    * - 0x004
      - CTRL
@@ -525,7 +544,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
      - Data register
    * - IDCODE
      - ``4'b0001`` (after reset)
-     - 32 bits, ``32'h4DE5_A001``, bits 31:28 the version (see
+     - 32 bits, ``32'h5DE5_A001``, bits 31:28 the version (see
        "Register map")
    * - SCAN_MODE
      - ``4'b0100``
@@ -574,7 +593,15 @@ chains also hold the spare flops. Release 1.4 repairs nine faults of release
 changes two release rules of release 1.4: the track inputs are taken again as
 soon as ENABLE is set after a disable, where release 1.4 ignored them until
 about 40 cycles after the disable, and ``N`` is loaded by the vote, where
-release 1.4 loaded the oldest count. It carries version 4.
+release 1.4 loaded the oldest count. It carries version 4. Release 1.6
+changes the range rule and the reload of release 1.5. Out-of-range sets are
+dropped only while the tracks that back ``N`` are at least half of the
+counted tracks (more than half after a load), where release 1.5 dropped them
+whenever a track held or wrote ``N``, and ``N`` is voted on again when the
+tracks that back it become fewer than half of those that hold a set. The
+vote itself counts every track that holds or writes a set, where release
+1.5 left out those whose sets were older than the candidate. It carries
+version 5.
 
 .. list-table::
    :header-rows: 1
@@ -585,11 +612,13 @@ release 1.4 loaded the oldest count. It carries version 4.
      - Release 1.3
      - Release 1.4
      - Release 1.5
+     - Release 1.6
    * - Commit of the repository
      - e495e85
      - c1b7066
      - ba5420c
      - 3bc2cf6
+     - 7f75e54
      - named in the README
    * - ID register
      - 0x4453_4B01
@@ -597,14 +626,17 @@ release 1.4 loaded the oldest count. It carries version 4.
      - 0x4453_4B03
      - 0x4453_4B03
      - 0x4453_4B04
+     - 0x4453_4B05
    * - IDCODE
      - ``32'h1DE5_A001`` (version 1)
      - ``32'h2DE5_A001`` (version 2)
      - ``32'h3DE5_A001`` (version 3)
      - ``32'h3DE5_A001`` (version 3)
      - ``32'h4DE5_A001`` (version 4)
+     - ``32'h5DE5_A001`` (version 5)
    * - Offset 0x020
      - not in the map (ERROR)
+     - RELEASED
      - RELEASED
      - RELEASED
      - RELEASED
@@ -616,4 +648,5 @@ release 1.4 loaded the oldest count. It carries version 4.
      - all 32 stitched again with the spare flops, lengths in the test
        description of release 1.3
      - laid out again, lengths in the README of release 1.4
-     - laid out again, lengths in the test description
+     - laid out again, lengths in the test description of release 1.5
+     - top laid out again, lengths in the test description

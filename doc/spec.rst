@@ -406,18 +406,36 @@ keeps sending its record after it is freed, and the lanes give for it whether
 its count is older than ``N`` and whether it is exactly ``N-1``. For every
 record they also say whether the count is one to four older than ``N``, which
 decides whether an out-of-range set is dropped at once or only while some
-track holds or writes ``N``. An advance
-shifts these flags between records. A skip advances ``N`` as the end of a
+track holds or writes ``N``, and whether it lies from ``N`` to ``N+3``. An
+advance shifts these flags between records. A skip advances ``N`` as the end of a
 release does, without reading anything.
 
 A new ``N`` is voted on in the pass that refreshes the copy after it is
 loaded, so the vote costs no cycle when the first candidate is taken. Each
 lane notes in two 8-bit masks which of its tracks hold or write a set from
-``N`` to ``N+3`` and which hold or write one not older than ``N``, and keeps
-the oldest count beyond ``N+3`` as the next candidate. The aligner adds the
-lanes' counts of set bits at the end of the pass. A candidate that is turned
-down costs one compare of the lane results and one more pass, about 46
-cycles.
+``N`` to ``N+3`` and which hold or write any set, and keeps the oldest count
+beyond ``N+3`` as the next candidate. The aligner adds the lanes' counts of
+set bits at the end of the pass. A candidate that is turned down costs one
+compare of the lane results and one more pass, about 46 cycles.
+
+The vote sees only the sets of its own pass, and the tracks that come later
+would otherwise be judged against an ``N`` that one early track brought in.
+The copy therefore keeps, for every slot, whether its count lies from ``N``
+to ``N+3``, and from that and the newest-set flags it forms three track
+masks in every cycle: the tracks that back ``N`` (a set in range, or in sync
+with ``N-1`` as the newest), those that take part (backing, or holding or
+writing any set) and those that are counted (taking part, or in sync). A
+register holds their counts of set bits, compared as ``2 * backing`` against
+the others, together with the counted mask that the counts were made from.
+A record's range drop looks up its own track in that mask and takes the
+comparison with one more counted track where the track was not in it. When
+the backing falls below half of the tracks that take part, the aligner loads
+``N`` again, once 36 cycles have passed since the last advance, so that the
+register shows the copy as it is after the advance. After the eighth
+candidate it does not, since the vote would only bring the same count back.
+From a load until the first advance the drops need more than half, so one
+track can never outvote another, and after that at least half, which lets
+a track that owes ``N`` and writes it drop one other track's far count.
 
 The receivers follow the datapath's enable, in the cycle after it changes
 (``cfg_run``). After a disable the aligner runs on through the release in
@@ -984,8 +1002,8 @@ bit's net is driven by the one that gives its value, and the other's output
 is left open. The layout places each pair abutted near the register block
 and the TAP, which hold the bit's two loads. A fix changes a bit by moving
 the net's Metal1 connection from one tie to its partner, and ID and IDCODE
-change together. For version 4, bit 2 takes its tie-high cell and bits 0,
-1 and 3 their tie-low cells.
+change together. For version 5, bits 2 and 0 take their tie-high cells and
+bits 1 and 3 their tie-low cells.
 
 Spare partition ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1300,15 +1318,15 @@ A metal-only trial
 ~~~~~~~~~~~~~~~~~~
 
 ``make revision-eco`` tries the base layers on the routed top. It moves
-revision bit 0 from its tie-low cell to the tie-high beside it (version 4
-to 5), which is the smallest fix that a later release can make, and routes
+revision bit 1 from its tie-low cell to the tie-high beside it (version 5
+to 7), which is the smallest fix that a later release can make, and routes
 that net alone again (``eco/revision_eco.tcl``). Sign-off's frozen check
 then compares the result with the routed top, with the base layers, ports,
 pins, outline and clock tree held (``eco/revision_eco.toml``), and its
 routing and antenna checks run on it. The function and the equivalence
 change with the version on purpose, so the trial is not a release and the
-other checks are not run. Runs r16 and r17 moved bit 2 of version 3, and
-run r18 gives the results on version 4.
+other checks are not run. Runs r16 and r17 moved bit 2 of version 3, run
+r18 bit 0 of version 4, and run r19 gives the results on version 5.
 
 RTL freeze
 ----------
@@ -1342,3 +1360,8 @@ to change nothing else, and a new layout carries it.
 Release 1.5 changes ``rtl/`` so that the receivers start again as soon as the
 datapath is enabled after a disable, and so that a newly loaded ``N`` is
 voted on by the tracks. Its version field is 4.
+
+Release 1.6 changes ``rtl/`` so that the sets of tracks whose headers come
+after one track's count has loaded ``N`` alone are kept, and ``N`` is voted
+on again when they outnumber the tracks that back it. Its version field
+is 5.
