@@ -718,10 +718,17 @@ of the 413 wires over 1,400 um on the routed top, 21 broke the load or slew
 limit less 5%, so since release 1.1 the ECO cuts no wire for its length
 alone.
 
-After routing, three ECO rounds repair slew, load, setup and hold with
+After routing, ECO rounds repair slew, load, setup and hold with
 parasitics extracted as sign-off extracts them, the third under the shift
-mode's constraints. They also give back the input buffers that earlier
-repairs had merged into their loads. Their extraction meets sign-off's
+mode's constraints and the fourth in func again on the wires as routed.
+They also give back the input buffers that earlier repairs had merged into
+their loads. A last step at the top pads hold at the 32 ``scan_out`` ports
+in shift by 0.3 ns more than the constraints ask (``flow/port_hold.tcl``).
+Their budget is counted from the register nearest the mean clock arrival,
+which in flat timing is a partition register whose clock comes later than
+that of the top register that the top's own view takes, so on release
+1.6's first layout the chain ends met hold at the top and missed it by up
+to 0.010 ns in flat timing. Their extraction meets sign-off's
 (2.67 against 2.645 ns on the slowest net of run r08), so their margins
 only cover the nets that each round reroutes before the next: 5% of slew
 and load and 0.1 ns of setup (``flow/eco_settings.mk``). Release 1.0 kept
