@@ -131,6 +131,47 @@ foreach unit $ordered {
 }
 lappend chains $current
 
+# A top chain drives its scan_out straight from its last flop, which outside
+# shift holds functional data. A flop without a reset would leave the port
+# unknown after reset, so the nearest flop before it that has one, of the
+# same domain and not joined to a neighbour, goes to the end.
+proc ::has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$::env(SCAN_PARTITION_ENDS) eq "flop"} {
+  set joined $taken
+  foreach name [dict keys $next] {
+    dict set joined $name 1
+  }
+  set reordered {}
+  foreach chain $chains {
+    set last [lindex $chain end]
+    if {![::has_reset $last]} {
+      for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $chain $i]
+        if {[::has_reset $inst] && ![dict exists $joined [$inst getName]]
+            && $::domain([$inst getName]) eq $::domain([$last getName])} {
+          set chain [linsert [lreplace $chain $i $i] end $inst]
+          utl::info FLW 921 "scan chain ends on [$inst getName] in place of [$last getName]"
+          break
+        }
+      }
+    }
+    lappend reordered $chain
+  }
+  set chains $reordered
+}
+
 # New cells near a place, tied off where they need it
 proc ::new_cell {master name near} {
   set block [ord::get_db_block]
