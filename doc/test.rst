@@ -177,6 +177,9 @@ Chain ``6p+k`` runs through partition p as its chain k, and chains 24 to 31
 hold the top's own flops. The partition has one clock, so its chains are all
 on ``clk_track``. At the top the chains were cut from the flops in the order
 ``clk_fabric``, then ``clk_track``, so only chain 24 crosses between domains.
+Since release 1.6 each of the top's chains ends on a flop with a functional
+reset, because outside shift its last flop drives ``scan_out`` and a flop
+without one would leave the port unknown after reset.
 
 Since release 1.3 the chains also hold the spare scan flops, two in each
 spare island (specification, "Spare cells"), named ``spare_<n>_flop_0`` and
@@ -193,14 +196,15 @@ released. The spare map of each level, which comes with the hand-off views,
 lists every spare cell with its cell, place and clock domain, and each
 spare scan flop's chain and position in it.
 
-The layout of release 1.5 is stitched with the spare flops in, as every
-layout since release 1.3. The lengths below are from its stitch reports
-(``scan_chains.rpt``) of the partition and the top, and the scan shift
-simulation (see "Gate-level checks") measures every one of them (run r18).
+The layout of release 1.6 is stitched with the spare flops in, as every
+layout since release 1.3. Its partition is release 1.5's layout. The
+lengths below are from the stitch reports (``scan_chains.rpt``) of the
+partition and the top, and the scan shift simulation (see "Gate-level
+checks") measures every one of them (run r19).
 A shift length counts the clock cycles from a bit at ``scan_in`` to the
 same bit at ``scan_out``. Lockup latches add no cycle.
 
-.. list-table:: Chains through the partitions, release 1.5
+.. list-table:: Chains through the partitions, release 1.6 (as in release 1.5)
    :header-rows: 1
 
    * - Partition chain k
@@ -232,7 +236,7 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - 770
      - 771
 
-.. list-table:: Chains of the top's own flops, release 1.5
+.. list-table:: Chains of the top's own flops, release 1.6
    :header-rows: 1
 
    * - Chain
@@ -241,45 +245,45 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - Lockup latches
      - Shift length
    * - 24
-     - ``clk_fabric`` (226 flops), then ``clk_track`` (253)
-     - 479
+     - ``clk_fabric`` (220 flops), then ``clk_track`` (275)
+     - 495
      - 1
-     - 479
+     - 495
    * - 25
      - ``clk_track``
-     - 468
+     - 492
      - 0
-     - 468
+     - 492
    * - 26
      - ``clk_track``
-     - 468
+     - 489
      - 0
-     - 468
+     - 489
    * - 27
      - ``clk_track``
-     - 470
+     - 489
      - 0
-     - 470
+     - 489
    * - 28
      - ``clk_track``
-     - 469
+     - 492
      - 0
-     - 469
+     - 492
    * - 29
      - ``clk_track``
-     - 474
+     - 489
      - 0
-     - 474
+     - 489
    * - 30
      - ``clk_track``
-     - 473
+     - 492
      - 0
-     - 473
+     - 492
    * - 31
      - ``clk_track``
-     - 475
+     - 495
      - 0
-     - 475
+     - 495
 
 A file for each chain, written for building patterns, comes with the
 hand-off views (``make chain-files``, into ``build/handoff/chains/``). It
@@ -470,7 +474,8 @@ before the BIST runs. On release 1.3 (run r15) every chain flushed at its
 length with the spare flops in, IDCODE read ``32'h3DE5_A001`` and ID
 0x4453_4B03, and BIST took 5,308 cycles from the TAP and 5,153 from AHB. On
 release 1.5 (run r18) the same checks gave the same results with IDCODE
-``32'h4DE5_A001`` and ID 0x4453_4B04.
+``32'h4DE5_A001`` and ID 0x4453_4B04, and on release 1.6 (run r19) with
+IDCODE ``32'h5DE5_A001`` and ID 0x4453_4B05.
 The BIST bench reads ID only when it is given the value to expect, and the
 scan bench takes the IDCODE to expect the same way; each fails on a wrong
 value (``make identification-test``).
@@ -482,7 +487,7 @@ value (``make identification-test``).
      - Result
    * - Scan shift
      - 32 of 32 chains at their reported lengths, no unknown or wrong bit.
-       IDCODE read ``32'h4DE5_A001`` (release 1.5).
+       IDCODE read ``32'h5DE5_A001`` (release 1.6).
    * - Reset
      - no output unknown after reset, and the control outputs at their reset
        values during it

@@ -306,3 +306,23 @@ produce the figure.
      - 0
      - 0
      - 459,230
+   * - `r19 release 1.6 <r19_release_1_6.rst>`_
+     - partition
+     - clean build, whole make signoff with exit 0; layout byte for byte
+       r18's
+     - +0.639
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 480,889
+   * - `r19 release 1.6 <r19_release_1_6.rst>`_
+     - top
+     - clean build, whole make signoff with exit 0 after two clean runs
+       stopped at the flat timing and the reset check, metal-only trial
+     - +0.216
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 478,713

@@ -47,6 +47,14 @@ empty build folder and the locked folder beside the checkout::
        cleared off the partitions and a fourth ECO round; signed off by
        one ``make signoff`` from a clean checkout, and ``--release``
        passed at both levels
+   * - 1.6
+     - 2d40919
+     - r19
+     - out-of-range sets dropped only while the tracks that back ``N``
+       are at least half of the counted ones (more than half after a load),
+       and ``N`` voted on again when its backing is outnumbered; version 5;
+       the top laid out again with hold padded at the scan outputs; signed off by
+       one ``make signoff`` from a clean checkout; ``--release`` not run
 
 Release 1.2 and ECO 1
 ---------------------
