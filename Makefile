@@ -400,8 +400,8 @@ CHECKS_OUT ?= $(IMPL)
 
 # What the TAP's IDCODE and the ID register must read. The BIST bench reads
 # ID only where CHECKED_TOP_ID is given.
-CHECKED_TOP_IDCODE ?= 5DE5A001
-CHECKED_TOP_ID ?= 44534B05
+CHECKED_TOP_IDCODE ?= 6DE5A001
+CHECKED_TOP_ID ?= 44534B06
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
 # SPEF and the constraints

@@ -663,3 +663,36 @@ that pass. Release 1.6 repairs the fault below, and its case in
        tracks that back it become fewer than half of those that hold a set,
        and the vote counts every track that holds a set.
      - ``first_header_alone``
+
+Faults of release 1.7 at its ports
+----------------------------------
+
+Release 1.7, with release 1.6's RTL, was driven at its ports in the same
+way, after every track had lost sync. The cases of F12 pass as long as the
+lone track's set has not gone out. Release 1.8 repairs the fault below, and
+its case in ``+test=repairs`` fails on release 1.7's RTL and passes on
+release 1.8's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F13
+     - After every track has lost sync, no track is waited for, and one
+       track's lone set goes out alone with the others erased. ``N`` then
+       stands past that track's count, and the protection after a load has
+       ended with the advance. With the lone count one to three ahead, the
+       other 31 tracks' next sets are one to four older than ``N`` and
+       dropped, and often the sets after them too. With the lone track
+       writing ``N`` next, the first other track's far set is dropped at a
+       tie of one against one.
+     - serious
+     - The protection after a load ends only with a release that two or
+       more tracks hold. A release held by one track alone, or a skip,
+       keeps it, so the others' sets are kept until ``N`` is voted again.
+     - ``lone_set_out_alone``

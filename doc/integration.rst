@@ -40,14 +40,22 @@ Software can tell the releases apart by either ID. Release 1.2 added
 RELEASED at 0x020 (interface, Register map), and release 1.1 reads ERROR
 there.
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 (commit named in the README) has release 1.6's RTL, version,
-outline, pins and port budgets. Its top is laid out again with the
-TopMetal2 straps 11 um wide and 5 um apart in each pair (see "Power"), and
-with setup padded at the chain end flops; the partition's layout is
-release 1.6's. Software reads the same ID and IDCODE from both.
+Release 1.8 (commit named in the README) has release 1.7's outline, pins,
+port budgets, power grid and partition layout, with its top laid out again
+from repaired RTL. It carries version 6, so ID reads 0x4453_4B06 and IDCODE
+``32'h6DE5_A001``. After every track has lost sync, one track's set can
+still go out alone before the other tracks' headers come, and ``N`` then
+stands past it. The other tracks' next sets are now kept, and ``N`` is
+voted back to their count (interface, Release rules).
+
+Release 1.7 (commit 6e2b81b) has release 1.6's RTL, version, outline, pins
+and port budgets. Its top was laid out again with the TopMetal2 straps 11
+um wide and 5 um apart in each pair (see "Power"), and with setup padded
+at the chain end flops. Software reads the same ID and IDCODE from 1.6 and
+1.7.
 
 Release 1.6 has the outline, the pins and the
 port budgets of release 1.3, laid out again from repaired RTL. Release 1.4
@@ -59,10 +67,10 @@ ENABLE and sets it again, or sets it after a fabric reset, the track inputs
 are taken again by the time STATUS bit 1 reads 0, and the sets held at the
 disable are freed as before. A stale or early count on one track no longer
 discards the set that the other tracks hold, whether its header comes
-before theirs or after. The one exception is a count that has already gone
-out alone while no other track was in sync, after which the next track to
-come with another count can lose its set (interface, Release rules). The
-chain lengths are in the test description.
+before theirs or after. In releases 1.6 and 1.7 the one exception is a
+count that has already gone out alone while no other track was in sync,
+after which the other tracks can lose their next sets; release 1.8 keeps
+them in that case too. The chain lengths are in the test description.
 
 A metal fix uses the spares that the hand-off's spare maps list
 (``build/handoff/deskew_partition/spare_map.csv`` and
@@ -308,7 +316,7 @@ and is driven 0 outside Shift-IR and Shift-DR.
      - Data register
    * - IDCODE
      - ``4'b0001``, selected after reset
-     - 32 bits, ``32'h5DE5_A001`` in releases 1.6 and 1.7 (``32'h4DE5_A001`` in 1.5, ``32'h3DE5_A001`` in 1.3 and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
+     - 32 bits, ``32'h6DE5_A001`` in release 1.8 (``32'h5DE5_A001`` in 1.6 and 1.7, ``32'h4DE5_A001`` in 1.5, ``32'h3DE5_A001`` in 1.3 and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1)
    * - SCAN_MODE
      - ``4'b0100``
      - bypass. Test mode is on from Update-IR until another instruction is

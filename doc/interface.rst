@@ -2,10 +2,11 @@ Interface of the track deskew aligner
 =====================================
 
 This document gives what is seen at the ports and registers of ``deskew_top``.
-A testbench can be written from it alone. It describes release 1.6, which
-carries version 5. Release 1.6 keeps the sets of other tracks that come
-after one track's count has loaded ``N`` alone, and votes on ``N`` again
-when they outnumber the tracks that back it.
+A testbench can be written from it alone. It describes release 1.8, which
+carries version 6. Release 1.8 keeps the sets of other tracks that come
+after one track's count has loaded ``N`` alone, also once that track's set
+has gone out alone, and votes on ``N`` again when they outnumber the
+tracks that back it.
 What changed from release to release is in "Releases" at the end. The internal organisation is in the
 design specification, and the derivation of sizes and margins in the plan.
 
@@ -261,11 +262,15 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
   some enabled track holds or is writing ``N`` and the tracks that back ``N``
   are at least half of the counted tracks, the set's own track always
   counted. While no track holds or writes ``N``, such a set is kept, so that
-  a count jump on every track loads ``N`` with the new count.
-- From a load of ``N`` until ``N`` first advances, a set of either kind is
-  dropped only when the tracks that back ``N`` are more than half of the
-  counted tracks, the set's own track counted. A count that one track alone
-  has brought in therefore never drops another track's set.
+  a count jump on every track loads ``N`` with the new count. Both drops
+  need more backing after a load of ``N``, as the next rule gives.
+- From a load of ``N`` until a release of a set that two or more tracks
+  hold ends, a set of either kind is dropped only when the tracks that back
+  ``N`` are more than half of the counted tracks, the set's own track
+  counted. ``N`` advancing after a release that one track held alone, or
+  after a skip, does not end this. A count that one track alone has brought
+  in therefore never drops another track's set, also after that track's set
+  has gone out alone and ``N`` has moved past the others' count.
 - When the tracks that back ``N`` are fewer than half of the tracks that back
   ``N`` or hold or write a set, ``N`` is loaded again by the vote. This
   waits until 36 cycles have passed since ``N`` last advanced, and does not
@@ -274,7 +279,9 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
   enable, or after every track has lost sync, and loads its count alone, the
   other tracks' sets of ``C`` are kept, and ``C`` is voted in once two of
   them hold or write it. The lone track's set is then older or newer than
-  ``N`` and is dropped.
+  ``N`` and is dropped. If it completed first and went out alone, with the
+  others erased, their sets of ``C`` are kept in the same way, though older
+  than ``N`` or far from it, and ``C`` is voted in.
 - The aligner waits for every enabled track that is writing ``N``, that is in
   sync with its newest set older than ``N`` (judged against ``N`` as it
   moves), or that has not accepted a header since the datapath was enabled.
@@ -394,7 +401,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4453_4B05
+     - 0x4453_4B06
      - identification, bits 3:0 the version
    * - 0x004
      - CTRL
@@ -601,7 +608,13 @@ whenever a track held or wrote ``N``, and ``N`` is voted on again when the
 tracks that back it become fewer than half of those that hold a set. The
 vote itself counts every track that holds or writes a set, where release
 1.5 left out those whose sets were older than the candidate. It carries
-version 5.
+version 5. Release 1.7 has release 1.6's function and version, with the top
+laid out again. Release 1.8 changes when the protection after a load ends.
+In release 1.6 and 1.7 it ended when ``N`` first advanced, also by a
+release that one track held alone or by a skip, and the other tracks' next
+sets could then be dropped against an ``N`` that only that track had
+reached. In release 1.8 it ends with a release that two or more tracks
+hold. It carries version 6.
 
 .. list-table::
    :header-rows: 1
@@ -613,12 +626,16 @@ version 5.
      - Release 1.4
      - Release 1.5
      - Release 1.6
+     - Release 1.7
+     - Release 1.8
    * - Commit of the repository
      - e495e85
      - c1b7066
      - ba5420c
      - 3bc2cf6
      - 7f75e54
+     - 2d40919
+     - 6e2b81b
      - named in the README
    * - ID register
      - 0x4453_4B01
@@ -627,6 +644,8 @@ version 5.
      - 0x4453_4B03
      - 0x4453_4B04
      - 0x4453_4B05
+     - 0x4453_4B05
+     - 0x4453_4B06
    * - IDCODE
      - ``32'h1DE5_A001`` (version 1)
      - ``32'h2DE5_A001`` (version 2)
@@ -634,8 +653,12 @@ version 5.
      - ``32'h3DE5_A001`` (version 3)
      - ``32'h4DE5_A001`` (version 4)
      - ``32'h5DE5_A001`` (version 5)
+     - ``32'h5DE5_A001`` (version 5)
+     - ``32'h6DE5_A001`` (version 6)
    * - Offset 0x020
      - not in the map (ERROR)
+     - RELEASED
+     - RELEASED
      - RELEASED
      - RELEASED
      - RELEASED
@@ -649,4 +672,6 @@ version 5.
        description of release 1.3
      - laid out again, lengths in the README of release 1.4
      - laid out again, lengths in the test description of release 1.5
+     - top laid out again, lengths in the test description of release 1.6
+     - top laid out again, lengths in the test description of release 1.7
      - top laid out again, lengths in the test description

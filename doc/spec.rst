@@ -433,9 +433,13 @@ the backing falls below half of the tracks that take part, the aligner loads
 ``N`` again, once 36 cycles have passed since the last advance, so that the
 register shows the copy as it is after the advance. After the eighth
 candidate it does not, since the vote would only bring the same count back.
-From a load until the first advance the drops need more than half, so one
-track can never outvote another, and after that at least half, which lets
-a track that owes ``N`` and writes it drop one other track's far count.
+From a load until the end of a release that two or more tracks hold, the
+drops need more than half, so one track can never outvote another, and
+after that at least half, which lets a track that owes ``N`` and writes it
+drop one other track's far count. The aligner notes at the start of each
+release whether more than one track holds ``N``. A release that one track
+held alone, or a skip, advances ``N`` and keeps the stricter rule, since
+``N`` then follows that one track's count.
 
 The receivers follow the datapath's enable, in the cycle after it changes
 (``cfg_run``). After a disable the aligner runs on through the release in
@@ -1021,8 +1025,8 @@ bit's net is driven by the one that gives its value, and the other's output
 is left open. The layout places each pair abutted near the register block
 and the TAP, which hold the bit's two loads. A fix changes a bit by moving
 the net's Metal1 connection from one tie to its partner, and ID and IDCODE
-change together. For version 5, bits 2 and 0 take their tie-high cells and
-bits 1 and 3 their tie-low cells.
+change together. For version 6, bits 2 and 1 take their tie-high cells and
+bits 3 and 0 their tie-low cells.
 
 Spare partition ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1337,8 +1341,8 @@ A metal-only trial
 ~~~~~~~~~~~~~~~~~~
 
 ``make revision-eco`` tries the base layers on the routed top. It moves
-revision bit 1 from its tie-low cell to the tie-high beside it (version 5
-to 7), which is the smallest fix that a later release can make, and routes
+revision bit 1 from its tie-high cell to the tie-low beside it (version 6
+to 4), which is the smallest fix that a later release can make, and routes
 that net alone again (``eco/revision_eco.tcl``). Sign-off's frozen check
 then compares the result with the routed top, with the base layers, ports,
 pins, outline and clock tree held (``eco/revision_eco.toml``), and its
@@ -1383,4 +1387,8 @@ voted on by the tracks. Its version field is 4.
 Release 1.6 changes ``rtl/`` so that the sets of tracks whose headers come
 after one track's count has loaded ``N`` alone are kept, and ``N`` is voted
 on again when they outnumber the tracks that back it. Its version field
-is 5.
+is 5. Release 1.7 is release 1.6 with the top laid out again.
+
+Release 1.8 changes ``rtl/`` so that those sets are also kept once the lone
+track's set has gone out alone, or ``N`` has been skipped, before the other
+tracks' headers come. Its version field is 6.

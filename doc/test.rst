@@ -64,7 +64,7 @@ shifted least significant first on TDI and TDO.
      - Effect
    * - IDCODE
      - ``0001``
-     - 32 bits, ``32'h5DE5_A001`` in releases 1.6 and 1.7 (``32'h4DE5_A001`` in 1.5,
+     - 32 bits, ``32'h6DE5_A001`` in release 1.8 (``32'h5DE5_A001`` in 1.6 and 1.7, ``32'h4DE5_A001`` in 1.5,
        ``32'h3DE5_A001`` in 1.3 and 1.4, ``32'h2DE5_A001`` in 1.2, ``32'h1DE5_A001`` in 1.1). Bits 31:28 are the version, which a fix in
        metal alone can change.
      - selected after a TAP reset

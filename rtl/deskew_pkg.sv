@@ -25,9 +25,9 @@ package deskew_pkg;
 
   // Register block. The version field (ID[3:0], IDCODE[31:28]) comes from
   // the revision tie cells, so these values give only its reset-free default.
-  localparam logic [3:0] VERSION = 4'd5;
-  localparam logic [31:0] ID_VALUE = 32'h4453_4B05;
-  localparam logic [31:0] IDCODE_VALUE = 32'h5DE5_A001;
+  localparam logic [3:0] VERSION = 4'd6;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4B06;
+  localparam logic [31:0] IDCODE_VALUE = 32'h6DE5_A001;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;

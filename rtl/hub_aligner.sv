@@ -132,6 +132,8 @@ module hub_aligner (
   logic complete_reduced;
   logic length_missing_reduced;
   logic hold_any_reduced;
+  logic hold_shared_reduced;
+  logic release_shared;
   logic sync_owes_reduced;
   logic [31:0] read_reduced;
   logic [5:0] reference_reduced;
@@ -253,6 +255,7 @@ module hub_aligner (
       complete_reduced <= 1'b0;
       length_missing_reduced <= 1'b0;
       hold_any_reduced <= 1'b0;
+      hold_shared_reduced <= 1'b0;
       sync_owes_reduced <= 1'b0;
       read_reduced <= '0;
       reference_reduced <= '0;
@@ -263,6 +266,7 @@ module hub_aligner (
       complete_reduced <= (complete != 32'd0);
       length_missing_reduced <= (length_missing != 32'd0);
       hold_any_reduced <= (hold != 32'd0);
+      hold_shared_reduced <= ((hold & (hold - 32'd1)) != 32'd0);
       sync_owes_reduced <= (sync_owes != 32'd0);
       read_reduced <= hold;
       reference_reduced <= reference_next;
@@ -343,6 +347,7 @@ module hub_aligner (
       vote_round <= '0;
       vote_forced <= 1'b0;
       since_load <= 1'b0;
+      release_shared <= 1'b0;
     end else if (!aligner_run || restart) begin
       state <= IDLE;
       next_valid <= 1'b0;
@@ -440,9 +445,9 @@ module hub_aligner (
             scan_clear <= 1'b1;
           end else if (start) begin
             state <= RELEASE;
+            release_shared <= hold_shared_reduced;
           end else if (skip) begin
             next_count <= next_count + 16'd1;
-            since_load <= 1'b0;
             fresh <= '0;
             settling <= 1'b1;
           end
@@ -455,10 +460,13 @@ module hub_aligner (
         end
 
         FINISH: begin
-          // The reductions show the copy after the advance one cycle later
+          // The reductions show the copy after the advance one cycle later.
+          // After a release that one track held alone, or a skip, N follows
+          // no other track's count, so the drops keep the protection of a
+          // fresh load.
           if (finish) begin
             next_count <= next_count + 16'd1;
-            since_load <= 1'b0;
+            since_load <= since_load && !release_shared;
             fresh <= '0;
             settling <= 1'b1;
             state <= DECIDE;

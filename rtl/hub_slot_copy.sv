@@ -237,8 +237,10 @@ module hub_slot_copy (
       // a skipped count among them. Other counts out of range wait while no
       // track holds or writes N, so that a jump on every track reloads N, and
       // need at least half of the counted tracks to back N, the record's own
-      // track counted. Until a newly loaded N advances, both need more than
-      // half, so that the first track to come cannot drop the others' sets.
+      // track counted. From a load of N until a release that two or more
+      // tracks hold, both need more than half, so that a count that one
+      // track alone brought in, or sent out alone, cannot drop the others'
+      // sets.
       over_half[p] = counted_q[t] ? over_half_counted : over_half_added;
       half[p] = counted_q[t] ? half_counted : half_added;
       drop_request[p] = accepted[p] && (record_state[p] != SLOT_FREE) && track_enable[t] && drop_enable

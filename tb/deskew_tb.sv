@@ -18,9 +18,9 @@ module deskew_tb;
   localparam logic [11:0] ADDR_COUNT = 12'h400;
 
   // Release 1.6: version 5 in ID[3:0] and IDCODE[31:28], from the revision tie cells
-  localparam logic [3:0] VERSION = 4'd5;
-  localparam logic [31:0] ID_VALUE = 32'h4453_4B05;
-  localparam logic [31:0] IDCODE_VALUE = 32'h5DE5_A001;
+  localparam logic [3:0] VERSION = 4'd6;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4B06;
+  localparam logic [31:0] IDCODE_VALUE = 32'h6DE5_A001;
   localparam logic [31:0] THRESH_RESET = {10'h0, 6'(THRESHOLD_RESET), 2'b00, 6'(THRESHOLD_RESET), 2'b00, 6'(THRESHOLD_RESET)};
 
   localparam int COUNT_SYNC_LOSS = 0;
@@ -3275,15 +3275,202 @@ module deskew_tb;
     close_part("counters of every track");
   endtask
 
+  // Common start of a part after a lost header: a fresh enable, C-1 out
+  // whole on every track, then C with a count bit flipped in its header on
+  // every track. Returns the tape position of the bit after C's header.
+  task automatic lose_header_on_every_track(logic [15:0] base, output int bit_zero);
+    localparam int GAP = 30;
+    set_faults spoiled;
+    spoiled = new();
+    spoiled.flip(header_position(16));
+
+    // Fresh enable, every slot free
+    model_stop();
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_copy_done();
+    track_cycles(40);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_copy_done();
+    model_start();
+
+    set_on_every_track(base - 16'd1, GAP);
+    wait_released("lone_set_out_alone", base - 16'd1, 800);
+
+    board.allow_skip(base);
+    foreach (tapes[t]) begin
+      tapes[t].drop_unsent();
+      tapes[t].add_filler(GAP);
+    end
+    bit_zero = tapes[0].length() + header_position(CODEWORD_BITS);
+    foreach (tapes[t]) send_set(t, base, 2, 0, spoiled);
+  endtask
+
+  // Close a part once C+2, starting at the given tape position, has passed.
+  // The drop counters of the sampled tracks are judged, the lone track's
+  // only taken.
+  task automatic finish_lone_part(int lone, logic [15:0] base, int later, bit [31:0] sampled);
+    int key;
+
+    // When the lone count is C+2, the lone set has gone out alone or counts
+    // as dropped by the time C+2 starts. Its key and the erasures of its
+    // release are withdrawn then, or the model would take the whole C+2 for
+    // a lone release and ignore the other tracks' sets of C+2 as late writes
+    // into erased slots.
+    track_cycles(later - (tapes[0].length() - tapes[0].remaining()));
+    key = set_key(lone, base + 16'd2);
+    if (board.alone_keys.exists(key)) board.alone_keys.delete(key);
+    for (int t = 0; t < 32; t++) begin
+      key = set_key(t, base + 16'd2);
+      if (board.erased_keys.exists(key)) board.erased_keys.delete(key);
+    end
+
+    // Release of C+2, then a flush
+    track_cycles(set_bits(2));
+    wait_stream_idle(60, 1000);
+    flush_held("lone_set_out_alone");
+    wait_stream_idle(60, 1000);
+    board.check_all_released("lone_set_out_alone");
+
+    check_part_drops("lone_set_drop_counts", sampled & ~(32'h1 << lone));
+    check_part_drops("lone_set_drop_counts", 32'h1 << lone, 1'b0);
+  endtask
+
+  // A lone set that comes first after every track has lost sync, and goes
+  // out alone, must not drop the sets the other tracks send next. Each part
+  // starts with C-1 out whole and C lost on every track, so no track is in
+  // sync or holds anything. Bit 0 is the bit after C's header.
+  //
+  // Lone count ahead: track x sends C+1+d (d of 1 to 3) at bit 600 and the
+  // other 31 tracks C+1 at bit 600+L. 900 bits after C+1 ends every track
+  // sends C+2 in the same cycle, and a flush follows. C+1 must go out with
+  // x erased and C+2 whole. With d = 1 C+2 may go out twice, first from x
+  // alone.
+  //
+  // Tie with the track that writes N: x sends C+1-d (d of 6 to 300) at bit
+  // 600 and C+2-d 300 bits after it, y sends C+1 40 bits after that, so that
+  // y's header comes while x writes C+2-d, and the other 30 tracks send C+1
+  // 100 bits behind y. C+2 follows as above. C+1 must go out with only x
+  // erased, y included, and C+2 whole. x is in sync with C+2-d as its
+  // newest set, so C+1 waits for x until the headers of C+2 come.
+  //
+  // No track but x may count a dropped set. Whether x's sets go out alone
+  // with the others erased or are dropped is free. Each part reads the drop
+  // counters of every x and y of the case and of one more track in each
+  // partition, so that the lone track's own read, which is not judged,
+  // never hides a drop from an earlier part.
+  task automatic case_lone_set_out_alone();
+    localparam int LONE_AT = 600;
+    localparam int LATER = 900;
+    localparam int SECOND_AFTER = 300;
+    localparam int TIE_AFTER = 40;
+    localparam int OTHERS_AFTER = 100;
+    localparam int TAIL = 2000;
+    int ahead_tracks[3];
+    int ahead_by[3];
+    int others_after[3];
+    int writer_tracks[2];
+    int tie_tracks[2];
+    int tie_older_by[2];
+    bit [31:0] watched;
+    bit [31:0] sampled;
+    logic [15:0] base;
+    logic [15:0] lone_count;
+    int lone;
+    int tie;
+    int bit_zero;
+    int second;
+    int later;
+    ahead_tracks = '{3, 12, 29};
+    ahead_by = '{1, 2, 3};
+    others_after = '{651, 500, 800};
+    writer_tracks = '{20, 7};
+    tie_tracks = '{9, 26};
+    tie_older_by = '{6, 300};
+    every_track_default_thresholds();
+    ready_mode = READY_ALWAYS;
+    foreach (tapes[t]) tapes[t].add_filler(1000);
+    watched = '0;
+    foreach (ahead_tracks[k]) watched[ahead_tracks[k]] = 1'b1;
+    foreach (writer_tracks[k]) watched[writer_tracks[k]] = 1'b1;
+    foreach (tie_tracks[k]) watched[tie_tracks[k]] = 1'b1;
+
+    // Lone count one to three ahead
+    foreach (ahead_tracks[k]) begin
+      lone = ahead_tracks[k];
+      base = 16'h4100 + 16'(k) * 16'h0800;
+      lone_count = base + 16'd1 + 16'(ahead_by[k]);
+      sampled = watched;
+      for (int p = 0; p < 4; p++) sampled[8 * p + (lone + 1 + 2 * p) % 8] = 1'b1;
+
+      lose_header_on_every_track(base, bit_zero);
+      board.allow_erase(lone, base + 16'd1);
+      board.allow_alone(lone, lone_count);
+
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(bit_zero + LONE_AT + ((t == lone) ? 0 : others_after[k]));
+        send_set(t, (t == lone) ? lone_count : base + 16'd1, 2, 0);
+      end
+      later = bit_zero + LONE_AT + others_after[k] + set_bits(2) + LATER;
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(later);
+        send_set(t, base + 16'd2, 2, TAIL);
+      end
+
+      finish_lone_part(lone, base, later, sampled);
+      close_part($sformatf("track %0d ahead by %0d, others %0d bits behind", lone, ahead_by[k], others_after[k]));
+    end
+
+    // Tie with the track writing N
+    foreach (writer_tracks[k]) begin
+      lone = writer_tracks[k];
+      tie = tie_tracks[k];
+      base = 16'h5900 + 16'(k) * 16'h0800;
+      sampled = watched;
+      for (int p = 0; p < 4; p++) sampled[8 * p + (lone + 1 + 2 * p) % 8] = 1'b1;
+
+      lose_header_on_every_track(base, bit_zero);
+      board.allow_erase(lone, base + 16'd1);
+      board.allow_alone(lone, base + 16'd1 - 16'(tie_older_by[k]));
+      board.allow_alone(lone, base + 16'd2 - 16'(tie_older_by[k]));
+
+      tapes[lone].pad_to(bit_zero + LONE_AT);
+      send_set(lone, base + 16'd1 - 16'(tie_older_by[k]), 2, SECOND_AFTER);
+      second = tapes[lone].length();
+      send_set(lone, base + 16'd2 - 16'(tie_older_by[k]), 2, 0);
+      tapes[tie].pad_to(second + TIE_AFTER);
+      send_set(tie, base + 16'd1, 2, 0);
+      for (int t = 0; t < 32; t++) begin
+        if (t == lone || t == tie) continue;
+        tapes[t].pad_to(second + TIE_AFTER + OTHERS_AFTER);
+        send_set(t, base + 16'd1, 2, 0);
+      end
+      later = second + TIE_AFTER + OTHERS_AFTER + set_bits(2) + LATER;
+      for (int t = 0; t < 32; t++) begin
+        tapes[t].pad_to(later);
+        send_set(t, base + 16'd2, 2, TAIL);
+      end
+
+      finish_lone_part(lone, base, later, sampled);
+      close_part($sformatf("track %0d older by %0d, tie with track %0d", lone, tie_older_by[k], tie));
+    end
+
+    // Other drop counters, sync losses
+    check_part_drops("lone_set_drop_counts", ~watched);
+    for (int t = 0; t < 32; t++) begin
+      if (watched[t]) check_counter("lone_set_sync_losses", t, COUNT_SYNC_LOSS, receivers[t].sync_losses);
+    end
+    close_part("counters of every track");
+  endtask
+
   task automatic test_repairs();
-    string names[13];
+    string names[14];
     string only;
     longint start;
     int failures_before;
-    watchdog_cycles = 55000;
+    watchdog_cycles = 75000;
     names = '{"hunt_after_header", "newest_set", "twin_sets", "reload_keeps_sets", "skip_without_output",
               "datapath_disable", "track_enable_again", "track_toggle_in_release", "reset_after_acknowledge",
-              "owed_count_kept", "enable_again_quickly", "one_track_older", "first_header_alone"};
+              "owed_count_kept", "enable_again_quickly", "one_track_older", "first_header_alone", "lone_set_out_alone"};
     only = "";
     void'($value$plusargs("case=%s", only));
     foreach (names[i]) begin
@@ -3307,7 +3494,8 @@ module deskew_tb;
         9: case_owed_count_kept();
         10: case_enable_again_quickly();
         11: case_one_track_older();
-        default: case_first_header_alone();
+        12: case_first_header_alone();
+        default: case_lone_set_out_alone();
       endcase
       if (bench_log::failures == failures_before) begin
         $display("case %s PASS, %0d cycles", names[i], cycle - start);

@@ -5,7 +5,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 32;
   localparam realtime SHIFT_HALF = 25ns;
-  localparam logic [31:0] RELEASE_IDCODE = 32'h5DE5_A001;
+  localparam logic [31:0] RELEASE_IDCODE = 32'h6DE5_A001;
   localparam logic [3:0] IR_SCAN_MODE = 4'b0100;
 
   logic clk_track = 1'b0;

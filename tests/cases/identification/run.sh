@@ -8,8 +8,8 @@ set -u
 mkdir -p "$1" && work=$(cd "$1" && pwd) || exit 1
 cd "$(dirname "$0")/../../.."
 
-idcode=${TOP_IDCODE:-5DE5A001}
-id=${TOP_ID:-44534B05}
+idcode=${TOP_IDCODE:-6DE5A001}
+id=${TOP_ID:-44534B06}
 wrong_idcode=$(printf '%08X' $((0x$idcode ^ 0xF0000000)))
 wrong_id=$(printf '%08X' $((0x$id ^ 0xFF)))
 
