@@ -196,15 +196,15 @@ released. The spare map of each level, which comes with the hand-off views,
 lists every spare cell with its cell, place and clock domain, and each
 spare scan flop's chain and position in it.
 
-The layout of release 1.7 is stitched with the spare flops in, as every
+The layout of release 1.8 is stitched with the spare flops in, as every
 layout since release 1.3. Its partition is release 1.5's layout. The
 lengths below are from the stitch reports (``scan_chains.rpt``) of the
 partition and the top, and the scan shift simulation (see "Gate-level
-checks") measures every one of them (run r20).
+checks") measures every one of them (run r21).
 A shift length counts the clock cycles from a bit at ``scan_in`` to the
 same bit at ``scan_out``. Lockup latches add no cycle.
 
-.. list-table:: Chains through the partitions, release 1.7 (as in releases 1.5 and 1.6)
+.. list-table:: Chains through the partitions, release 1.8 (as in releases 1.5 to 1.7)
    :header-rows: 1
 
    * - Partition chain k
@@ -236,7 +236,7 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - 770
      - 771
 
-.. list-table:: Chains of the top's own flops, release 1.7
+.. list-table:: Chains of the top's own flops, release 1.8
    :header-rows: 1
 
    * - Chain
@@ -245,15 +245,15 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - Lockup latches
      - Shift length
    * - 24
-     - ``clk_fabric`` (220 flops), then ``clk_track`` (275)
-     - 495
+     - ``clk_fabric`` (220 flops), then ``clk_track`` (279)
+     - 499
      - 1
-     - 495
+     - 499
    * - 25
      - ``clk_track``
-     - 492
+     - 491
      - 0
-     - 492
+     - 491
    * - 26
      - ``clk_track``
      - 489
@@ -261,9 +261,9 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - 489
    * - 27
      - ``clk_track``
-     - 489
+     - 491
      - 0
-     - 489
+     - 491
    * - 28
      - ``clk_track``
      - 490
@@ -271,19 +271,19 @@ same bit at ``scan_out``. Lockup latches add no cycle.
      - 490
    * - 29
      - ``clk_track``
-     - 489
+     - 495
      - 0
-     - 489
+     - 495
    * - 30
      - ``clk_track``
-     - 492
+     - 491
      - 0
-     - 492
+     - 491
    * - 31
      - ``clk_track``
-     - 495
+     - 501
      - 0
-     - 495
+     - 501
 
 A file for each chain, written for building patterns, comes with the
 hand-off views (``make chain-files``, into ``build/handoff/chains/``). It
@@ -474,8 +474,9 @@ before the BIST runs. On release 1.3 (run r15) every chain flushed at its
 length with the spare flops in, IDCODE read ``32'h3DE5_A001`` and ID
 0x4453_4B03, and BIST took 5,308 cycles from the TAP and 5,153 from AHB. On
 release 1.5 (run r18) the same checks gave the same results with IDCODE
-``32'h4DE5_A001`` and ID 0x4453_4B04, and on releases 1.6 (run r19) and
-1.7 (run r20) with IDCODE ``32'h5DE5_A001`` and ID 0x4453_4B05.
+``32'h4DE5_A001`` and ID 0x4453_4B04, on releases 1.6 (run r19) and
+1.7 (run r20) with IDCODE ``32'h5DE5_A001`` and ID 0x4453_4B05, and on
+release 1.8 (run r21) with IDCODE ``32'h6DE5_A001`` and ID 0x4453_4B06.
 The BIST bench reads ID only when it is given the value to expect, and the
 scan bench takes the IDCODE to expect the same way; each fails on a wrong
 value (``make identification-test``).
@@ -487,7 +488,7 @@ value (``make identification-test``).
      - Result
    * - Scan shift
      - 32 of 32 chains at their reported lengths, no unknown or wrong bit.
-       IDCODE read ``32'h5DE5_A001`` (release 1.7).
+       IDCODE read ``32'h6DE5_A001`` (release 1.8).
    * - Reset
      - no output unknown after reset, and the control outputs at their reset
        values during it

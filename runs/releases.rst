@@ -63,6 +63,12 @@ empty build folder and the locked folder beside the checkout::
        the top laid out again with setup padded at the chain end flops;
        RTL, version and partition layout as in 1.6; signed off by one
        ``make signoff`` from a clean checkout; ``--release`` not run
+   * - 1.8
+     - named in the README
+     - r21
+     - the protection after a load of ``N`` kept through a release that one
+       track held alone and through a skip; version 6; the top laid out
+       again; partition layout as in 1.7
 
 Release 1.2 and ECO 1
 ---------------------

@@ -16,16 +16,16 @@ deskew_top,bench_cycles,27091
 deskew_top,bench_drain_words_per_kcycle,969
 deskew_top,bench_stream_end_ns,212905
 deskew_top,bench_stream_start_ns,1204
-deskew_top,cell_area_um2,484508
+deskew_top,cell_area_um2,489155
 deskew_top,core_area_um2,8.38047e+06
 deskew_top,die_area_um2,8.54906e+06
-deskew_top,excepted_endpoints,1306
+deskew_top,excepted_endpoints,1300
 deskew_top,exceptions,24
-deskew_top,hold_slack_ns,0.093312
+deskew_top,hold_slack_ns,0.10111
 deskew_top,max_delays_ns,8
 deskew_top,period_ns,8.696
-deskew_top,power_mw,87.0121
-deskew_top,setup_slack_ns,0.156085
-deskew_top,synth_cells,20808
-deskew_top,timed_endpoints,41456
-deskew_top,wire_length_um,3.60494e+06
+deskew_top,power_mw,87.8949
+deskew_top,setup_slack_ns,0.13109
+deskew_top,synth_cells,20863
+deskew_top,timed_endpoints,41569
+deskew_top,wire_length_um,3.99628e+06
