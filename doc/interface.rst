@@ -278,8 +278,8 @@ The aligner keeps the next count to release, ``N``, compared modulo 2^16
   candidate. For example, when one track's header comes first after an
   enable, or after every track has lost sync, and loads its count alone, the
   other tracks' sets of ``C`` are kept, and ``C`` is voted in once two of
-  them hold or write it. The lone track's set is then older or newer than
-  ``N`` and is dropped. If it completed first and went out alone, with the
+  them hold or write it. The lone track's set is then dropped if it lies
+  outside ``N`` to ``N+3``. If it completed first and went out alone, with the
   others erased, their sets of ``C`` are kept in the same way, though older
   than ``N`` or far from it, and ``C`` is voted in.
 - The aligner waits for every enabled track that is writing ``N``, that is in

@@ -98,7 +98,8 @@ marker.
    * - partition, whole sign-off (clean run)
      - SIGNOFF PASS, 30 checks, lock, record and ``own/topmetal2`` among them
    * - top, whole sign-off (clean run)
-     - 27 checks passed, DRC not ended at hand-over
+     - 27 checks passed, DRC not ended at hand-over; SIGNOFF PASS (31
+       checks) in the log read later
    * - released-set counter bench and its bad input
      - PASS; 4 of 4 cases caught
    * - flat timing on sign-off's parasitics
@@ -180,11 +181,16 @@ best fresh cover found takes 34.
 What was not checked
 --------------------
 
+The run's log, read after hand-over, shows that the top's whole sign-off
+ended with ``SIGNOFF PASS deskew_top: 31 passed`` before the run was
+stopped. Of the own checks after it, the released-set counter bench and
+its bad input, flat timing at both corners and the chain flush at zero
+delay passed; the rest had not run.
+
 The rule script's own cases and the kit's deck on release 1.6's GDS ran
-outside sign-off. ``--release`` was not run. The clean run's top DRC, its
-verdict and the own checks after it had not ended at hand-over; the top's
-DRC on the final layout (after the chain end step) has not been seen to
-pass. The first layout of the new grid, before that step, passed the
+outside sign-off. ``--release`` was not run. The own checks after the
+chain flush, the stricter antenna deck among them, did not run in the
+clean run. The first layout of the new grid, before that step, passed the
 whole top sign-off's DRC on the working build (``own/topmetal2`` among its
 items), and its record check failed only because its figures left the
 tolerance, which led to the recorded figures of commit 7baaf5f.
