@@ -2,7 +2,10 @@
 # beside its nearest edge where they may stand, outside the regions of
 # other groups, about where legalization puts them anyway, so that the late
 # spare pass judges their reach from there. Legalization alone once took
-# two such registers 500 um away, out of every island's reach.
+# two such registers 500 um away, out of every island's reach. The channels
+# between two blocks are kept clear too, since no island fits in one: a
+# register moved into the middle of a channel was out of every island's
+# reach.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -31,6 +34,18 @@ proc ::excluded {inst x y} {
   foreach area $::blocks {
     if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
       return 1
+    }
+  }
+
+  # Channels: between two blocks side by side, or one above the other
+  foreach a $::blocks {
+    foreach b $::blocks {
+      if {$x > [$a xMax] && $x < [$b xMin] && $y > max([$a yMin], [$b yMin]) && $y < min([$a yMax], [$b yMax])} {
+        return 1
+      }
+      if {$y > [$a yMax] && $y < [$b yMin] && $x > max([$a xMin], [$b xMin]) && $x < min([$a xMax], [$b xMax])} {
+        return 1
+      }
     }
   }
   return 0
