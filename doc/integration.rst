@@ -253,7 +253,7 @@ The static IR drop limit is split between the levels, because their drops add.
 
 The functional workload is all 32 tracks streaming, at the slow corner. The
 scan shift workload (half the flops toggling at 20 MHz in all four partitions)
-is held to the same split. Measured in run r20, at 1.25 times each workload:
+is held to the same split. Measured in run r21, at 1.25 times each workload:
 
 .. list-table::
    :header-rows: 1
@@ -263,20 +263,20 @@ is held to the same split. Measured in run r20, at 1.25 times each workload:
      - Partition
      - Top
      - Sum (2% at most)
-   * - functional, 87.0 mW (sign-off)
+   * - functional, 87.9 mW (sign-off)
      - VDD
      - 0.068%
-     - 0.561%
+     - 0.566%
      - 0.63%
    * -
      - VSS
      - 0.051%
-     - 0.617%
-     - 0.67%
+     - 0.548%
+     - 0.60%
    * - scan shift (own analysis)
      - VDD
      - 0.042%
-     - 0.561%
+     - 0.562%
      - 0.60%
    * -
      - VSS
@@ -284,8 +284,8 @@ is held to the same split. Measured in run r20, at 1.25 times each workload:
      - 0.568%
      - 0.60%
 
-The worst case is the top's VSS under the functional workload, in the hub
-strip below the channel between partitions 2 and 3. Under the shift
+The worst case is the top's VDD under the functional workload, at a clock
+buffer in the west column. Under the shift
 workload the top's drop is largest where each partition's current enters the top's grid, at the
 partitions' centres, and along the west column, the furthest point from a
 tap (``runs/deskew_top_ir_shift_vss.png``, with the VDD map beside it;

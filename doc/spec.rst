@@ -691,9 +691,9 @@ partitions' own TopMetal1 pins, 14 straps a rail of 2.2 um, over up to
 580 um, which adds about 0.15%. Both together leave half of the budget for
 the straps that share the current and for the Metal1 rails. Two straps of 11 um
 every 40 um cover 55% of TopMetal2, inside its density window of 25% to
-70%. Sign-off measures 0.449% on VDD and 0.494% on VSS at the top and
-0.054% and 0.041% in the partition (run r20); the sum at 1.25 times is
-0.63% and 0.67%, against 2% a rail. The scan shift workload is in the
+70%. Sign-off measures 0.453% on VDD and 0.438% on VSS at the top and
+0.054% and 0.041% in the partition (run r21); the sum at 1.25 times is
+0.63% and 0.60%, against 2% a rail. The scan shift workload is in the
 integration notes.
 
 The first grid had no VSS strap over the north band. The band's port
@@ -1349,7 +1349,8 @@ pins, outline and clock tree held (``eco/revision_eco.toml``), and its
 routing and antenna checks run on it. The function and the equivalence
 change with the version on purpose, so the trial is not a release and the
 other checks are not run. Runs r16 and r17 moved bit 2 of version 3, run
-r18 bit 0 of version 4, and run r19 gives the results on version 5.
+r18 bit 0 of version 4, run r19 gives the results on version 5 and run r21
+on version 6.
 
 RTL freeze
 ----------

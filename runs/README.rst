@@ -346,3 +346,23 @@ produce the figure.
      - 0
      - 0
      - 484,508
+   * - `r21 release 1.8 <r21_release_1_8.rst>`_
+     - partition
+     - clean build, make signoff; layout byte for byte r20's
+     - +0.639
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 480,889
+   * - `r21 release 1.8 <r21_release_1_8.rst>`_
+     - top
+     - clean build, make signoff with SIGNOFF PASS at both levels, its
+       last group of own checks not ended; routed DEF equal to the working
+       build's; CI's placement fixed after it with the layout unchanged
+     - +0.131
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 489,155

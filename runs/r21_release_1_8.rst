@@ -107,8 +107,79 @@ figures of a bench run with the new case. Those runs give the top's own
 power alone (26.37 mW); the recorded 87.89 mW adds the partitions' 61.52
 mW from run r20, whose partition is the same.
 
+On the working build, whose layout is the release's, the metal-only trial
+(``make revision-eco``) moved revision bit 1 from its tie-high cell to the
+tie-low beside it (version 6 to 4): sign-off's frozen check passed 6 of 6
+items, with routing and antenna passing and 1 net rerouted. The island
+count (``make spare-cover``) found that the final register places need 44
+of the top's 58 islands, and the best fresh cover found takes 39.
+
+CI and the channel rule
+-----------------------
+
+CI on a fresh clone of the release commit failed one step. Its top
+placement runs on the views of the placed partition, not the routed one,
+and there global placement left ``u_cfg_shadow.cfg_track_en[3]`` over
+partition 0. The move off the partition took it to 5 um past the block's
+east edge, into the middle of the 30 um channel to partition 1, and the
+late spare pass stopped:
+
+.. code-block:: text
+
+  cells moved off hardened blocks: 11
+  [ERROR FLW-0931] register u_cfg_shadow.cfg_track_en\[3\]$_DFF_PP1_ at (1568.12, 910.151) has no island place within reach
+
+No island fits in a channel, and the nearest free rows lie some 500 um
+away. Commit 9cc80c5 keeps the channels between two blocks clear in that
+move (``flow/clear_blocks.tcl``), so such a cell goes to the nearest edge
+with room, here the strip under the partitions. A channel position only
+ever lengthens a move that ended in a channel, and after global placement
+of the release's layout no cell stands in a channel, so the release's
+layout does not change: the top placed again at 9cc80c5 on a copy of the
+working build gave a placed DEF byte for byte the release's
+(``b6aa6d58...``), and ``make`` then found every later stage up to date.
+CI's top placement, early sign-off and floorplan check passed with it.
+
+Clean run
+---------
+
+Commit fed9d26 was cloned with an empty build folder (a link to a cache
+folder) and the locked folder beside the checkout, and ``make signoff``
+started at 23:12 UTC with an empty ``HOME``. It rebuilt both levels with
+routed DEFs equal to the working build's::
+
+  78f82a2b313927770bfb4a037fdd5802e5dc21f3d27eeff82cceeba3c77a6693  deskew_partition_routed.def
+  784e0cdd94f51c0335306f549405a7957eb42f192a8d897784c40c5c5b78eccc  deskew_top_routed.def
+
+.. code-block:: text
+
+  SIGNOFF PASS deskew_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS deskew_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's record check passed 15 of 15 items, with 87.89 mW of power
+measured against the 87.89 mW recorded. Its DRC (0 markers, with
+``own/topmetal2``) took 93 minutes. The top's IR drop was 0.453% on VDD,
+at a clock buffer in the west column, and 0.438% on VSS, and its bench's
+twelve runs took 77.5 s of simulation; coverage 99.2% of lines and 96.3%
+of branches, mutants 26 of 30 and 16 of 20 in control logic, as in
+release 1.7.
+
+The own checks after it passed as on the working build: the released-set
+counter's bench and its bad input, flat timing at both corners, the chain
+flush at zero delay and with the fast SDF, reset, BIST and BIST with a
+stuck bit, the layout check, shift drop and its map, cell classes, added
+cells, worst paths, and the bad-input cases of the floorplan check, the
+gate-level checks, the layout check, shift drop, flat timing, hand-off,
+cell classes, added cells, release comparison, drop map, worst paths and
+identification. The last group, the stricter antenna deck, its bad
+inputs and the TopMetal2 space rule's cases, started at 02:14 UTC and was
+still running when the release was handed over.
+
 What was not checked
 --------------------
 
-The clean run of the release commit, which decides the sign-off, had not
-started when this record was written.
+The clean run's last group of own checks had not ended at hand-over, so
+release 1.8 is not signed off by it. On the working build, with the same
+routed DEFs, the stricter antenna deck found 0 markers on both levels;
+its bad inputs were not run there. The TopMetal2 space rule's cases
+passed in CI on 9cc80c5. ``--release`` was not run.
